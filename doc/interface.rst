@@ -69,7 +69,10 @@ it:
 ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles. It returns
 every configuration register to its reset value and empties the ring node.
 While it is low ``ring_out_valid`` is low and ``ring_in_valid`` is ignored,
-from the same cycle as ``ring_rst_n`` falls. The main domain keeps working
+from the same cycle as ``ring_rst_n`` falls. The reset is released through a
+two-stage synchronizer, so flits sampled at the first two ``ring_clk`` edges
+after ``ring_rst_n`` rises are also ignored. A header sampled at the third
+edge is handled. The main domain keeps working
 through a ring reset. It takes the reset values of the configuration registers
 within 32 ``clk`` cycles plus 8 ``ring_clk`` cycles after ``ring_rst_n``
 rises, and the status registers read their live values again within the same
@@ -291,8 +294,10 @@ No recall of a line is issued while an earlier lookup to that line is still
 being decided, so a recall always acts on the sharers that every earlier
 request left.
 
-A snoop for a line is sent only after every response to an earlier accepted
-request has been accepted on ``ha_rsp``. The home agent and the GPU link must
+A snoop for a line is sent only after every response that the block had
+produced when the recall was decided has been accepted on ``ha_rsp``. Every
+earlier request to the line that does not itself wait behind the recall is
+decided before it, so its response is among them. The home agent and the GPU link must
 deliver a fill that a response grants to the GPU slice before any later snoop
 of that line reaches the slice. Together these rules keep a grant from
 arriving after the recall that revokes it.
@@ -351,7 +356,8 @@ more than 8 acknowledgements in its buffer.
 4.8 Ring access during a reset
 ------------------------------
 
-A ring packet that enters while ``ring_rst_n`` is low is lost. A write to
+A ring packet that enters while ``ring_rst_n`` is low, or in the first two
+``ring_clk`` cycles after it rises, is lost. A write to
 INJECT that is under way when the main reset is asserted takes effect in the
 main domain after the reset. A read of a status register during a main reset
 returns the value that the register held before the reset, or zero.

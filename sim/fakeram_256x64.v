@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram_256x64.v    Simulation model of the 256 x 64 SRAM
+// ============================================================================
+
+// Read-before-write on one port. The kit's own model ORs each write into the
+// old word and drives X when the macro is not enabled, so it is not used.
+module fakeram_256x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
