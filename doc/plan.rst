@@ -1,0 +1,742 @@
+.. ===========================================================================
+.. plan.rst    Block specification, floorplan and clocking of bis
+.. ===========================================================================
+
+=================================
+Chenzhouli-BIS design plan
+=================================
+
+This plan specifies the inside of ``bis``, the GPU-coherence directory and
+back-invalidation sequencer of one home-agent slice, together with its
+floorplan and clock tree. What is seen at the ports and registers is in the
+interface specification, which this plan follows and does not repeat. Figures
+that rest on the typical-only views of the fakeram SRAMs are marked (est.) and
+are estimates until slow and fast views exist.
+
+1. Overview
+===========
+
+1.1 Function
+------------
+
+The directory records which of the 16 GPU L2 slices may hold each CPU-memory
+line. A lookup reads one set, decides the line's next state and is answered
+with its sharers. When the directory must forget a line that the GPU may hold
+(set eviction, CPU write, buffer release), a snoop-invalidate goes to every
+sharer, and a tracker entry holds the line until every slice has acknowledged.
+Requests to a line under recall wait in a replay queue until then.
+
+1.2 Sizes
+---------
+
+The main sizes are listed below.
+
+===========================  ====================================================
+Item                         Size
+===========================  ====================================================
+Directory                    4,096 entries, 512 sets of 8 ways
+Banks                        2, set-interleaved on line bit 0
+Directory SRAMs              16 x fakeram_256x64, one per way per bank
+Entry                        64 bits (tag 33, state 3, sharers 16, spare 5,
+                             check 7)
+Tracker                      ``TRACKER_ENTRIES`` flop entries, 24 to 40,
+                             default 32
+Replay and snoop queues      64 words each, one fakeregfile_64x64 each
+Acknowledgement buffer       8 entries
+Response buffer              8 entries
+Snoop credit counter         7 bits, 0 to 127
+===========================  ====================================================
+
+The entry fields sit at the bit positions that the interface specification,
+section 6.2, gives for the stored word. Line bits 8:1 address the 256 words
+of a bank, bit 0 selects the bank, and bits 41:9 are the tag. Bank ``b``, way
+``w`` is the macro ``u_dir_b<b>_w<w>``.
+
+2. Units and data flow
+======================
+
+2.1 Units
+---------
+
+Each unit is one module in its own file. The SRAMs, clock gates and
+synchronizers sit behind the wrappers ``bis_sram_dir``, ``bis_sram_queue``,
+``bis_clock_gate``, ``bis_sync`` and ``bis_reset_sync``. The units are listed
+below with the band of the floorplan (section 8) that holds them.
+
+====================  ======  ==================================================================
+Unit                  Band    Function
+====================  ======  ==================================================================
+bis_ingress           north   Two-entry skid buffers for ``ha_req`` and ``ha_rel``
+bis_release_walker    north   Release lookups from base and length, open lookups and recalls
+bis_issue             north   P1: arbitration, checks, interlock, admission, read command
+bis_tracker           north   Tracker entries, two CAM ports, allocation register
+bis_way_slice (x 8)   SRAM    Bank multiplexer, capture, SEC-DED, tag compare of one way
+bis_decide            north   P4: hit or victim, next entry, ECC encode, recall, response
+bis_dir_write         SRAM    Two write command registers per bank in each channel
+bis_replay_queue      north   Replay queue SRAM, head word in flops
+bis_snoop_queue       north   Snoop queue SRAM, ordering, credits, output register (south)
+bis_ack_ingress       south   Acknowledgement buffer and credit return
+bis_response          north   Response buffer and merge
+bis_ring_node         west    Ring node in the ``ring_clk`` domain
+bis_config            north   Configuration and status registers, crossings
+====================  ======  ==================================================================
+
+2.2 Data flow
+-------------
+
+A request enters ``bis_ingress`` from the north edge. ``bis_issue`` picks one
+candidate a cycle from the replay head, the ingress and the walker, checks it,
+and drives the read command to the eight SRAMs of its bank. Each way slice
+captures its word, corrects it and compares the tag, and the eight results
+travel to ``bis_decide`` at the center of the north band. The decision goes
+three ways: a new word back to the bank through ``bis_dir_write``, a response
+into ``bis_response``, and, for a recall, the line to ``bis_tracker``, which
+writes a snoop into ``bis_snoop_queue``. Snoops cross the SRAM band to the
+link register in the south band. Acknowledgements come in from the south edge
+through ``bis_ack_ingress`` and update the tracker, which releases waiting
+requests through ``bis_replay_queue`` and sends the completion responses.
+
+3. Pipeline
+===========
+
+3.1 Stages
+----------
+
+A lookup takes five stages. The table follows one whose request is accepted on
+``ha_req`` at edge 1 and read from bank ``b`` at edge r = 2.
+
+=====  =====  ===========================================================  ===========================
+Stage  Cycle  Work                                                         Registered at the end
+=====  =====  ===========================================================  ===========================
+P1     1      Arbitration, same-line check, same-set interlock, bank       SRAM read at edge 2,
+              slot and admission, read command to the 8 SRAMs of bank b    request fields
+P2     2      SRAM access, bank multiplexer in the way channel             raw words, edge 3
+P3     3      SEC-DED decode and correction, tag compare, results to the   8 way results, edge 4
+              center
+P4     4      Hit or victim way, next entry, ECC encode, error injection,  write command, recall,
+              recall decision, response fields                             response, edge 5
+P5     5      Victim search in the tracker, allocation or re-arm, write    allocation register, write
+              command to the channels, response to the buffer              registers, response, edge 6
+=====  =====  ===========================================================  ===========================
+
+``ha_rsp_valid`` is high in cycle 6, and with ``ha_rsp_ready`` high the
+response transfers at edge 7. The directory write of the lookup lands at edge
+7 (r + 5), or at edge 8 (r + 6) when the bank is busy (section 3.3).
+
+3.2 Latency and throughput
+--------------------------
+
+Lookup to response is 6 cycles without conflict, one under the specification's
+limit of 7. One lookup issues every cycle on bank-alternating traffic to
+distinct sets. A bank is then read every other cycle, with its writes on the
+edges between, and section 3.3 keeps that rate after idle gaps of odd length.
+
+3.3 Bank write slot
+-------------------
+
+Every way of a bank is its own macro, so a lookup writes its new word and the
+corrected words of its set in one edge of its bank. A read issued for edge r
+writes at edge r + 5. Its command waits beside the bank in a two-deep,
+in-order write queue, built from the two write command registers that each
+channel holds for each bank. The bank is arbitrated at every edge by these
+rules:
+
+* a read always takes the bank at its edge,
+* otherwise the oldest write that is due or past due takes it,
+* a read to a bank is refused while a write of that bank is past its due edge.
+
+At most one write of a bank falls due at each edge, because at most one read
+of it happens at each edge. A write deferred by the read at edge e lands at
+e + 1, because the read at e + 1 is refused. So every write lands by r + 6 and
+the queue never holds more than two commands, one past due and one due.
+
+For example, with bank 0 read at edges 2, 3 and 7, the write of the read at 2
+is deferred from 7 to 8, the write of the read at 3 moves from 8 to 9, and a
+bank 0 read offered for edge 9 is refused. On bank-alternating traffic no read
+is refused, because the edge after a deferred write belongs to the other bank.
+
+3.4 Same-set interlock and same-line check
+------------------------------------------
+
+A candidate whose bank and set equal those of a lookup issued in any of the
+previous six cycles is held in P1. The earlier lookup read at edge r and lands
+its write by r + 6, and the candidate reads at r + 7 or later, so every lookup
+sees the directory that every earlier lookup to its set left, with no bypass.
+
+In P1 the candidate's 42-bit line address is compared with every busy tracker
+entry and with the allocation register, in one cycle, as the specification
+requires. The allocation register holds the entry that P5 decided in the
+previous cycle while it is written into the array. A match parks the request
+(section 4.3), except for the replay head, which matches its own draining
+entry and proceeds. Because every line belongs to one set, the interlock also
+keeps a recall from being decided while an earlier lookup to its line is in P2
+to P4.
+
+3.5 Arbitration and responses
+-----------------------------
+
+The replay head has priority. The ingress and the walker alternate when both
+can issue, and the walker waits while the ingress holds a request to the
+walker's next line, so a release lookup never passes an earlier request to its
+line.
+
+The response buffer holds 8 responses in creation order, so responses to one
+line leave in the order in which they were decided. A lookup reserves a slot
+at issue and frees it at its transfer on ``ha_rsp``. That loop is 6 cycles
+long, so 6 slots carry one lookup a cycle. The other 2 slots take recall
+completions and the release completion, which enter through a second write
+port in the same cycle as a pipeline response. A waiting completion takes the
+next free slot ahead of a new lookup, so it is never starved by a steady
+stream of lookups.
+
+4. Tracker, recalls and replay
+==============================
+
+4.1 Tracker entry
+-----------------
+
+An entry holds one recalled line. Its fields are listed below.
+
+=================  =====  ===================================================
+Field              Bits   Description
+=================  =====  ===================================================
+busy               1      The entry holds a line
+line               42     Recalled line, compared by both CAM ports
+pending            16     Slices that have not acknowledged
+recalled           16     Slices recalled, for the snoop and RECALL_DONE
+waiters            7      Requests parked in the replay queue, 0 to 64
+owner              1      A RECALL_DONE response is owed
+transaction        14     Transaction ID of that response
+flags              2      Its corrected and replayed flags
+release            1      The recall was started by the release walker
+snooped            1      A snoop of this entry has left since the main reset
+=================  =====  ===================================================
+
+A busy entry is recalling while its pending mask is not empty, and draining
+when the mask is empty and it has waiters. Entries are allocated in P5, lowest
+free index first, and the index is 6 bits for every ``TRACKER_ENTRIES`` in
+range.
+
+4.2 Recalls
+-----------
+
+P4 decides a recall in three cases:
+
+* a GPU_READ or GPU_WRITE misses in a set with no invalid way, so the victim is
+  evicted and its sharers are recalled,
+* a CPU_WRITE hits an entry with sharers, which is invalidated,
+* a release lookup hits an entry with sharers, which is invalidated.
+
+The victim is the first invalid way, else the valid way with the fewest
+sharers, the lowest way number among equals. A set with an uncorrectable word
+is answered UNCORRECTABLE and chooses no victim. The directory write takes the
+new state at once, so a recalled line is absent from the directory until a
+replayed request installs it again.
+
+In P5 the second CAM port searches the tracker for the victim's line. A victim
+that has an entry re-arms it, and a replayed request that recalls its own line
+re-arms its own entry. Re-arm sets the entry to recall, loads the new pending
+and recalled masks, and queues one snoop. Both happen only to a draining
+entry, whose earlier snoop has been acknowledged, so one line never holds two
+entries and each entry has at most one snoop in the queue. With at most 40
+entries the 64-word snoop queue therefore never fills.
+
+4.3 Acknowledgements, drain and replay
+--------------------------------------
+
+``bis_ack_ingress`` acts on one acknowledgement a cycle and clears the slice
+from the entry's pending mask, or drops it as the interface specification,
+section 3.5, gives (the snooped bit tells whether a snoop has left). When the
+last slice acknowledges, an owed RECALL_DONE is sent, and the entry turns to
+drain if it has waiters or is freed if it has none. A draining entry
+keeps its line in the CAM, so later requests to the line still park behind the
+earlier ones.
+
+A parked request is written to the replay queue with the index of the entry it
+matched, and the entry's waiter count rises by one. The word holds tracker
+index 6, opcode 4, slice 4, transaction ID 14 and a release bit (29 bits),
+and the line is read from the entry, which keeps it while it has waiters. The head
+word is held in flops so that P1 sees it without an SRAM read. The head
+replays only when its entry is draining, and the entry's waiter count falls at
+the replayed lookup's P4 decision, not when it leaves the queue.
+
+An entry is freed when its pending mask is empty and its waiter count is
+zero, judged on next-state values. A park and a P4 decision in the same cycle
+are both counted, so neither a late waiter nor a waiter still in P1 to P4 can
+be left on a freed entry.
+
+4.4 Admission
+-------------
+
+Admission keeps every wait finite. The conditions are given below, where F
+is the number of free entries (the one in the allocation register counts as
+busy) and N the number of lookups in P2 to P5.
+
+=====================  ======================================================
+Candidate              Issues or parks when
+=====================  ======================================================
+Ingress or walker      a replay slot and a response slot are free, F >= N + 2,
+                       and fewer than ``TRACKER_ENTRIES - 1`` entries have
+                       waiters (a park in the previous cycle counted)
+Replay head            its entry is draining, a response slot is free, and
+                       F >= N + 1
+=====================  ======================================================
+
+A lookup that sends no response returns its slot when it is decided. A held
+request stays in the ingress with ``ha_req_ready`` low. These rules end
+every wait, as long as the link returns credits and acknowledgements and
+``ha_rsp_ready`` rises again:
+
+* At most ``TRACKER_ENTRIES - 1`` entries have waiters, so some entry without
+  waiters frees when it is acknowledged.
+* The walker and the ingress leave one entry that only the replay head can
+  take, so a head that needs a new entry for an eviction gets one.
+* The replay head needs no replay slot, since it leaves its own, so a full
+  queue still drains.
+* A parked request waits only for its own entry's acknowledgements, and the
+  head waits only for its own entry to drain.
+
+4.5 Release walker
+------------------
+
+The walker holds the next line, the lines left, and the count of its lookups
+that are issued but not yet decided (parked ones included). The tracker
+reports whether any entry with the release bit still waits for a slice. The
+release completes, and RELEASE_DONE enters the response buffer, when no line
+is left, no lookup is undecided and no such entry waits.
+
+5. Snoop ordering
+=================
+
+A snoop leaves the queue head only when every response that existed when its
+recall was decided has been accepted on ``ha_rsp``. This is the conservative
+form of the rule in the interface specification, section 4.1, and it covers
+every earlier request to the line that has been decided. Requests to the line
+that still wait in the replay queue have granted nothing, and are decided after
+the recall.
+
+The rule is kept with 8-bit sequence counts of the responses pushed into the
+response buffer and popped from it. A snoop word holds the push count at the
+cycle its recall enters the queue, with the tracker index and the line, and
+the slice mask is read from the entry when the snoop leaves. The head snoop
+waits while its stored count lies inside the window of responses still queued
+(after the pop count, at most the push count, modulo 256), and leaves when
+that window has passed it and a link credit is held. After the counts wrap, a
+snoop can at worst wait for responses that are queued anyway, and those always
+drain, so the check never deadlocks.
+
+The block cannot see the fill that a response grants, so the home agent and
+the GPU link must deliver it to its slice before any later snoop of that line
+(interface specification, section 4.1). Otherwise the slice can acknowledge a
+snoop for a line that it does not yet hold, and the late fill installs a copy
+that the directory has forgotten.
+
+6. SEC-DED
+==========
+
+Each entry carries a (64,57) extended Hamming code. Data bit j (0 to 56) takes
+the j-th of the Hamming positions 1 to 63 that is not a power of two. Word bits
+62:57 hold the six position checks, check i being the XOR of the data bits
+whose position has bit i set, and bit 63 holds the parity of bits 62:0. On a
+read the six-bit syndrome s and the overall parity p are decoded as follows:
+
+* s and p zero mean no error,
+* p set means one error, at position s (bit 63 when s is zero),
+* s not zero with p clear means an uncorrectable word.
+
+The all-zero word is a codeword and an invalid entry, so the directory clear
+writes zeros.
+
+Every way read is checked in P3 of its way slice. A single error is corrected
+before the tag compare, counted in CORRECTED, flagged in the response, and the
+corrected word is written back in the lookup's write slot. A set that holds an
+uncorrectable word is answered UNCORRECTABLE, takes no new entry and no recall,
+and its first such word since the main reset is logged in UNCORR_LOG. The
+uncorrectable word is never written, so it stays as it is and its way is never
+a hit, a victim or overwritten until the next main reset. Single errors in the
+other ways of that set are still corrected and written back, which changes no
+entry.
+
+Error injection applies the main domain's copy of INJECT to the encoded word
+in P4, so the directory clear is never corrupted.
+
+7. Clocks, resets and configuration
+===================================
+
+7.1 Domains and crossings
+-------------------------
+
+Everything but ``bis_ring_node`` and the ring side of ``bis_config`` runs on
+``clk``. The ring node and the configuration registers run on ``ring_clk``.
+Two toggle handshakes cross between them. The ring side sends the INJECT value
+to the main domain, and the main side sends the status sources (UNCORR_LOG,
+CORRECTED, PROTOCOL_ERRORS and STATE) to the ring domain. Each sender holds its
+data stable, flips a request bit, and starts the next round as soon as the
+acknowledge bit has followed, so each handshake runs continuously. The
+receiver sees the request through a ``bis_sync`` and loads the data one cycle
+later. Only the ring reset clears handshake state. A main reset is short
+against a ``ring_clk`` period and would break a round in flight, so the
+main-side handshake flops have no reset, and a main reset only clears the main
+copy of INJECT and blocks its loading while it lasts.
+
+The bound of the interface specification (32 ``clk`` cycles plus 8
+``ring_clk`` cycles) follows from two facts. A receiver sees a flipped bit
+within 3 cycles of its own clock (two flops, plus one for a first stage that
+resolves late) and loads or answers in the next. The worst case is a value
+that changes just after a round has started with the old one, so two rounds
+pass, which is at most 8 cycles of each clock. After a main reset the
+synchronizer release adds 3 ``clk`` cycles, and the rounds that kept running
+bring the values in, well before the directory clear ends. A ring reset
+returns the ring-side bits to zero and lasts far longer than three ``clk``
+cycles, so the main side has settled before the ring side moves again, and the
+main side takes any mismatch as a new round.
+
+7.2 Reset implementation and directory clear
+--------------------------------------------
+
+Each domain has a ``bis_reset_sync``, whose two flops are the only ones with
+an asynchronous reset (the ASAP7 scan flops have none). Its output falls with
+the pin and rises on the second or third edge after the pin rises, and the
+flops that need a reset take it synchronously from there. Every ready, valid
+and credit output is ANDed with its domain's reset pin, so the ports stop in
+the same cycle as the pin falls, before any clock edge. In test mode the
+synchronizer is bypassed and the pin drives the internal reset.
+
+After the main reset releases, a counter writes the zero word to addresses 0
+to 255 of all 16 SRAMs in parallel. The release takes at most 3 cycles and
+the clear 256, so ``ha_req_ready`` and ``ha_rel_ready`` rise about 261 cycles
+after ``rst_n`` rises, within the 300 of the interface specification.
+
+7.3 Minimum reset lengths
+-------------------------
+
+Each reset must stay low for 4 cycles of its own clock. The pin alone must
+cover the work, without the stretch that the synchronizer adds on release,
+because test mode bypasses the synchronizer. The parts are listed below.
+
+=========================================================  ======
+What the pin must cover                                    Cycles
+=========================================================  ======
+First edge, which the untimed assertion may miss           1
+One edge at which every synchronous-reset flop is reset    1
+The two stages of the reset synchronizer                   2
+Total                                                      4
+=========================================================  ======
+
+The handshakes need no part of the pulse. A valid/ready port stops through its
+output gate at once, and a crossing recovers from the levels alone (section
+7.1). In functional use the internal reset lasts at least 5 edges at the
+minimum length.
+
+7.4 Link start-up and integration rules
+---------------------------------------
+
+The block leaves reset first and counts snoop credits at once. It returns its
+8 acknowledgement credits only after the first snoop credit, which shows that
+the link layer is out of reset and will count them (interface specification,
+section 1.3).
+
+A main reset clears the tracker, the queues, the credit counters and the
+directory, so the link credit state, the GPU L2 copies and every snoop and
+acknowledgement in flight must be reset, dropped or drained with it, as the
+interface specification, section 1.1, requires. The block cannot do the last
+of these itself, because the snooped bit drops only acknowledgements that
+arrive before an entry's first snoop.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a 4:1 strip in the home-agent column. The macros take 11,704
+um² (16 x 16.72 x 42.0 um² and 2 x 8.36 x 28.0 um²). At 54% utilization the
+core is (11,704 + A) / 0.54 for a standard-cell area A, and its length is
+twice the square root of that area. The units of section 2 count to about
+20,000 to 31,000 cells, or 3,600 to 5,400 um², which gives a core of about
+337 x 84 um to 356 x 89 um. ``TRACKER_ENTRIES`` is set within 24 to 40 from
+the first synthesis, nearest to the planned 50,000 cells, and no logic is added
+to reach a size. The first synthesis fixes the outline, which is frozen with
+the RTL. The figures are given below.
+
+=============================  ======================  ================================
+Figure                         Plan                    From the first synthesis run
+=============================  ======================  ================================
+Standard cells                 20,000 to 31,000        to be filled: see the run record
+                               counted, 50,000         of the trial synthesis
+                               targeted
+Standard-cell area (um²)       3,600 to 5,400          to be filled
+``TRACKER_ENTRIES``            32                      to be filled
+Core, width x height (um)      337 x 84 to 356 x 89    to be filled
+=============================  ======================  ================================
+
+8.2 Bands
+---------
+
+The strip is cut into three horizontal bands, drawn below for the core.
+
+::
+
+     north edge: ha_* pins over the center, clk at mid-north
+    +------------------------------------------------------------------+
+    | north band, at least 30 um: ingress, issue, tracker, decide,     |
+    | response, config, replay and snoop queue SRAMs upright, trunk    |
+    +------------------------------------------------------------------+
+    | SRAM band, 42 um:  4 way pairs  |  spine  |  4 way pairs         |
+    +------------------------------------------------------------------+
+    | south band, about 12 um: snoop output, acknowledgement buffer    |
+    +------------------------------------------------------------------+
+     south edge: link_* pins over the center
+
+The SRAM band is one macro tall (42.0 um). The south band holds only the link
+registers and the acknowledgement buffer, about 12 um. The north band takes
+the rest, and it must be at least 30 um, because both queue SRAMs stand
+upright in it (28.0 um tall, with a 1 um halo above and below). No macro is
+rotated R90 or R270, since the FinFET kit allows only R0, MX, MY and R180. The
+core is therefore at least 42 + 12 + 30 = 84 um tall. The replay queue sits
+west of the center by ``bis_issue`` and the snoop queue east of it, with the
+clock entry between them.
+
+8.3 Way pairs and spine
+-----------------------
+
+Each way is a pair: the bank 0 SRAM mirrored (MY) with its pins facing east,
+a channel of 6 to 8 um with that way's ``bis_way_slice`` and write registers,
+and the bank 1 SRAM (R0) with its pins facing west. Both clock pins of a pair
+lie at the top of the channel. Pairs abut back to back, ways 0 to 3 west of a
+central spine of about 10 um and ways 4 to 7 east of it. A pair is 2 x 16.72
++ 6 to 8 = 39.4 to 41.4 um, so the band is 8 x 39.4 + 10 = 326 um to
+8 x 41.4 + 10 = 342 um long, and the channel width is chosen to fit the
+outline. The farthest pair is about 150 um from the spine. The spine carries
+the vertical wiring between the bands and the clock tap to the south band.
+
+8.4 Pins and routing
+--------------------
+
+The pins are placed by edge as listed below.
+
+=======  =====  =============================================================
+Edge     Pins   Ports
+=======  =====  =============================================================
+North    176    ``ha_req``, ``ha_rsp``, ``ha_rel``, ``rst_n``, and ``clk``
+                at the middle, over the central 100 um
+South    100    ``link_snp``, ``link_ack``, over the center
+West     30     ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``scan_en``,
+                ``test_mode``, ``scan_in``
+East     26     ``ring_out``, ``scan_out``
+=======  =====  =============================================================
+
+North and south pins are on M5 and M7, west and east pins on M4 and M6. The
+176 north pins need under 40 um of edge at every fourth M5 track, so they are
+spread to ease the turn into the north band.
+
+Signals route on M1 to M7, and M8 and M9 carry the power mesh (section 11).
+The SRAMs block M1 to M4, so the link signals and the way results cross the
+SRAM band on M5 to M7, over the macros and through the spine. Rows in the 6 to
+8 um channels are too short for the stock tap insertion, so the floorplan
+script places tap cells in every row segment.
+
+9. Clock tree
+=============
+
+The clock enters at mid-north and runs on a horizontal trunk in the north
+band, just above the SRAM band. The trunk drops a tap at the top of each
+channel, which drives both SRAM clock pins of the pair and the channel's
+flops, and a tap at the spine for the south band. The north-band logic is
+fed by a local tree from the trunk. The SRAM clock pins carry no internal
+latency in their model, so each pin is its own clock point.
+
+Each SRAM input needs 50 ps of hold (est.). The SRAM clock pins are therefore
+driven about 40 ps ahead of the mean flop arrival at SS, which also gives the
+access path 40 ps. The lead is made of buffer delay, so it shrinks to about
+23 ps at FF, and hold into the SRAM inputs is budgeted there. The budget is
+given below.
+
+==========================================  ==========  ===========
+Term                                        SS          FF
+==========================================  ==========  ===========
+SRAM clock lead on the mean flop arrival    40 ps       23 ps
+SRAM pins about their target                ±10 ps      ±6 ps
+Flops about their mean                      ±20 ps      ±12 ps
+Skew over flops and SRAM pins (cap 80 ps)   70 ps       41 ps
+==========================================  ==========  ===========
+
+Insertion delay stays within 350 ps at every corner.
+
+A hold check at an SRAM input at FF needs 50 x 1.10 - 23 + 8 = 40 ps (est.)
+between the launching flop's clock and the data at the pin. A DFFHQNx1 gives
+about 38 ps of clock to Q at FF by its Liberty, so most of the roughly 1,300
+SRAM input pins need one small delay cell (est.). At 0.058 um² for an HB1xp67 that is
+under 100 um², far inside the cap of 10% of the standard-cell area. Hold from
+the SRAM outputs is not at risk, since the access time is far above any flop's
+hold.
+
+Port registers take the mean arrival. ``ring_clk`` has its own small tree
+from the west edge.
+
+10. Timing budgets
+==================
+
+10.1 Internal paths
+-------------------
+
+Setup is budgeted at SS, 0.63 V, 100 C. A cycle of 1,111 ps less 33 ps of
+uncertainty and about 17 ps of clock derate (5% of the uncommon part of a
+350 ps tree) leaves 1,061 ps. Data paths carry the 5% OCV derate, and the SRAM
+terms carry 10% on the typical view instead (setup 55 ps from 50, access
+240 ps from 218). Clock to Q is 80 ps, from the SS
+Liberty of a DFFHQNx1 at a 20 ps input slew and 3 to 6 fF. The stages that
+decide the clock are given below in ps. The logic and wire terms are summed and
+multiplied by 1.05, and the SRAM terms are added as they stand.
+
+====================  ====================================================  ============  ========  ======
+Path                  Logic and wire                                        SRAM          Total     Margin
+====================  ====================================================  ============  ========  ======
+P1 issue to SRAM      clock to Q 80, check and arbitration 250, fan-out     setup 55,     599 est.  462
+                      to 150 um 150                                         lead 40
+P2 SRAM to capture    bank multiplexer 30, channel wire 20, setup 30        access 240,   284 est.  777
+                                                                            lead -40
+P3 check and compare  clock to Q 80, syndrome and correction 260, tag                     620       441
+                      compare 100, wire to the center 120, setup 30
+P4 decision           clock to Q 80, way select 80, victim and next entry                 609       452
+                      200, ECC encode 150, injection 40, setup 30
+P5 victim search      clock to Q 80, compare over every entry 200, re-arm                 431       630
+                      or free choice 100, setup 30
+P5 write to channel   clock to Q 80, 150 um of wire 150, setup 30                         273       788
+====================  ====================================================  ============  ========  ======
+
+P3 has the least margin. The margins keep room for wire detours in a thin
+strip and for slow SRAM views, which may lengthen P1 and P2 (est.).
+
+10.2 Ports
+----------
+
+Port budgets are set against the edge of ``clk`` at the port. The budget below
+counts the clock's insertion delay (350 ps at the cap) in full against outputs
+and gives inputs no credit for it.
+
+================  ========  ========  ========================================
+Ports             Outside   Inside    Use of the inside time
+================  ========  ========  ========================================
+``ha_*`` in       445 ps    633 ps    buffer and wire to the ingress flops
+``ha_*`` out      445 ps    633 ps    350 insertion, 80 clock to Q, 203 for
+                                      the reset gate and the wire to the pin
+``link_*`` in     555 ps    523 ps    buffer and wire to the south-band flops
+``link_*`` out    555 ps    523 ps    350 insertion, 80 clock to Q, 93 for
+                                      the gate and wire, so the output flops
+                                      sit within about 20 um of their pins
+Ring ports        5,000 ps  4,967 ps  wire across the strip at 100 MHz
+================  ========  ========  ========================================
+
+10.3 Exceptions
+---------------
+
+The two clocks are asynchronous groups. The data bits of each handshake carry
+a data-path-only maximum delay of one ``clk`` period, so that they settle
+before the receiver sees the flipped request. The asynchronous assertion from
+``rst_n`` and ``ring_rst_n`` through the reset synchronizer and the output
+gates is not timed against the clock, because the pin is asynchronous. The
+release is timed as an ordinary path from the synchronizer's second flop.
+
+11. Power and IR drop
+=====================
+
+By their Liberty the SRAMs draw 2.69 pJ a cycle on each clock pin plus
+0.13 mW of leakage, which at 900 MHz is 2.55 mW per 256x64 macro and 4.97 mW
+per 64x64 macro with its two clock pins, 50.7 mW in all (est.). That exceeds
+the 2.5 mW and 1.5 mW that the specification takes for the IR-drop target, so
+no further macro power is added. With about 35 mW for the standard cells and
+the clock, the block is estimated at 86 mW (est.), about 3 W/mm² of core, or
+137 mA at 0.63 V.
+
+Power and static drop are judged at SS, where 2% of 0.63 V is 12.6 mV per
+rail. In a hierarchy the IR-drop limit is shared between the levels, since
+their drops add. This block is one flat level and takes the whole 2% for
+itself, and the chip's integrator budgets the levels above it.
+
+The grid is a mesh on M8 and M9, fed through the block's M9 pins. Half the
+drop is planned for the mesh and half for the via stacks and the M1 and M2
+rails below it. Over each SRAM, M5 straps reach the macro's M4 supply pins.
+The densest via arrays sit at the queue SRAMs, which draw the most power per
+area. The strap pitches are set in the power-grid script and checked by the
+static IR run.
+
+12. Scan and test
+=================
+
+In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at
+100 MHz. The clock gates pass the clock, and the reset synchronizers are
+bypassed so that the pins control the resets. The flops are swapped for scan
+flops after the floorplan and stitched by location from the west edge to the
+east edge after the first global placement, into eight main-domain
+chains (0 to 7) of equal length and one ring-domain chain (8). The chain
+length is the main-domain flop count over eight, from the first synthesis.
+The four reset-synchronizer flops stay out of the chains, because no ASAP7
+scan flop has an asynchronous reset. A scan shift simulation passes a pattern
+through every chain. The SRAMs are reached only through functional paths, and
+no memory BIST is planned.
+
+13. Verification
+================
+
+13.1 Reference model and testbench
+----------------------------------
+
+A SystemVerilog reference model of the directory, tracker and queues is
+written from this plan and the interface specification before the RTL. The
+self-checking top-level testbench is written from the specifications by an
+author other than the RTL's, and compares every response, snoop, credit and
+register read with the model. Its runs are listed below and are chosen with
+``+test=NAME``.
+
+=============  ========================================================================
+Run            What it covers
+=============  ========================================================================
+workload       Bank-alternating lookups to distinct sets after random odd gaps and a
+               parked request. Prints ``FIGURE lookup_rate_pct``, which must read 100
+random         Every opcode over few lines, releases, back-pressure, acknowledgements
+               in random order, random credit rates, at ``TRACKER_ENTRIES`` 24, 32, 40
+release        Lengths 0, 1 and long, wrap at 2^42, requests to walked lines
+ecc            Single and double errors through INJECT in every field, write-back,
+               UNCORRECTABLE sets, the log and counters
+replay_full    64 requests parked behind one line and drained, all-ones replay fields
+tracker_full   Every entry busy, every entry but one with waiters, eviction by the head
+reset_main     Main reset alone at 4 cycles in mid-traffic and from a random state, a
+               request in the first ready cycle, a late acknowledgement dropped
+reset_ring     Ring reset alone at 4 ``ring_clk`` cycles in mid-packet
+reset_both     Both resets at their minimum, overlapping in either order, in each
+               cycle of a handshake round
+directed       Case c1 (snoop behind a held response), case c2 (bank 0 read at edges
+               2, 3 and 7), re-install then eviction with a waiter, free test orders
+credits        Start-up order, acknowledgement credits after the first snoop credit,
+               127 snoop credits, no snoop without a credit
+=============  ========================================================================
+
+The same testbench runs on the synthesized and final netlists from random
+start states. A short four-state simulation shows that no control output is
+unknown after reset.
+
+13.2 Protocol models
+--------------------
+
+Two Murphi models run under ``make model`` at the smallest size at which
+requests collide. ``bis_messages`` models the requests, responses, snoops,
+acknowledgements and fills between the block, the home agent and the GPU
+slices, treats any
+message that a state does not expect as an error, and checks ownership, order
+and deadlock. A variant without the snoop ordering rule of section 5 must
+show the fill overtaken by a snoop. ``bis_pipeline`` models the pipeline cycle
+by cycle with a few lines, three tracker entries, short queues, the bank write
+queues and only the stalls and bypasses of this plan, and checks the
+directory, the write slot and freedom from deadlock. Its variants without the
+next-state free test, the waiter decrement at the decision or the victim
+search must fail. What each model leaves out is stated beside
+it, and each counterexample becomes a directed case.
+
+13.3 Sign-off
+-------------
+
+Sign-off is a whole run of the sign-off command with the specification's
+limits, together with the project's scripts for what it does not measure:
+skew and insertion over flops and SRAM clock pins at SS and FF, hold-buffer
+area, scan shift through every chain and the four-state reset check.
