@@ -37,8 +37,12 @@ domain and is sampled or launched on its rising edge. The ring ports belong to
 ``rst_n`` must stay low for at least 4 ``clk`` cycles. While it is low, and
 until initialization ends, ``ha_req_ready`` and ``ha_rel_ready`` are low,
 ``ha_rsp_valid``, ``link_snp_valid`` and ``link_ack_credit`` are low, and
-``link_ack_valid`` and ``link_snp_credit`` are ignored. The ready outputs fall
-in the same cycle as ``rst_n``, without waiting for a clock edge.
+``link_ack_valid`` is ignored. ``link_snp_credit`` is ignored only while the
+reset synchronizer holds the block in reset (section 1.3). These five outputs
+fall in the same cycle as ``rst_n``, without waiting for a clock edge.
+
+At power-up both resets must be asserted together. After that either can be
+asserted alone.
 
 The main reset clears the tracker, the replay and snoop queues, the
 acknowledgement buffer, both credit counters, the release walker, the error
@@ -212,7 +216,17 @@ directory when the lookup was decided. ``victim recalled`` is set when the
 lookup evicted another line. ``corrected`` is set when a single-bit error was
 corrected in any way of the set. ``replayed`` is set when the request waited
 in the replay queue behind a recall of its line. The flags are zero for a
-release completion and for BAD_OPCODE.
+release completion. An UNCORRECTABLE response carries ``hit``, ``corrected``
+and ``replayed`` by their definitions and never ``victim recalled``.
+
+BAD_OPCODE takes precedence over UNCORRECTABLE. A lookup with a reserved
+opcode still reads its set, writes back corrected words, logs errors and
+waits behind a recall of its line like any other request.
+
+A request to a line whose recall has been acknowledged by every slice, but
+whose RECALL_DONE has not yet been sent, does not wait in the replay queue and
+carries no ``replayed`` flag. Its response still leaves after the
+RECALL_DONE.
 
 3.3 Buffer release
 ------------------
@@ -283,7 +297,9 @@ or resource. Where the order is free, it says so.
 
 Requests to one line take effect in the directory in the order in which they
 were accepted, and their responses leave in that order. A release lookup takes
-its place in that order at the cycle in which the walker issues it.
+its place in that order at the cycle in which the walker puts it into the
+request queue of the ingress. In that cycle ``ha_req_ready`` is low, so
+during a walk the two sources alternate.
 
 No request to a line proceeds while a recall of that line is outstanding. A
 request that meets such a recall waits in the replay queue and is decided
@@ -321,7 +337,8 @@ response port is ready.
 4.4 Tracker
 -----------
 
-The tracker holds up to 32 outstanding recalls, one entry per line. A second
+The tracker holds up to 40 outstanding recalls (``TRACKER_ENTRIES``), one
+entry per line. A second
 recall of a line whose entry still exists reuses that entry. When the tracker
 has no entry to spare the block stops accepting requests and releases until an
 entry is freed. It never deadlocks while the link returns acknowledgements.
@@ -330,8 +347,10 @@ entry is freed. It never deadlocks while the link returns acknowledgements.
 ----------------------------------
 
 The replay queue holds 64 waiting requests. When it is full, or when every
-tracker entry but one has waiting requests, ``ha_req_ready`` falls until a
-waiting request is decided. A full response buffer also stops acceptance.
+tracker entry but one has waiting requests, new lookups are held in the
+two-entry request queue of the ingress, and ``ha_req_ready`` falls once that
+queue is full, until a waiting request is decided. A full response buffer
+also stops acceptance in the same way.
 ``ha_rsp_ready`` may stay low for any number of cycles, and no response is
 lost.
 
@@ -366,9 +385,10 @@ returns the value that the register held before the reset, or zero.
 =========================
 
 A lookup accepted at a rising edge of ``clk`` is answered at most 7 cycles
-later, when it meets no recall of its line, the response port is ready, and
-no earlier lookup to its set is within 6 cycles of it. The figures are given
-below.
+later when it meets no conflict: no recall of its line, no earlier lookup to
+its set within 6 cycles, no other request queued ahead of it, no release walk
+active, no completion response waiting, and the response port ready. The
+figures are given below.
 
 =========================================  ==========  ==============================
 Figure                                     Value       Condition
@@ -433,9 +453,11 @@ The main reset clears the sources of UNCORR_LOG, CORRECTED, PROTOCOL_ERRORS
 and STATE. A status register follows its source within 32 ``clk`` cycles
 plus 8 ``ring_clk`` cycles.
 
-INJECT corrupts the words written into the directory by lookups (not by
-initialization), after the check bits are computed. The fields are given
-below.
+INJECT corrupts the words written into the directory by lookups, including
+the write-back of corrected words, but not by initialization, after the check
+bits are computed. A lookup writes its target way when it is a GPU_READ or
+GPU_WRITE, or a GPU_EVICT, CPU_WRITE or release lookup that hits. The fields
+are given below.
 
 =======  ======  ============================================================
 Bits     Name    Description
@@ -449,7 +471,8 @@ Bits     Name    Description
 The stored word is laid out as follows: bits 32:0 tag (line bits 41:9),
 bits 35:33 state (1 valid, 0 invalid, others invalid), bits 51:36 sharers,
 bits 56:52 spare (zero), bits 63:57 SEC-DED check bits over bits 56:0. A
-single inverted bit is corrected on read and counted in CORRECTED, and the
-corrected word is written back. Two inverted bits in one word make it
+single inverted bit is corrected on read and counted in CORRECTED (one count
+for each corrected word, so one lookup can add up to 8), and the corrected
+word is written back. Two inverted bits in one word make it
 uncorrectable: the way is then never a hit, a victim or overwritten until the
 next main reset, and every lookup to its set is answered UNCORRECTABLE.

@@ -1,0 +1,152 @@
+// ============================================================================
+// bis_response.sv    Response merge, slot credits and output buffer
+// ============================================================================
+
+module bis_response
+  import bis_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Pipeline response, one slot reserved at issue
+  input  logic        pipe_valid,
+  input  logic [39:0] pipe_data,
+  input  logic        issue,
+  input  logic        credit_return,
+  output logic        credit_replay,
+  output logic        credit_ingress,
+
+  // Recall completion
+  input  logic        completion_valid,
+  input  logic [13:0] completion_txn,
+  input  logic [15:0] completion_mask,
+  input  logic        completion_corrected,
+  input  logic        completion_replayed,
+  input  logic        completion_urgent,
+  input  logic        completion_urgent_q,
+  output logic        completion_grant,
+
+  // Release completion
+  input  logic        release_valid,
+  output logic        release_grant,
+
+  // Response port
+  output logic        rsp_valid,
+  output logic [39:0] rsp_data,
+  input  logic        rsp_ready,
+
+  output logic [7:0]  push_seq_q,
+  output logic [7:0]  pop_seq_q
+);
+
+  localparam int DEPTH = 16;
+
+  logic [DEPTH-1:0][39:0] buffer_q;
+  logic [3:0]             write_pointer_q;
+  logic [3:0]             read_pointer_q;
+  logic [4:0]             count_q;
+  logic [4:0]             credit_q;
+  logic                   idle_slot;
+  logic                   other_push;
+  logic [39:0]            other_data;
+  logic [3:0]             other_pointer;
+  logic [1:0]             pushes;
+  logic                   pop;
+  logic [4:0]             credit_base;
+  logic [4:0]             credit_next;
+  logic [3:0]             read_pointer_plus;
+  logic [39:0]            head_q;
+  logic [39:0]            head_after_pop;
+  logic [39:0]            head_after_hold;
+
+  // ==========================================================================
+  // Pushes
+  // ==========================================================================
+
+  // Completions have a write port of their own. They take a cycle in which
+  // the pipeline pushes nothing, so the lookups keep their latency, except a
+  // RECALL_DONE that a new lookup of the same line waits behind. That one
+  // goes at once and has the first claim on a slot, and an ingress lookup
+  // leaves a slot free for it. The claim is taken from the registered urgent
+  // flag, to keep the tracker state off the path to the SRAM read command.
+  assign idle_slot        = !pipe_valid && credit_q >= 5'd2;
+  assign completion_grant = completion_valid && credit_q != 5'd0 && (completion_urgent || idle_slot);
+  assign release_grant    = release_valid && !completion_valid && idle_slot;
+  assign other_push       = completion_grant || release_grant;
+  assign credit_replay    = credit_q > 5'(completion_urgent_q);
+  assign credit_ingress   = credit_q > 5'd1 + 5'(completion_urgent_q);
+
+  always_comb begin
+    if (completion_valid) begin
+      other_data = {2'b00, completion_replayed, completion_corrected, 1'b0, 1'b1,
+                    completion_mask, STATUS_RECALL_DONE, completion_txn};
+    end else begin
+      other_data = {6'd0, 16'd0, STATUS_RELEASE_DONE, 14'd0};
+    end
+  end
+
+  assign other_pointer = write_pointer_q + 4'(pipe_valid);
+  assign pushes        = 2'(pipe_valid) + 2'(other_push);
+
+  // The issue arrives late from the same-line check
+  assign credit_base = credit_q + 5'(pop) + 5'(credit_return) - 5'(other_push);
+  assign credit_next = issue ? credit_base - 5'd1 : credit_base;
+
+  // ==========================================================================
+  // Buffer and port
+  // ==========================================================================
+
+  assign rsp_valid         = count_q != 5'd0;
+  assign rsp_data          = head_q;
+  assign pop               = rsp_valid && rsp_ready;
+  assign read_pointer_plus = read_pointer_q + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q  <= '0;
+      count_q         <= '0;
+      credit_q        <= 5'(DEPTH);
+      push_seq_q      <= '0;
+      pop_seq_q       <= '0;
+    end else begin
+      write_pointer_q <= write_pointer_q + 4'(pushes);
+      read_pointer_q  <= pop ? read_pointer_plus : read_pointer_q;
+      count_q         <= count_q + 5'(pushes) - 5'(pop);
+      credit_q        <= credit_next;
+      push_seq_q      <= push_seq_q + 8'(pushes);
+      pop_seq_q       <= pop_seq_q + 8'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pipe_valid) begin
+      buffer_q[write_pointer_q] <= pipe_data;
+    end
+    if (other_push) begin
+      buffer_q[other_pointer] <= other_data;
+    end
+  end
+
+  // Head copy, so the port is driven straight from a register. Both next
+  // heads are ready before rsp_ready arrives, late in the cycle.
+  always_comb begin
+    head_after_pop = buffer_q[read_pointer_plus];
+    if (pipe_valid && write_pointer_q == read_pointer_plus) begin
+      head_after_pop = pipe_data;
+    end else if (other_push && other_pointer == read_pointer_plus) begin
+      head_after_pop = other_data;
+    end
+    head_after_hold = head_q;
+    if (pipe_valid && write_pointer_q == read_pointer_q) begin
+      head_after_hold = pipe_data;
+    end else if (other_push && other_pointer == read_pointer_q) begin
+      head_after_hold = other_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_q <= pop ? head_after_pop : head_after_hold;
+  end
+
+endmodule
