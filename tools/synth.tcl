@@ -1,0 +1,89 @@
+# =============================================================================
+# synth.tcl    gatesyn synthesis of bis at the SS corner
+# =============================================================================
+#
+# Usage: gatesyn tools/synth.tcl OUT_DIR FILE_LIST THREADS [TRACKER_ENTRIES]
+# Run from the repository root. Without TRACKER_ENTRIES the RTL default holds.
+
+lassign $argv out_dir file_list threads tracker_entries
+set platform $::env(PLATFORM_DIR)
+set libs     $platform/lib/NLDM
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+# The first library sets the units (ps, fF). RVT is read only for the clock
+# gate of the RTL's wrapper and for the port drivers of the constraints.
+foreach vt {LVT SLVT} {
+    read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
+        read_liberty $libs/asap7sc7p5t_[format $group $vt].lib.gz
+    }
+}
+read_liberty $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_liberty $libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $libs/fakeram_256x64.lib
+read_liberty $libs/fakeregfile_64x64.lib
+
+# -----------------------------------------------------------------------------
+# Cell choice
+# -----------------------------------------------------------------------------
+
+# Flops must have a scan twin (DFFHQN to SDFH), so the Q-output and
+# falling-edge flops are barred. Scan flops and clock gates come only from
+# the layout's swap and from the RTL's wrappers. FAx1 is barred because its
+# sum output, used in the SEC-DED parity trees, took 250 ps at SS.
+set dont_use {
+    *x1p*_ASAP7*  *xp*_ASAP7*
+    *_ASAP7_75t_R
+    DFFHQx4_*     DFFLQ*        DHL*  DLL*
+    SDF*          ICG*
+    FAx1_*        HAxp5_*
+}
+set_dont_use $dont_use
+unset_dont_use ICGx1_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Registers
+# -----------------------------------------------------------------------------
+
+# Registers stay as the RTL names them, so the sign-off structure check and
+# the equivalence proof can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+set sources {}
+set list [open $file_list]
+foreach line [split [read $list] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
+    if {![file exists $line]} { set line [file join [file dirname $file_list] $line] }
+    lappend sources $line
+}
+close $list
+
+set parameters {}
+if {$tracker_entries ne ""} { lappend parameters -G TRACKER_ENTRIES=$tracker_entries }
+read_slang -top bis {*}$parameters {*}$sources
+link_design bis
+
+read_sdc -read_dir /opt/signoff constraints/bis_flow.sdc
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+set_thread_count $threads
+synthesize -effort medium -stages $out_dir/stages
+
+write_netlist $out_dir/bis.v
+report_cell_usage      > $out_dir/cells.rpt
+report_design_area     > $out_dir/area.rpt
+report_checks -path_count 20 > $out_dir/timing.rpt
+report_wns             > $out_dir/wns.rpt
