@@ -1,0 +1,10 @@
+# =============================================================================
+# bis_flow.sdc    Layout constraints of bis, scan enable free
+# =============================================================================
+
+source constraints/bis_main.sdc
+
+# scan_en is left free so that the layout repairs hold on the shift paths.
+# It switches only between shift and functional operation, at the shift
+# clock, so its paths are bounded to one shift period, not the main one.
+set_max_delay 10000.0 -from [get_ports scan_en]
