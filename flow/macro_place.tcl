@@ -1,0 +1,54 @@
+# =============================================================================
+# macro_place.tcl    Directory band and queue SRAMs of bis
+# =============================================================================
+
+# The band holds eight way pairs, four on each side of the spine. In a pair
+# the bank 0 SRAM is mirrored so that its pins face the bank 1 SRAM across
+# the way channel, and pairs abut back to back.
+set band_lx [snap [expr {$core_lx + ($core_width - $band_length) / 2}] 0.054]
+set band_ly [expr {$core_ly + $south_band_height}]
+set band_uy [expr {$band_ly + $sram_band_height}]
+
+set dir_srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $dir_sram_master} continue
+    if {![regexp {u_dir_b(\d+)_w(\d+)} [$inst getName] -> bank way]} {
+        utl::error FLW 10 "directory SRAM [$inst getName] has no bank and way in its name"
+    }
+    set pair_lx [expr {$band_lx + $way * $pair_width + ($way >= 4 ? $spine_width : 0)}]
+    if {$bank == 0} {
+        place_macro -macro_name [$inst getName] -location [list $pair_lx $band_ly] -orientation MY
+    } else {
+        set sram_lx [expr {$pair_lx + $sram_width + $way_channel_width}]
+        place_macro -macro_name [$inst getName] -location [list $sram_lx $band_ly] -orientation R0
+    }
+    lappend dir_srams $inst
+}
+if {[llength $dir_srams] != 16} {
+    utl::error FLW 11 "expected 16 directory SRAMs, found [llength $dir_srams]"
+}
+
+# Queue SRAMs stand upright on the band, either side of the centre, with
+# their pins facing the pipeline logic under the home-agent pins.
+set centre_x [expr {$core_lx + $core_width / 2}]
+set queue_master [[ord::get_db] findMaster $queue_sram_master]
+set queue_width  [expr {double([$queue_master getWidth]) / $dbu}]
+set queue_srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $queue_sram_master} continue
+    if {[string match *replay* [$inst getName]]} {
+        set x [snap [expr {$centre_x - $queue_sram_offset - $queue_width}] 0.054]
+        place_macro -macro_name [$inst getName] -location [list $x $band_uy] -orientation MY
+    } else {
+        set x [snap [expr {$centre_x + $queue_sram_offset}] 0.054]
+        place_macro -macro_name [$inst getName] -location [list $x $band_uy] -orientation R0
+    }
+    lappend queue_srams $inst
+}
+if {[llength $queue_srams] != 2} {
+    utl::error FLW 12 "expected 2 queue SRAMs, found [llength $queue_srams]"
+}
+
+foreach inst [concat $dir_srams $queue_srams] {
+    $inst setPlacementStatus FIRM
+}

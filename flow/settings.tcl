@@ -1,0 +1,100 @@
+# =============================================================================
+# settings.tcl    Flow settings of bis, by stage
+# =============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+set tech_lef    $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs   [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                      $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs  [list $platform_dir/lef/fakeram_256x64.lef \
+                      $platform_dir/lef/fakeregfile_64x64.lef]
+
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt].lib.gz
+    }
+}
+lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x64.lib
+lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+
+# The platform bars the narrow (xp) cells for congestion. RVT is read only
+# for the RTL's clock gate and the port drivers of the constraints, and
+# FAx1 stays barred as in synthesis.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQ* ICG* SDF* FAx1_*}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set site_name          asap7sc7p5t
+set core_utilization   0.54
+set core_aspect        4.0
+set core_margin        2.16
+# Empty sizes the core from the netlist; {width height} in um freezes it.
+set core_size          {}
+
+set south_band_height  12.96
+set sram_band_height   42.0
+set north_band_min     30.0
+set way_channel_width  7.56
+set spine_width        10.26
+
+set dir_sram_master    fakeram_256x64
+set queue_sram_master  fakeregfile_64x64
+set queue_sram_offset  54.0
+
+set macro_halo         0.54
+set tap_master         TAPCELL_ASAP7_75t_L
+set tap_distance       25.0
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set north_pin_span       150.0
+set south_pin_span       100.0
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set pdn_m5 {width 0.12  spacing 0.072 pitch 10.8 offset 2.7}
+set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set pdn_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
+set pdn_m8 {width 1.6   spacing 1.0   pitch 10.8 offset 2.7}
+set pdn_m9 {width 1.6   spacing 1.0   pitch 10.8 offset 2.7}
+set pdn_sram_m5 {width 0.12 spacing 0.072 pitch 2.4 offset 0.6}
+set pdn_sram_halo 0.2
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_chains_main 8
+set scan_chains_ring 1
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Synchronizer flops stay out of the chains.
+set scan_exclude {*_sync.* *u_reset_sync_*}
+
+# -----------------------------------------------------------------------------
+# Placement and routing
+# -----------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set place_density   0.62
+set way_capture_register raw_q
+set way_region_type      INCLUSIVE
+set threads         8
