@@ -87,9 +87,10 @@ The two resets can be asserted together, alone, or overlapping in any order.
 1.3 Link start-up
 -----------------
 
-Both credit counters are zero after the main reset. The block counts
-``link_snp_credit`` pulses from the first cycle after the reset synchronizer
-releases, which is no later than 3 cycles after ``rst_n`` rises. It returns its
+Both credit counters are zero after the main reset. The main reset is
+released through a two-stage synchronizer, so ``link_snp_credit`` pulses
+sampled at the first two ``clk`` edges after ``rst_n`` rises are ignored, and
+every pulse from the third edge on is counted. It returns its
 8 acknowledgement credits only after the first snoop credit has arrived, as 8
 pulses on ``link_ack_credit`` in consecutive cycles. The link layer must leave
 reset no earlier than the block, and must send its initial snoop credits only
@@ -378,8 +379,9 @@ more than 8 acknowledgements in its buffer.
 A ring packet that enters while ``ring_rst_n`` is low, or in the first two
 ``ring_clk`` cycles after it rises, is lost. A write to
 INJECT that is under way when the main reset is asserted takes effect in the
-main domain after the reset. A read of a status register during a main reset
-returns the value that the register held before the reset, or zero.
+main domain after the reset. A read of a status register during a main reset,
+or within 32 ``clk`` cycles plus 8 ``ring_clk`` cycles after it ends, returns
+an unspecified value.
 
 5. Latency and throughput
 =========================

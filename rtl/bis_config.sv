@@ -131,8 +131,14 @@ module bis_config (
 
   assign status_load = status_acknowledge_main == status_request;
 
+  // The request starts from a known value, so the first transfer after a
+  // main reset carries a loaded hold register. A transfer cut by a main
+  // reset can deliver a mixed word, which the interface allows.
   always_ff @(posedge clk) begin
-    status_request <= !status_acknowledge_main;
+    if (!rst_n)
+      status_request <= 1'b0;
+    else
+      status_request <= !status_acknowledge_main;
   end
 
   always_ff @(posedge clk) begin
