@@ -36,3 +36,8 @@ EQUIVALENCE_RUN = THREADS=$(THREADS) WALL=900 tools/equivalence.sh
 # -----------------------------------------------------------------------------
 
 SIM           := poppy
+
+# Four-state runs from X, on at most 4 threads. Netlists run with the kit's
+# cell models and without their specify blocks.
+SIM_RTL        = $(SIM) sim --threads 4 --seed 1
+SIM_NETLIST    = $(SIM) sim --threads 4 --seed 1 -nospecify
