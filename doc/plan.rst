@@ -460,15 +460,20 @@ to reach a size. The first synthesis fixes the outline, which is frozen with
 the RTL. The figures are given below.
 
 =============================  ======================  ================================
-Figure                         Plan                    From the first synthesis run
+Figure                         Plan                    Synthesis at 40 entries
 =============================  ======================  ================================
-Standard cells                 20,000 to 31,000        to be filled: see the run record
-                               counted, 50,000         of the trial synthesis
+Standard cells                 20,000 to 31,000        40,062 (10,336 registers)
+                               counted, 50,000
                                targeted
-Standard-cell area (um²)       3,600 to 5,400          to be filled
-``TRACKER_ENTRIES``            32                      to be filled
-Core, width x height (um)      337 x 84 to 356 x 89    to be filled
+Standard-cell area (um²)       3,600 to 5,400          5,827
+``TRACKER_ENTRIES``            32                      40
+Core, width x height (um)      337 x 84 to 356 x 89    362.88 x 90.72
 =============================  ======================  ================================
+
+The three trial syntheses gave about 460 cells for each tracker entry, so no
+setting in the range reaches 50,000 cells. ``TRACKER_ENTRIES`` is 40, the
+nearest, and the planned size of the block is corrected to about 40,000
+cells. The run record of the trial synthesis gives the counts.
 
 8.2 Bands
 ---------
