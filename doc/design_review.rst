@@ -105,12 +105,38 @@ S5    Stale acknowledgement. One from before a    high    Integration rule: ever
 2. Findings of the protocol models
 ==================================
 
-The findings of the two protocol models, and the decisions that their writer
-had to make, are added here when the ``make model`` results land.
+Each variant below removes one rule of the plan from a model, and
+``make -C model variants`` checks that the variant fails on the named
+property. The rows give the failing case that the variant shows.
 
-====  ==========================================  ======  ========================================  ==========================
-ID    Failing case                                Sev.    Fix, or reason for none                   Covered by
-====  ==========================================  ======  ========================================  ==========================
-M1    To be added when the make model results                                                       make model
-      land.
-====  ==========================================  ======  ========================================  ==========================
+====  ============================================  ======  ========================================  ============================
+ID    Failing case                                  Sev.    Fix, or reason for none                   Covered by
+====  ============================================  ======  ========================================  ============================
+M1    A snoop sent before an earlier grant is       high    Snoops wait for earlier responses (S1).   messages_early_snoop,
+      accepted leaves a stale GPU copy                                                                model_snoop_after_response
+      (8 steps).
+M2    The replay head asks for a free replay        high    Head exempt from the replay-slot term     messages_head_needs_slot,
+      slot and the queue never drains.                      (R3).                                     pipeline_head_needs_slot,
+                                                                                                      model_replay_head_full_queue
+M3    The free test on current values frees an      high    Free test on next-state values (R5).      pipeline_free_on_current,
+      entry that a same-cycle park still needs.                                                       model_park_with_last_ack
+M4    A same-set interlock of 4 cycles reads the    high    Interlock of 6 cycles (R2).               pipeline_short_interlock,
+      directory before an earlier write lands.                                                        model_same_set_interlock
+M5    Waiter count lowered at dequeue frees an      medium  Count falls at the P4 decision (R5).      pipeline_waiters_at_dequeue,
+      entry under a lookup still in P2 to P4.                                                         model_waiter_in_flight
+M6    Without the P5 victim search one line         high    Victim search re-arms the entry (R1).     pipeline_no_victim_search,
+      holds two tracker entries.                                                                      model_victim_rearm
+M7    With 2 tracker entries nothing can park,      low     Models use 3 entries (4 for the re-arm    make model
+      since a new candidate needs 2 spare                   case), the smallest colliding size.
+      entries.
+====  ============================================  ======  ========================================  ============================
+
+The models also showed that, with the admission rule for new candidates,
+entries with waiters never exceed ``TRACKER_ENTRIES`` - 2, so the waiter cap
+of ``TRACKER_ENTRIES`` - 1 never binds. Both models assert the tighter bound,
+and the cap is kept as a second guard. With the 6-cycle interlock the
+compare against the allocation register never decides a park on its own. It
+is kept, because the one-cycle check must not depend on the interlock's
+length. The models leave out SEC-DED, link credits and the second slot of the
+bank write queue, which the testbench covers (+test=ecc, +test=credits,
++test=directed case c2).
