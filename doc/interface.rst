@@ -217,7 +217,7 @@ directory when the lookup was decided. ``victim recalled`` is set when the
 lookup evicted another line. ``corrected`` is set when a single-bit error was
 corrected in any way of the set. ``replayed`` is set when the request waited
 in the replay queue behind a recall of its line. The flags are zero for a
-release completion. An UNCORRECTABLE response carries ``hit``, ``corrected``
+release completion and for BAD_OPCODE. An UNCORRECTABLE response carries ``hit``, ``corrected``
 and ``replayed`` by their definitions and never ``victim recalled``.
 
 BAD_OPCODE takes precedence over UNCORRECTABLE. A lookup with a reserved
