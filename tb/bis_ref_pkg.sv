@@ -91,6 +91,8 @@ package bis_ref_pkg;
     bit [3:0]    op;
     bit [3:0]    slice;
     longint      accept_cycle;
+    longint      answer_cycle;
+    bit          replayed_seen;
     bit          evaluated;
     bit          floating;
     bit          resolved;
@@ -98,10 +100,8 @@ package bis_ref_pkg;
     bit [3:0]    status;
     bit [15:0]   sharers;
     bit          hit;
-    bit          hit_known;
     bit          victim;
     bit          corrected;
-    bit          corrected_known;
     int          replay_rule;
     bit          latency_checked;
     bit          grant;
@@ -144,10 +144,8 @@ package bis_ref_pkg;
     bit [3:0]  status;
     bit [15:0] sharers;
     bit        hit;
-    bit        hit_known;
     bit        victim;
     bit        corrected;
-    bit        corrected_known;
     bit        grant;
     bit        recall;
     line_t     recall_line;
@@ -239,30 +237,16 @@ package bis_ref_pkg;
       bit evict;
       bit [3:0] effective_op;
 
-      result = '{status: ST_OK, sharers: 0, hit: 0, hit_known: 1, victim: 0, corrected: 0,
-                 corrected_known: 1, grant: 0, recall: 0, recall_line: 0, recall_mask: 0,
-                 recall_kind: 0};
+      result = '{status: ST_OK, sharers: 0, hit: 0, victim: 0, corrected: 0, grant: 0, recall: 0,
+                 recall_line: 0, recall_mask: 0, recall_kind: 0};
       lookups++;
       effective_op = from_release ? OP_CPU_WRITE : op;
 
-      if (effective_op > OP_CPU_WRITE) begin
-        result.status = ST_BAD_OPCODE;
-        return result;
-      end
-
-      // uncorrectable set
-      if (set_bad(set)) begin
-        result.status = ST_UNCORRECTABLE;
-        result.hit_known = (find_way(set, tag) < 0);
-        result.corrected_known = 0;
-        if (!uncorr_log[15])
-          for (int w = WAYS - 1; w >= 0; w--)
-            if (dir[set][w].bad)
-              uncorr_log = {1'b1, 3'(w), 3'b000, 9'(set)};
-        return result;
-      end
-
-      // single-bit errors are corrected and written back
+      // errors are logged and corrected for every opcode and set
+      if (set_bad(set) && !uncorr_log[15])
+        for (int w = WAYS - 1; w >= 0; w--)
+          if (dir[set][w].bad)
+            uncorr_log = {1'b1, 3'(w), 3'b000, 9'(set)};
       for (int w = 0; w < WAYS; w++)
         if (dir[set][w].flipped) begin
           result.corrected = 1;
@@ -272,6 +256,16 @@ package bis_ref_pkg;
 
       way = find_way(set, tag);
       result.hit = (way >= 0);
+
+      if (effective_op > OP_CPU_WRITE) begin
+        result.status = ST_BAD_OPCODE;
+        return result;
+      end
+
+      if (set_bad(set)) begin
+        result.status = ST_UNCORRECTABLE;
+        return result;
+      end
 
       case (effective_op)
         OP_GPU_READ, OP_GPU_WRITE: begin
@@ -388,6 +382,7 @@ package bis_ref_pkg;
     bit        write;
     bit [3:0]  hops;
     bit        response;
+    bit        dead;
     ring_result_c result;
   endclass
 

@@ -129,6 +129,7 @@ module bis_tb;
   int        credit_max       = 8;
   longint    credit_due[$];
   longint    credit_hold_until = 0;
+  bit [2:0]  startup_credits  = 0;
   longint    first_snp_credit = -1;
   int        ack_credits      = 0;
   int        ack_pulses       = 0;
@@ -176,6 +177,7 @@ module bis_tb;
 
   // ring
   ring_item_c ring_tx[$];
+  ring_item_c ring_forced[$];
   bit         ring_in_reset   = 0;
   int         ring_epoch      = 0;
   bit [15:0]  shadow_scratch  = 0;
@@ -306,13 +308,9 @@ module bis_tb;
     entry.status = result.status;
     entry.sharers = result.sharers;
     entry.hit = result.hit;
-    entry.hit_known = result.hit_known;
     entry.victim = result.victim;
     entry.corrected = result.corrected;
-    entry.corrected_known = result.corrected_known;
     entry.grant = result.grant;
-    if (result.status == ST_BAD_OPCODE)
-      entry.replay_rule = REPLAY_NO;
     if (result.recall) begin
       recall_c rc = make_recall(result.recall_line, result.recall_mask, result.recall_kind, entry.seq);
       if (result.recall_kind == RECALL_WRITE) begin
@@ -347,9 +345,7 @@ module bis_tb;
     entry.stalls_at_accept = rsp_low_edges;
     if (state.recalls.size() != 0)
       entry.blocking = state.recalls[state.recalls.size() - 1];
-    if (request.op > OP_CPU_WRITE)
-      entry.replay_rule = REPLAY_NO;
-    else if (request.replay_rule >= 0)
+    if (request.replay_rule >= 0)
       entry.replay_rule = request.replay_rule;
     else
       entry.replay_rule = entry.floating ? REPLAY_ANY : REPLAY_NO;
@@ -522,25 +518,26 @@ module bis_tb;
       fail($sformatf("%s status %0d, expected %0d", name, status, entry.status));
     if (sharers != entry.sharers)
       fail($sformatf("%s sharers %h, expected %h", name, sharers, entry.sharers));
+    // flags zero for BAD_OPCODE, by their definitions otherwise
     if (entry.status == ST_BAD_OPCODE) begin
       if (data[39:34] != 0)
-        fail($sformatf("%s BAD_OPCODE flags %b", name, data[39:34]));
+        fail($sformatf("%s BAD_OPCODE flags %h, expected 0", name, data[39:34]));
     end else begin
-      if (entry.hit_known && hit != entry.hit)
+      if (hit != entry.hit)
         fail($sformatf("%s hit %0d, expected %0d", name, hit, entry.hit));
       if (victim != entry.victim)
         fail($sformatf("%s victim %0d, expected %0d", name, victim, entry.victim));
-      if (entry.corrected_known && corrected != entry.corrected)
+      if (corrected != entry.corrected)
         fail($sformatf("%s corrected %0d, expected %0d", name, corrected, entry.corrected));
     end
 
     // replay flag and same-line recall order
-    case (entry.replay_rule)
+    case (entry.status == ST_BAD_OPCODE ? REPLAY_NO : entry.replay_rule)
       REPLAY_NO:  if (replayed) fail($sformatf("%s replayed with no recall of its line", name));
       REPLAY_YES: if (!replayed) fail($sformatf("%s not replayed behind a recall", name));
       default: begin
         if (entry.blocking != null) begin
-          if (entry.status != ST_BAD_OPCODE && !replayed && entry.blocking.acks_sent && entry.blocking.last_ack_cycle >= entry.accept_cycle + 40 &&
+          if (!replayed && entry.blocking.acks_sent && entry.blocking.last_ack_cycle >= entry.accept_cycle + 40 &&
               entry.busy_at_accept <= 20 && entry.parked_at_accept <= 8 &&
               entry.stalls_at_accept == rsp_low_edges)
             fail($sformatf("%s not replayed though its recall lasted long after it", name));
@@ -567,6 +564,8 @@ module bis_tb;
     end
 
     entry.done = 1;
+    entry.answer_cycle = cycle;
+    entry.replayed_seen = replayed;
     void'(state.fifo.pop_front());
     by_txn.delete(int'(txn));
     resolve(entry);
@@ -625,8 +624,13 @@ module bis_tb;
       if (!rc.precede[i].done)
         fail($sformatf("%s before the response to txn %h was accepted", name, rc.precede[i].txn));
 
-    if (state.indexed && state.last_index != index)
-      state.index_changes++;
+    // a write that replays ahead of other waiters re-arms the entry they wait on
+    if (state.indexed && state.last_index != index && rc.owner != null)
+      foreach (state.fifo[i])
+        if (state.fifo[i].seq > rc.owner.seq && state.fifo[i].replay_rule == REPLAY_YES) begin
+          state.index_changes++;
+          break;
+        end
     state.indexed = 1;
     state.last_index = index;
     rc.snooped = 1;
@@ -880,15 +884,18 @@ module bis_tb;
 
     // reset and initialization
     if (reset_seen && in_reset) begin
-      if (ha_req_ready || ha_rel_ready)
-        fail("ready high while rst_n is low");
-      if (cycle - rst_fall_cycle >= 4 && (ha_rsp_valid || link_snp_valid || link_ack_credit))
-        fail("valid or credit output high while rst_n is low");
+      if (ha_req_ready || ha_rel_ready || ha_rsp_valid || link_snp_valid || link_ack_credit)
+        fail("ready, valid or credit output high while rst_n is low");
     end
+
+    // the block ignores credits and acknowledgements in reset
     if (!reset_seen || in_reset) begin
       drive_rsp_ready = (urange(0, 1) == 1);
       drive_rel_valid = 0;
       drive_req_valid = (req_cur != null);
+      drive_snp_credit = chance(30);
+      drive_ack_valid = chance(30);
+      drive_ack_data = 32'($urandom);
       return;
     end
     if (!init_done) begin
@@ -910,19 +917,23 @@ module bis_tb;
     end
 
     // snoop link
+    // Pulses sampled at the first two edges after rst_n rises are not counted,
+    // and startup_credits places pulses at the first three.
     if (link_snp_valid)
       check_snoop(link_snp_data);
-    if (link_snp_credit) begin
+    if (link_snp_credit && cycle - rst_rise_cycle >= 3) begin
       snp_credits++;
       if (first_snp_credit < 0)
         first_snp_credit = cycle;
     end
+    if (cycle - rst_rise_cycle <= 2)
+      drive_snp_credit = startup_credits[cycle - rst_rise_cycle];
     if (!link_started && cycle - rst_rise_cycle >= longint'(link_start_delay)) begin
       link_started = 1;
       for (int i = 0; i < link_depth; i++)
         credit_due.push_back(cycle + longint'(i));
     end
-    if (cycle >= credit_hold_until)
+    if (cycle >= credit_hold_until && !drive_snp_credit)
       foreach (credit_due[i])
         if (credit_due[i] <= cycle) begin
           credit_due.delete(i);
@@ -948,6 +959,10 @@ module bis_tb;
           fail("initial acknowledgement credits not in consecutive cycles");
       end
       last_ack_pulse = cycle;
+    end
+    if (!init_done && cycle - rst_rise_cycle < 200) begin
+      drive_ack_valid = chance(30);
+      drive_ack_data = 32'($urandom);
     end
     if (ack_pulses >= 8 && ack_credits > 0 && !ack_pause) begin
       ack_c ack = next_ack();
@@ -1093,6 +1108,11 @@ module bis_tb;
     ring_exp_kind[at] = 0;
     ring_exp_epoch[at] = ring_epoch;
     ring_exp_result[at] = item.result;
+    if (item.dead) begin
+      ring_exp_valid[at] = 0;
+      ring_exp_kind[at] = 2;
+      return;
+    end
     if (!item.valid)
       return;
     if (item.role == 0) begin
@@ -1128,7 +1148,10 @@ module bis_tb;
       if (ring_out_valid)
         fail("ring_out_valid high while ring_rst_n is low");
     end else if (ring_exp_valid.exists(ring_cycle) && reset_seen) begin
-      if (ring_exp_epoch[ring_cycle] == ring_epoch) begin
+      if (ring_exp_kind[ring_cycle] == 2) begin
+        if (ring_out_valid)
+          fail("flit sampled in the first two ring edges after the ring reset was not ignored");
+      end else if (ring_exp_epoch[ring_cycle] == ring_epoch) begin
         if (ring_out_valid != ring_exp_valid[ring_cycle])
           fail($sformatf("ring_out_valid %0d, expected %0d", ring_out_valid, ring_exp_valid[ring_cycle]));
         else if (ring_out_valid && ring_exp_kind[ring_cycle] == 0 &&
@@ -1157,7 +1180,9 @@ module bis_tb;
       ring_exp_result.delete(ring_cycle);
     end
 
-    if (!ring_in_reset && ring_tx.size() != 0)
+    if (ring_forced.size() != 0)
+      item = ring_forced.pop_front();
+    else if (!ring_in_reset && ring_tx.size() != 0)
       item = ring_tx.pop_front();
     else begin
       item = new();
@@ -1253,6 +1278,18 @@ module bis_tb;
       if (++waited > limit) begin
         fail($sformatf("traffic did not drain: %0d responses, %0d recalls, %0d acks outstanding",
                        by_txn.size(), recalls_live, ack_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until no more than count requests and recalls are outstanding
+  task automatic settle(int count, int limit = 5000);
+    int waited = 0;
+    while (req_queue.size() != 0 || req_cur != null || by_txn.size() > count || recalls_live > count) begin
+      @(edge_done);
+      if (++waited > limit) begin
+        fail("traffic did not settle");
         return;
       end
     end
@@ -1381,28 +1418,43 @@ module bis_tb;
     ring_tx.delete();
   endtask
 
-  // Asserted now, released exactly four ring periods later. The first packet
-  // after it is sampled on the first ring edge at which the node may take it,
-  // which is the first edge after the release while RING_DEAD_EDGES is 0.
-  localparam int RING_DEAD_EDGES = 2;
+  // A flit that the node must ignore: idle, or half of a packet that the
+  // release cuts
+  function automatic ring_item_c dead_flit(bit valid, bit header);
+    ring_item_c item = new();
+    item.valid = valid;
+    item.dead = 1;
+    item.data = header ? {1'b0, 1'b1, 4'd0, 2'b00, REG_SCRATCH} : 16'($urandom);
+    return item;
+  endfunction
 
+  // Asserted now, released exactly four ring periods later. The edges before
+  // the release and the first two after it carry one of four dead patterns:
+  // none, a packet at edges 1 and 2, the tail of a packet from the reset at
+  // edge 1, or a packet at edges 2 and 3 that delays the first header to edge 4.
   task automatic ring_reset_now(bit first_access = 1);
     realtime start = $realtime;
     ring_result_c result;
+    int pattern = first_access ? urange(0, 3) : 0;
     ring_rst_n = 1'b0;
     ring_reset_asserted();
     #0.001;
     if (ring_out_valid !== 1'b0)
       fail("ring_out_valid did not fall with ring_rst_n");
-    if (RING_DEAD_EDGES == 0)
-      wait_ring_edges(3);
-    else begin
-      #(start + 4.0 * ring_period - $realtime);
-      ring_rst_n = 1'b1;
-      wait_ring_edges(RING_DEAD_EDGES - 1);
-    end
+
+    // edge 4 after the assertion is the last one before the release
+    wait_ring_edges(2);
+    case (pattern)
+      1: ring_forced = '{dead_flit(0, 0), dead_flit(1, 1), dead_flit(1, 0)};
+      2: ring_forced = '{dead_flit(1, 1), dead_flit(1, 0), dead_flit(0, 0)};
+      3: ring_forced = '{dead_flit(0, 0), dead_flit(0, 0), dead_flit(1, 1), dead_flit(1, 0)};
+      default: ring_forced = '{dead_flit(0, 0), dead_flit(0, 0), dead_flit(0, 0)};
+    endcase
+    #(start + 4.0 * ring_period - $realtime);
+    ring_rst_n = 1'b1;
     ring_epoch++;
     ring_in_reset = 0;
+
     if (first_access) begin
       ring_item_c header = new();
       ring_item_c payload = new();
@@ -1418,12 +1470,6 @@ module bis_tb;
       payload.result = result;
       ring_tx.push_front(payload);
       ring_tx.push_front(header);
-    end
-    if (RING_DEAD_EDGES == 0) begin
-      #(start + 4.0 * ring_period - $realtime);
-      ring_rst_n = 1'b1;
-    end
-    if (first_access) begin
       ring_wait(result);
       if (result.lost)
         fail("first ring packet after the ring reset lost");
@@ -1444,11 +1490,13 @@ module bis_tb;
     rst_n = 1'b0;
     main_reset_asserted();
     #0.001;
-    if (ha_req_ready !== 1'b0 || ha_rel_ready !== 1'b0)
-      fail("ready outputs did not fall with rst_n");
+    if (ha_req_ready !== 1'b0 || ha_rel_ready !== 1'b0 || ha_rsp_valid !== 1'b0 || link_snp_valid !== 1'b0 ||
+        link_ack_credit !== 1'b0)
+      fail("ready, valid or credit output did not fall with rst_n");
     #(4.0 * period_ns - 0.001);
     rst_n = 1'b1;
     rst_rise_cycle = cycle;
+    link_snp_credit = startup_credits[0];
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1704,6 +1752,18 @@ module bis_tb;
     wait_release_done();
     drain();
 
+    // The walker adds the carry into bits 41:21 from a register, so walks
+    // cross a 2^21-line boundary after each number of steps from 0 to 5.
+    for (int offset = 0; offset < 6; offset++) begin
+      line_t boundary = line_t'({21'($urandom), 21'd0});
+      install(boundary, 16'h0101 << offset);
+      install(line_t'(boundary + line_t'(1)), 16'h0010);
+      install(line_t'(boundary - line_t'(1)), 16'h2000);
+      send_release(line_t'(boundary - line_t'(offset + 1)), 22'(offset + 3));
+      wait_release_done();
+      drain();
+    end
+
     // a walker lookup that parks behind a recall of its line
     for (int i = 100; i < 600; i++)
       if (model.present(line_t'(base + line_t'(i)))) begin
@@ -1759,6 +1819,7 @@ module bis_tb;
     line_t     line;
     line_t     other;
     line_t     bad_lines[$];
+    line_t     pair_lines[$];
     int        set;
 
     set_link(16, 1, 6, 2, 10);
@@ -1806,7 +1867,7 @@ module bis_tb;
       lookup(line, OP_GPU_READ, 4'd5);
       set_inject(2'd0, 0, 0);
       bad_lines.push_back(line);
-      lookup(line, OP_CPU_READ, 0);
+      lookup(line, (i % 2) ? 4'(urange(5, 15)) : OP_CPU_READ, 0);
       lookup(make_line(tag + 33'd4, set), OP_GPU_READ, 4'd1);
       lookup(line, OP_CPU_WRITE, 0);
       lookup(make_line(tag + 33'd3, set), OP_CPU_WRITE, 0);
@@ -1814,6 +1875,32 @@ module bis_tb;
       lookup(line, OP_GPU_READ, 4'd6);
       check_register_after_crossing(REG_UNCORR_LOG, model.uncorr_log, 16'hFFFF);
     end
+
+    // Bit A and bit B one field bit apart, in both orders, so that a stuck
+    // field bit would leave a single error
+    for (int k = 0; k < 6; k++)
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        bit [5:0] bit_b = 6'($urandom);
+        bit_b[k] = 1'(polarity);
+        line = make_line(tag, 140 + 2 * k + polarity);
+        set_inject(2'd2, bit_b ^ (6'd1 << k), bit_b);
+        lookup(line, OP_GPU_READ, 4'(k));
+        pair_lines.push_back(line);
+      end
+    set_inject(2'd0, 0, 0);
+    foreach (pair_lines[i])
+      lookup(pair_lines[i], OP_CPU_READ, 0);
+
+    // a reserved opcode corrects and writes back like any lookup
+    line = make_line(tag + 33'd5, 160);
+    install(line, 16'h0003);
+    set_inject(2'd1, 6'(urange(0, 63)), 6'(urange(0, 63)));
+    lookup(line, OP_GPU_READ, 4'd2);
+    set_inject(2'd0, 0, 0);
+    lookup(line, 4'(urange(5, 15)), 4'(urange(0, 15)));
+    lookup(line, OP_CPU_READ, 0);
+    lookup(bad_lines[1], 4'(urange(5, 15)), 4'(urange(0, 15)));
+    check_register_after_crossing(REG_CORRECTED, 16'(model.corrected_count), 16'hFFFF);
 
     // a walk over a set that cannot be read recalls nothing there
     install(line_t'(bad_lines[0] + line_t'(1)), 16'h8001);
@@ -1835,27 +1922,52 @@ module bis_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Run: a full replay queue
+  // Tracker entry placement
   // ---------------------------------------------------------------------------
 
-  task automatic test_replay_full();
-    line_t     line = line_t'(42'h3FF_FFFF_FFFF);
-    request_c  waiters[$];
-    request_c  followers[$];
+  // Entries are taken lowest first, so recalls held on count filler lines put
+  // the next recall into entry count. Filler lines sit in sets 100 to 139.
+  line_t     filler_lines[$];
+  request_c  filler_writes[$];
+
+  task automatic hold_fillers(int count);
+    request_c request;
+    if (filler_lines.size() == 0)
+      for (int i = 0; i < ENTRIES; i++)
+        filler_lines.push_back(make_line(33'({$urandom, $urandom}), 100 + i));
+    filler_writes.delete();
+    for (int i = 0; i < count; i++) begin
+      get_line(filler_lines[i]).ack_hold = 1;
+      send(make_request(filler_lines[i], OP_GPU_READ, 4'(i)));
+    end
+    for (int i = 0; i < count; i++) begin
+      request = make_request(filler_lines[i], OP_CPU_WRITE, 0);
+      filler_writes.push_back(request);
+      send(request);
+    end
+  endtask
+
+  task automatic release_fillers();
+    foreach (filler_writes[i])
+      get_line(filler_writes[i].line).ack_hold = 0;
+    foreach (filler_writes[i])
+      wait_done(filler_writes[i]);
+    filler_writes.delete();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: a full replay queue on every tracker entry
+  // ---------------------------------------------------------------------------
+
+  // 64 waiters with every opcode, some with all-ones fields
+  task automatic park_waiters(line_t line, ref request_c waiters[$]);
     request_c  request;
     bit [15:0] requested = 0;
     bit [3:0]  op;
     bit [3:0]  slice;
-    int        waited;
+    int        waited = 0;
 
-    set_link(16, 1, 4, 2, 6);
-    start_run();
-    install(line, 16'h8082);
-    get_line(line).ack_hold = 1;
-    send(make_request(line, OP_CPU_WRITE, 0));
-    wait_snooped(line);
-
-    // 64 waiters with every opcode, some with all-ones fields
+    waiters.delete();
     for (int i = 0; i < 64; i++) begin
       op = pick_op(30, 10, 12, 15, 20, 13);
       slice = 4'(urange(0, 15));
@@ -1884,15 +1996,19 @@ module bis_tb;
       waiters.push_back(request);
       send(request);
     end
-    waited = 0;
     while (!waiters[63].accepted && waited < 2000) begin
       wait_edges(1);
       waited++;
     end
     if (!waiters[63].accepted)
       fail("64 waiting requests not accepted");
+  endtask
 
-    // with the queue full, requests to other lines wait in the ingress
+  // With the queue full, exactly two requests to other lines enter the ingress
+  task automatic check_replay_full(ref request_c followers[$]);
+    request_c request;
+    int       taken = 0;
+    wait_edges(4);
     for (int i = 0; i < 4; i++) begin
       request = make_request(make_line(33'(i + 5), 300 + i), OP_GPU_READ, 4'(i));
       followers.push_back(request);
@@ -1901,10 +2017,17 @@ module bis_tb;
     wait_edges(200);
     if (ha_req_ready)
       fail("ha_req_ready high with the replay queue full");
-    foreach (followers[i])
+    foreach (followers[i]) begin
+      if (followers[i].accepted)
+        taken++;
       if (followers[i].accepted && followers[i].entry.done)
         fail("request answered while the replay queue was full");
+    end
+    if (taken != 2)
+      fail($sformatf("%0d requests entered the ingress behind a full replay queue, expected 2", taken));
+  endtask
 
+  task automatic finish_waiters(line_t line, ref request_c waiters[$], ref request_c followers[$]);
     get_line(line).ack_hold = 0;
     foreach (waiters[i])
       wait_done(waiters[i]);
@@ -1913,6 +2036,72 @@ module bis_tb;
     drain();
     if (get_line(line).index_changes != 0)
       fail("recalls of one line with waiters used more than one tracker entry");
+  endtask
+
+  task automatic start_waiter_line(line_t line);
+    line_c state = get_line(line);
+    state.indexed = 0;
+    state.index_changes = 0;
+    state.ack_hold = 1;
+  endtask
+
+  task automatic test_replay_full();
+    line_t     line = line_t'(42'h3FF_FFFF_FFFF);
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    int        set = 460;
+    line_t     victim = make_line(tag, set);
+    line_t     fresh = make_line(tag + 33'd8, set);
+    request_c  waiters[$];
+    request_c  followers[$];
+    request_c  request;
+    request_c  second;
+
+    set_link(16, 1, 4, 2, 6);
+    start_run();
+
+    // a write recall placed in each entry but the last
+    for (int entry = 0; entry < ENTRIES - 1; entry++) begin
+      install(line, 16'h8082);
+      hold_fillers(entry);
+      start_waiter_line(line);
+      send(make_request(line, OP_CPU_WRITE, 0));
+      wait_snooped(line);
+      release_fillers();
+      park_waiters(line, waiters);
+      followers.delete();
+      if (entry == 0 || entry == ENTRIES - 2)
+        check_replay_full(followers);
+      finish_waiters(line, waiters, followers);
+    end
+
+    // The last entry is taken only by a replayed lookup. With all but two
+    // entries held, a miss evicts the victim and two reads of it park. The
+    // first replays, evicts the fresh line and puts that recall into the last
+    // entry, while the second keeps the victim's entry busy.
+    install(victim, 16'h0001);
+    for (int w = 1; w < WAYS; w++)
+      install(make_line(tag + 33'(w), set), 16'h0006);
+    hold_fillers(ENTRIES - 2);
+    get_line(victim).ack_hold = 1;
+    start_waiter_line(fresh);
+    send(make_request(fresh, OP_GPU_READ, 4'd2));
+    request = make_request(victim, OP_GPU_READ, 4'd3);
+    request.replay_rule = REPLAY_YES;
+    send(request);
+    second = make_request(victim, OP_GPU_READ, 4'd4);
+    second.replay_rule = REPLAY_YES;
+    send(second);
+    wait_snooped(victim);
+    wait_edges(20);
+    get_line(victim).ack_hold = 0;
+    wait_done(request);
+    wait_snooped(fresh);
+    check_register_after_crossing(REG_STATE, 16'(ENTRIES), 16'h003F);
+    park_waiters(fresh, waiters);
+    release_fillers();
+    wait_done(second);
+    followers.delete();
+    finish_waiters(fresh, waiters, followers);
     finish_run();
   endtask
 
@@ -1935,8 +2124,9 @@ module bis_tb;
     request_c  request;
     int        set;
 
-    set_link(40, 1, 4, 2, 6);
+    set_link(1, 1, 4, 2, 6);
     start_run();
+    unsnooped_entries();
     for (int i = 0; i < ENTRIES - 1; i++) begin
       set = 64 + 2 * i;
       victims.push_back(make_line(tag, set));
@@ -2004,7 +2194,128 @@ module bis_tb;
     foreach (followers[i])
       wait_done(followers[i]);
     drain();
+    urgent_completions();
     finish_run();
+  endtask
+
+  // With one snoop credit after the reset, recalls fill all but one entry and
+  // only the first of them is snooped. Acknowledgements to every other index
+  // and slice are protocol errors, the busy entries included. Two more writes
+  // then find no entry to spare.
+  task automatic unsnooped_entries();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    line_t     lines[$];
+    request_c  writes[$];
+    request_c  request;
+    bit [5:0]  first_index;
+    bit [15:0] first_mask;
+    int        waited = 0;
+
+    for (int i = 0; i < ENTRIES + 1; i++) begin
+      lines.push_back(make_line(tag, 300 + i));
+      send(make_request(lines[i], OP_GPU_READ, 4'(i)));
+      send(make_request(lines[i], OP_GPU_READ, 4'(i + 5)));
+    end
+    drain();
+    // no credit comes back until the sweep ends
+    foreach (lines[i])
+      get_line(lines[i]).ack_hold = 1;
+    credit_hold_until = cycle + 1000000;
+    for (int i = 0; i < ENTRIES - 1; i++) begin
+      request = make_request(lines[i], OP_CPU_WRITE, 0);
+      writes.push_back(request);
+      send(request);
+      if (i == 0)
+        wait_snooped(lines[0]);
+    end
+    first_index = get_line(lines[0]).last_index;
+    first_mask = get_line(lines[0]).recalls[0].mask;
+    while (!writes[ENTRIES - 2].accepted && waited < 2000) begin
+      wait_edges(1);
+      waited++;
+    end
+    wait_edges(50);
+    check_register_after_crossing(REG_STATE, 16'h8000 | 16'(ENTRIES - 1), 16'hBF3F);
+
+    // every index and slice that no snoop asked for
+    for (int index = 0; index < 64; index++)
+      for (int slice = 0; slice < SLICES; slice++)
+        if (!(index == first_index && first_mask[slice]))
+          queue_bad_ack(6'(index), 4'(slice));
+    waited = 0;
+    while (ack_queue.size() > popcount16(first_mask) && waited < 5000) begin
+      wait_edges(1);
+      waited++;
+    end
+    wait_edges(20);
+    check_register_after_crossing(REG_PROTOCOL_ERRORS, 16'(protocol_errors_expected), 16'hFFFF);
+
+    // no entry to spare
+    for (int i = ENTRIES - 1; i < ENTRIES + 1; i++) begin
+      request = make_request(lines[i], OP_CPU_WRITE, 0);
+      writes.push_back(request);
+      send(request);
+    end
+    wait_edges(200);
+
+    // the link grows to one credit for each entry
+    credit_hold_until = cycle;
+    for (int i = 1; i < ENTRIES; i++)
+      credit_due.push_back(cycle + longint'(i));
+    foreach (lines[i])
+      get_line(lines[i]).ack_hold = 0;
+    foreach (writes[i])
+      wait_done(writes[i]);
+    drain();
+  endtask
+
+  // A read of a line whose recall is acknowledged but whose RECALL_DONE is
+  // still held back by a stream of lookups goes ahead without parking, and the
+  // RECALL_DONE must leave before its response. The last acknowledgement
+  // arrives once the stream's responses fill every cycle. The recall is placed
+  // in each entry that a new write can take.
+  task automatic urgent_completions();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    line_t     line = make_line(tag, 228);
+    request_c  write;
+    request_c  stream[$];
+    request_c  request;
+    longint    start;
+
+    for (int entry = 0; entry < ENTRIES - 1; entry++) begin
+      install(line, 16'h0010 << (entry % 4));
+      hold_fillers(entry);
+      get_line(line).ack_hold = 1;
+      write = make_request(line, OP_CPU_WRITE, 0);
+      send(write);
+      wait_snooped(line);
+      release_fillers();
+      settle(1);
+
+      // lookups to other sets, one a cycle
+      start = cycle + 10;
+      stream.delete();
+      for (int i = 0; i < 40; i++) begin
+        if (i == 28) begin
+          request = make_request(line, OP_CPU_READ, 0);
+          request.replay_rule = REPLAY_NO;
+        end else
+          request = make_request(make_line(33'({$urandom, $urandom}), 200 + i), OP_CPU_READ, 0);
+        request.not_before = start + longint'(i);
+        stream.push_back(request);
+        send(request);
+      end
+      foreach (ack_queue[i])
+        if (ack_queue[i].recall != null) begin
+          if (ack_queue[i].recall.line == line)
+            ack_queue[i].due = start + 12;
+        end
+      get_line(line).ack_hold = 0;
+      wait_done(write);
+      foreach (stream[i])
+        wait_done(stream[i]);
+      drain();
+    end
   endtask
 
   task automatic check_register_after_crossing(bit [7:0] address, bit [15:0] expected, bit [15:0] mask);
@@ -2033,6 +2344,7 @@ module bis_tb;
     if (main)
       gen_mode = GEN_OFF;
     link_start_delay = (urange(0, 3) == 0) ? 3 : urange(4, 350);
+    startup_credits = 3'($urandom);
     ring_hold = ring;
     case (order)
       0: fork
@@ -2261,6 +2573,67 @@ module bis_tb;
     drain();
   endtask
 
+  // The victim way's sharers in the snoop mask: each way in turn is the only
+  // way with eight sharers against nine, once with each half of the slices
+  task automatic directed_victim_masks();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    int        set = 450;
+    bit [15:0] halves[8] = '{16'h00FF, 16'hFF00, 16'h0F0F, 16'hF0F0, 16'h3333, 16'hCCCC, 16'h5555, 16'hAAAA};
+    line_t     lines[WAYS];
+    int        extra[WAYS];
+    line_t     incoming;
+    bit [15:0] mask;
+    int        first;
+
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = make_line(tag + 33'(w), set);
+      for (int s = 0; s < SLICES; s++)
+        if (!halves[w][s])
+          extra[w] = s;
+      for (int s = 0; s < SLICES; s++)
+        if (halves[w][s] || s == extra[w])
+          send(make_request(lines[w], OP_GPU_READ, 4'(s)));
+    end
+
+    for (int t = 0; t < WAYS; t++) begin
+      send(make_request(lines[t], OP_GPU_EVICT, 4'(extra[t])));
+      for (int round = 0; round < 2; round++) begin
+        mask = round ? halves[t] : ~halves[t];
+        incoming = make_line(tag + 33'(8 + 2 * t + round), set);
+        for (int s = 0; s < SLICES; s++)
+          if (mask[s])
+            send(make_request(incoming, OP_GPU_READ, 4'(s)));
+      end
+      lines[t] = incoming;
+      for (int s = 0; s < SLICES; s++)
+        if (!halves[t][s])
+          extra[t] = s;
+      send(make_request(lines[t], OP_GPU_READ, 4'(extra[t])));
+    end
+    drain();
+  endtask
+
+  // A way with all 16 sharers is never the victim while another has fewer
+  task automatic directed_full_counts();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    int        set = 451;
+    line_t     lines[WAYS];
+    line_t     incoming;
+
+    for (int w = 0; w < WAYS; w++) begin
+      lines[w] = make_line(tag + 33'(w), set);
+      send(make_request(lines[w], OP_GPU_READ, 4'd0));
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      for (int s = 1; s < SLICES; s++)
+        send(make_request(lines[w], OP_GPU_READ, 4'(s)));
+      incoming = make_line(tag + 33'(8 + w), set);
+      send(make_request(incoming, OP_GPU_READ, 4'd0));
+      lines[(w + 1) % WAYS] = incoming;
+    end
+    drain();
+  endtask
+
   // Same set back to back from the ingress, same and different lines
   task automatic directed_same_set();
     bit [32:0] tag = 33'({$urandom, $urandom});
@@ -2466,12 +2839,298 @@ module bis_tb;
     drain();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Counterexamples of the protocol models
+  // ---------------------------------------------------------------------------
+
+  // Each case keeps the set and bank of its description in its own tags,
+  // except where a set is moved so that the cases stay apart.
+  line_t     case_lines[9];
+
+  task automatic set_ack_delay(int low, int high);
+    ack_min = low;
+    ack_max = high;
+  endtask
+
+  task automatic wait_acknowledged(line_t line, int limit = 5000);
+    line_c   state = get_line(line);
+    recall_c rc;
+    int      waited = 0;
+    if (state.recalls.size() == 0) begin
+      fail($sformatf("no recall of line %h to wait for", line));
+      return;
+    end
+    rc = state.recalls[0];
+    while (!rc.acks_sent) begin
+      @(edge_done);
+      if (++waited > limit) begin
+        fail($sformatf("recall of line %h not acknowledged", line));
+        return;
+      end
+    end
+  endtask
+
+  // model_park_with_last_ack.txt: the last acknowledgement of A0 swept
+  // across the cycle in which a read of A0 parks on its entry
+  task automatic model_park_with_last_ack();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    request_c  request;
+    longint    start;
+    bit [1:0]  seen = 0;
+
+    set_ack_delay(20, 20);
+    for (int k = 0; k < 9; k++)
+      case_lines[k] = make_line(tag + 33'(k), 4);
+    for (int k = 0; k < 8; k++)
+      send(make_request(case_lines[k], OP_GPU_READ, 4'd0));
+    drain();
+    for (int offset = -6; offset <= 4; offset++) begin
+      get_line(case_lines[0]).ack_hold = 1;
+      send(make_request(case_lines[8], OP_GPU_READ, 4'd0));
+      wait_snooped(case_lines[0]);
+      wait_edges(4);
+      start = cycle;
+      request = make_request(case_lines[0], OP_GPU_READ, 4'd0);
+      request.not_before = start + 9;
+      foreach (ack_queue[i])
+        if (ack_queue[i].recall != null) begin
+          if (ack_queue[i].recall.line == case_lines[0])
+            ack_queue[i].due = start + 9 + longint'(offset);
+        end
+      get_line(case_lines[0]).ack_hold = 0;
+      send(request);
+      wait_done(request);
+      seen[request.entry.replayed_seen] = 1;
+      drain();
+    end
+    if (seen != 2'b11)
+      fail("the last acknowledgement never met the park in the same cycle");
+    set_ack_delay(2, 10);
+  endtask
+
+  // model_replay_head_full_queue.txt: 64 requests parked behind a release
+  // recall drain from the head, with lookups held in the ingress
+  task automatic model_replay_head_full_queue();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    line_t     line = make_line(tag, 12);
+    request_c  waiters[$];
+    request_c  held[$];
+    request_c  request;
+    int        waited = 0;
+
+    lookup(line, OP_GPU_READ, 4'd1);
+    get_line(line).ack_hold = 1;
+    send_release(line, 1);
+    wait_snooped(line);
+    for (int i = 0; i < 64; i++) begin
+      request = make_request(line, chance(60) ? OP_GPU_READ : OP_CPU_READ, 4'(urange(0, 3)));
+      request.replay_rule = REPLAY_YES;
+      waiters.push_back(request);
+      send(request);
+    end
+    while (!waiters[63].accepted && waited < 2000) begin
+      wait_edges(1);
+      waited++;
+    end
+    wait_edges(4);
+    held.push_back(make_request(make_line(tag, 14), OP_GPU_READ, 4'd0));
+    held.push_back(make_request(make_line(tag, 16), OP_GPU_READ, 4'd0));
+    foreach (held[i])
+      send(held[i]);
+    wait_edges(100);
+    if (ha_req_ready)
+      fail("ha_req_ready high with 64 requests parked");
+    get_line(line).ack_hold = 0;
+    foreach (waiters[i])
+      wait_done(waiters[i]);
+    wait_release_done();
+    foreach (held[i])
+      wait_done(held[i]);
+    drain();
+    check_register_after_crossing(REG_STATE, 16'h8000, 16'h803F);
+  endtask
+
+  // model_same_set_interlock.txt: a second lookup to the set at each distance
+  // from the first sees its install
+  task automatic model_same_set_interlock();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    request_c  first;
+    request_c  second;
+    request_c  third;
+    longint    start;
+    line_t     line;
+
+    for (int round = 0; round < 2; round++)
+      for (int distance = 1; distance <= 9; distance++) begin
+        line = make_line(tag + 33'(10 * round + distance), 20);
+        drain();
+        wait_edges(10);
+        start = cycle + 2;
+        first = make_request(line, OP_GPU_READ, 4'd0);
+        first.not_before = start;
+        second = make_request(line, OP_GPU_READ, 4'd1);
+        second.not_before = start + longint'(distance);
+        third = make_request(line, OP_CPU_READ, 0);
+        third.not_before = start + longint'(distance + 12);
+        send(first);
+        if (round == 1) begin
+          request_c other = make_request(make_line(tag + 33'(30 + distance), 24), OP_GPU_READ, 4'd2);
+          other.not_before = start + 5;
+          send(other);
+        end
+        send(second);
+        send(third);
+        wait_done(third);
+        if (second.entry.answer_cycle - first.entry.answer_cycle < 7)
+          fail($sformatf("same-set lookups %0d cycles apart answered %0d cycles apart", distance,
+                         second.entry.answer_cycle - first.entry.answer_cycle));
+      end
+    drain();
+  endtask
+
+  // model_snoop_after_response.txt: the snoop of a write waits for the held
+  // response that granted the line
+  task automatic model_snoop_after_response();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    int        holds[5] = '{0, 1, 2, 8, 60};
+    request_c  grant;
+    request_c  write;
+    line_t     line;
+
+    set_ack_delay(3, 3);
+    foreach (holds[i]) begin
+      line = make_line(tag + 33'(i), 28);
+      drain();
+      rsp_force = 0;
+      grant = make_request(line, OP_GPU_READ, 4'd1);
+      write = make_request(line, OP_CPU_WRITE, 0);
+      send(grant);
+      send(write);
+      send_wait(write);
+      wait_edges(holds[i]);
+      rsp_force = -1;
+      wait_done(grant);
+      wait_done(write);
+    end
+    drain();
+    set_ack_delay(2, 10);
+  endtask
+
+  // model_victim_rearm.txt: a re-installed line is evicted while a waiter
+  // remains on its draining entry, which the new recall must re-arm
+  task automatic model_victim_rearm();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    int        set = 60;
+    line_t     x0 = make_line(tag, set);
+    line_t     x1 = make_line(tag + 33'd1, set);
+    request_c  requests[$];
+    bit [5:0]  first_index;
+    bit [15:0] state_value;
+
+    for (int k = 1; k < WAYS; k++) begin
+      send(make_request(make_line(tag + 33'(k + 1), set), OP_GPU_READ, 4'd2));
+      send(make_request(make_line(tag + 33'(k + 1), set), OP_GPU_READ, 4'd3));
+    end
+    drain();
+    lookup(x0, OP_GPU_READ, 4'd1);
+    get_line(x0).ack_hold = 1;
+    get_line(x1).ack_hold = 1;
+    lookup(x1, OP_GPU_READ, 4'd0);
+    wait_snooped(x0);
+    first_index = get_line(x0).last_index;
+
+    requests.push_back(make_request(x0, OP_GPU_READ, 4'd0));
+    requests.push_back(make_request(x1, OP_CPU_WRITE, 0));
+    requests.push_back(make_request(x1, OP_GPU_READ, 4'd0));
+    requests.push_back(make_request(x0, OP_GPU_READ, 4'd0));
+    foreach (requests[i])
+      if (i != 1) begin
+        requests[i].defer = 1;
+        requests[i].replay_rule = REPLAY_YES;
+      end
+    send(requests[0]);
+    send(requests[1]);
+    wait_snooped(x1);
+    send(requests[2]);
+    send_wait(requests[3]);
+    wait_edges(30);
+
+    // step 7, then step 8 with the recall of x0 held again
+    get_line(x0).ack_hold = 0;
+    wait_acknowledged(x0);
+    decide_deferred(requests[0]);
+    wait_done(requests[0]);
+    get_line(x0).ack_hold = 1;
+    get_line(x1).ack_hold = 0;
+    wait_acknowledged(x1);
+    decide_deferred(requests[2]);
+    wait_done(requests[1]);
+    wait_snooped(x0);
+    if (get_line(x0).last_index != first_index)
+      fail("recall of a re-installed line with a waiter did not re-arm its entry");
+    wait_crossing();
+    ring_read(REG_STATE, state_value);
+    if (state_value[5:0] > 2)
+      fail($sformatf("STATE shows %0d busy entries with two recalls", state_value[5:0]));
+
+    // step 10
+    wait_edges(20);
+    get_line(x0).ack_hold = 0;
+    wait_acknowledged(x0);
+    decide_deferred(requests[3]);
+    foreach (requests[i])
+      wait_done(requests[i]);
+    drain();
+  endtask
+
+  // model_waiter_in_flight.txt: a write allocates a recall in the cycle after
+  // the last waiter of an entry starts to replay
+  task automatic model_waiter_in_flight();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    line_t     other = make_line(tag, 10);
+    request_c  waiter;
+    request_c  write;
+    longint    start;
+
+    set_ack_delay(20, 20);
+    lookup(other, OP_GPU_READ, 4'd2);
+    get_line(case_lines[0]).ack_hold = 1;
+    send(make_request(case_lines[8], OP_GPU_READ, 4'd0));
+    wait_snooped(case_lines[0]);
+    waiter = make_request(case_lines[0], OP_GPU_READ, 4'd1);
+    waiter.replay_rule = REPLAY_YES;
+    send_wait(waiter);
+    wait_edges(10);
+    start = cycle;
+    foreach (ack_queue[i])
+      if (ack_queue[i].recall != null) begin
+        if (ack_queue[i].recall.line == case_lines[0])
+          ack_queue[i].due = start;
+      end
+    get_line(case_lines[0]).ack_hold = 0;
+    write = make_request(other, OP_CPU_WRITE, 0);
+    write.not_before = start + 1;
+    send(write);
+    wait_done(waiter);
+    wait_done(write);
+    drain();
+    set_ack_delay(2, 10);
+  endtask
+
   task automatic test_directed();
     set_link(16, 1, 6, 2, 10);
     start_run();
     directed_ring();
+    model_park_with_last_ack();
+    model_waiter_in_flight();
+    model_replay_head_full_queue();
+    model_same_set_interlock();
+    model_snoop_after_response();
+    model_victim_rearm();
     directed_opcodes();
     directed_victims();
+    directed_victim_masks();
+    directed_full_counts();
     directed_same_set();
     directed_r1();
     directed_r5();
@@ -2491,14 +3150,18 @@ module bis_tb;
     request_c  request;
 
     // the link layer starts long after the block
+    // pulses at the first two edges after rst_n rises are not counted
     set_link(16, 1, 10, 1, 30);
     link_start_delay = 700;
+    startup_credits = 3'b011;
     fork
       main_reset_pulse();
       ring_reset_pulse(-1.0, 0);
     join
     while (!init_done)
       wait_edges(1);
+    startup_credits = 0;
+    check_register_after_crossing(REG_STATE, 16'h8000, 16'hBF3F);
     for (int i = 0; i < 6; i++)
       install(make_line(tag, 10 + i), 16'h0003 << i);
     for (int i = 0; i < 3; i++) begin
@@ -2533,6 +3196,20 @@ module bis_tb;
     gen_mode = GEN_OFF;
     drain();
 
+    // a pulse at the third edge is counted and releases the acknowledgement credits
+    startup_credits = 3'b111;
+    link_start_delay = 600;
+    main_reset_pulse();
+    while (!init_done)
+      wait_edges(1);
+    startup_credits = 0;
+    check_register_after_crossing(REG_STATE, 16'h8100, 16'hBF3F);
+    if (ack_pulses != 8)
+      fail($sformatf("%0d acknowledgement credits after the first snoop credit, expected 8", ack_pulses));
+    install(make_line(tag + 33'd1, 10), 16'h0007);
+    lookup(make_line(tag + 33'd1, 10), OP_CPU_WRITE, 0);
+    wait_link_up(2000);
+
     // the credit count in STATE saturates at 63
     for (int i = 0; i < 100; i++)
       credit_due.push_back(cycle + longint'(i));
@@ -2565,6 +3242,14 @@ module bis_tb;
     model = new();
     for (int s = 0; s < SETS; s++)
       set_last_accept[s] = -100;
+
+    // Both resets fall together just after power-up, ahead of either clock,
+    // and stay low until the run releases them.
+    #0.01;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    main_reset_asserted();
+    ring_reset_asserted();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
