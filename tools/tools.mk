@@ -6,6 +6,7 @@ THREADS       ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
+PYTHON_EXE    ?= /opt/eda/bin/python3
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -22,6 +23,8 @@ SYNTH_SDC_MISS = SDC-002
 
 PNR           := laypnr
 PNR_RUN        = $(PNR) -exit -no_splash -threads $(THREADS)
+# Steps of the flow that need the router's own commands.
+export FLOW_HOOKS := tools/hooks
 # OpenSTA's words for an object that a constraint names and the design lacks.
 PNR_SDC_MISS   = STA-[0-9]+\] .*(not found|does nothing)
 
