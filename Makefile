@@ -20,9 +20,15 @@ TRACKER_ENTRIES ?=
 RTL_FILES       := $(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f 2>/dev/null | awk 'NF {print $$1}' | \
                      while read f; do if [ -f "$$f" ]; then echo "$$f"; else echo "rtl/$$f"; fi; done)
 SDC_FILES       := $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS    := $(wildcard flow/*.tcl)
+# Scripts that every stage reads, and those of floorplan and placement
+FLOW_COMMON     := flow/settings.tcl flow/load.tcl
+FLOORPLAN_TCL   := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/tapcell.tcl \
+                   flow/pdn.tcl flow/scan_swap.tcl
+PLACE_TCL       := flow/place.tcl flow/way_regions.tcl flow/scan_stitch.tcl
 
-.PHONY: synth floorplan place report check-floorplan check-floorplan-faults equivalence early ci-flow image clean-flow
+.PHONY: synth floorplan place cts cts-repair grt route antenna fill final gds eco report check-floorplan \
+        check-floorplan-faults equivalence early ci-flow image clean-flow clock-report layout-figures \
+        check-scripts-faults image-routed
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -45,17 +51,134 @@ $(SYNTH_DIR)/bis.v: rtl/files.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 
 floorplan: $(FLOW)/2_floorplan.def
 
-$(FLOW)/2_floorplan.def: $(SYNTH_DIR)/bis.v $(FLOW_SCRIPTS) $(SDC_FILES)
+$(FLOW)/2_floorplan.def: $(SYNTH_DIR)/bis.v $(FLOW_COMMON) $(FLOORPLAN_TCL) $(SDC_FILES)
 	FLOW_NETLIST=$< FLOW_SDC=constraints/bis_flow.sdc FLOW_OUT=$(FLOW) \
 	  $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW)/2_floorplan.log
 	! grep -E '$(PNR_SDC_MISS)' $(FLOW)/2_floorplan.log
 
 place: $(FLOW)/3_place.def
 
-$(FLOW)/3_place.def: $(FLOW)/2_floorplan.def
+$(FLOW)/3_place.def: $(FLOW)/2_floorplan.def $(PLACE_TCL)
 	FLOW_DB=$(FLOW)/2_floorplan.odb FLOW_SDC=constraints/bis_flow.sdc FLOW_OUT=$(FLOW) \
 	  $(PNR_RUN) flow/place.tcl 2>&1 | tee $(FLOW)/3_place.log
 	! grep -E '$(PNR_SDC_MISS)' $(FLOW)/3_place.log
+
+# -----------------------------------------------------------------------------
+# Clock tree to GDS
+# -----------------------------------------------------------------------------
+
+# Stages after placement time the slow and the fast corner together, and
+# from the repair on, the port budgets follow the built tree.
+ROUTE_RUN = FLOW_CORNERS=1 FLOW_SDC=constraints/bis_flow.sdc FLOW_OUT=$(FLOW)
+TREE_RUN  = $(ROUTE_RUN) FLOW_TREE_BUILT=1
+
+define pnr_stage
+	$(1) FLOW_DB=$(2) $(PNR_RUN) $(3) 2>&1 | tee $(4)
+	! grep -E '$(PNR_SDC_MISS)' $(4)
+endef
+
+cts: $(FLOW)/4_1_cts.def
+cts-repair: $(FLOW)/4_cts.def
+grt: $(FLOW)/5_1_grt.def
+route: $(FLOW)/5_2_route.def
+antenna: $(FLOW)/5_3_antenna.def
+fill: $(FLOW)/6_1_fill.def
+final: $(FLOW)/6_final.def
+gds: $(FLOW)/6_final.gds
+
+$(FLOW)/4_1_cts.def: $(FLOW)/3_place.def flow/cts.tcl flow/clock_sram.tcl flow/sram_lead.tcl flow/scan_reorder.tcl
+	$(call pnr_stage,$(ROUTE_RUN),$(FLOW)/3_place.odb,flow/cts.tcl,$(FLOW)/4_1_cts.log)
+
+$(FLOW)/4_cts.def: $(FLOW)/4_1_cts.def flow/cts_repair.tcl
+	$(call pnr_stage,$(TREE_RUN),$(FLOW)/4_1_cts.odb,flow/cts_repair.tcl,$(FLOW)/4_cts.log)
+
+$(FLOW)/5_1_grt.def: $(FLOW)/4_cts.def flow/grt.tcl flow/sram_lead.tcl
+	$(call pnr_stage,$(TREE_RUN),$(FLOW)/4_cts.odb,flow/grt.tcl,$(FLOW)/5_1_grt.log)
+
+$(FLOW)/5_2_route.def: $(FLOW)/5_1_grt.def flow/droute.tcl
+	$(call pnr_stage,$(TREE_RUN),$(FLOW)/5_1_grt.odb,flow/droute.tcl,$(FLOW)/5_2_route.log)
+
+$(FLOW)/5_3_antenna.def: $(FLOW)/5_2_route.def flow/antenna.tcl
+	$(call pnr_stage,$(TREE_RUN),$(FLOW)/5_2_route.odb,flow/antenna.tcl,$(FLOW)/5_3_antenna.log)
+
+$(FLOW)/6_1_fill.def: $(FLOW)/5_3_antenna.def flow/fill.tcl
+	$(call pnr_stage,$(TREE_RUN),$(FLOW)/5_3_antenna.odb,flow/fill.tcl,$(FLOW)/6_1_fill.log)
+
+# The ECO stage runs on every build and changes nothing on a clean layout.
+$(FLOW)/6_2_eco.def: $(FLOW)/6_1_fill.def flow/eco.tcl
+	$(call pnr_stage,$(TREE_RUN),$(FLOW)/6_1_fill.odb,flow/eco.tcl,$(FLOW)/6_2_eco.log)
+
+eco: $(FLOW)/6_2_eco.def
+
+$(FLOW)/6_final.def: $(FLOW)/6_2_eco.def flow/final.tcl
+	$(call pnr_stage,$(TREE_RUN),$(FLOW)/6_2_eco.odb,flow/final.tcl,$(FLOW)/6_final.log)
+
+# The fakeram views ship no layout, so their cells stay empty in the GDS.
+GDS_ALLOW_EMPTY := fake.*
+GDS_LEFS         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS        = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ bis "$(GDS_LEFS)" "$(GDS_CELLS)" '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(FLOW)/6_final_gds.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS := $(FLOW)/views
+
+.PHONY: views
+views: $(VIEWS)/bis.gds
+
+# Liberty for SS and FF in a session each, SDC for each mode.
+$(VIEWS)/bis.gds: $(FLOW)/6_final.gds flow/views.tcl $(SDC_FILES)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for view in slow:func fast:func slow:shift; do \
+	  VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} VIEW_DIR=$(VIEWS) FLOW_DB=$(FLOW)/6_final.odb \
+	    FLOW_SPEF=$(FLOW)/6_final.spef $(PNR_RUN) flow/views.tcl > $(VIEWS)/$${view/:/_}.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW)/6_final.v $(VIEWS)/bis.v
+	cp $(FLOW)/6_final.spef $(VIEWS)/bis.spef
+	cp $(FLOW)/6_final.gds $@
+
+# -----------------------------------------------------------------------------
+# Own measurements of the routed layout
+# -----------------------------------------------------------------------------
+
+# Insertion and skew at SS and FF, and the hand-off clock report.
+clock-report: $(FLOW)/6_final.def
+	mkdir -p $(REPORTS)
+	scripts/clock_report.sh $< $(FLOW)/6_final.spef $(REPORTS)/clock_report.txt
+
+layout-figures: $(FLOW)/6_final.def
+	mkdir -p $(REPORTS)
+	for script in hold_buffers vt_share utilization; do \
+	  FLOW_DEF=$< openroad -exit -no_init -no_splash scripts/$$script.tcl 2>&1 | tee $(REPORTS)/$$script.log || exit 1; \
+	done
+
+# Each measurement must reject a layout that breaks its limit.
+check-scripts-faults: $(FLOW)/6_final.def
+	mkdir -p $(REPORTS)
+	FLOW_DEF=$< FAULT_DIR=$(FLOW)/faults openroad -exit -no_init -no_splash tests/cases/layout_faults.tcl
+	! FLOW_DEF=$(FLOW)/faults/hold.def openroad -exit -no_init -no_splash scripts/hold_buffers.tcl \
+	  > $(REPORTS)/hold_buffers_faults.log 2>&1
+	grep -q "FAIL hold buffers take" $(REPORTS)/hold_buffers_faults.log
+	! FLOW_DEF=$(FLOW)/faults/slvt.def openroad -exit -no_init -no_splash scripts/vt_share.tcl \
+	  > $(REPORTS)/vt_share_faults.log 2>&1
+	grep -q "FAIL SLVT is" $(REPORTS)/vt_share_faults.log
+	! FLOW_DEF=$(FLOW)/faults/rows.def openroad -exit -no_init -no_splash scripts/utilization.tcl \
+	  > $(REPORTS)/utilization_faults.log 2>&1
+	grep -q "has no core rows" $(REPORTS)/utilization_faults.log
+	! scripts/clock_report.sh $(FLOW)/faults/sram_clock.def $(FLOW)/6_final.spef $(REPORTS)/clock_report_faults.txt \
+	  > $(REPORTS)/clock_report_faults.log 2>&1
+	grep -q "FAIL SRAM pin .* has no clock arrival" $(REPORTS)/clock_report_faults.log
 
 # -----------------------------------------------------------------------------
 # Placed timing, one report folder a mode
@@ -122,6 +245,14 @@ image: $(FLOW)/3_place.def
 	FLOW_DEF=$< FLOW_IMAGE=doc/images/bis_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/image.tcl
 
+# The routed picture is cut to 256 colours by Debian's pngquant to stay
+# under 300 KB.
+image-routed: $(FLOW)/6_final.def
+	mkdir -p doc/images
+	FLOW_DEF=$< FLOW_IMAGE=$(FLOW)/bis_routed.png FLOW_IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/image.tcl
+	pngquant --quality=40-80 --speed 1 --force --output doc/images/bis_routed.png $(FLOW)/bis_routed.png
+
 # -----------------------------------------------------------------------------
 # Model, bench and sign-off
 # -----------------------------------------------------------------------------
@@ -149,10 +280,24 @@ reset-four-state:
 reset-four-state-netlist: $(SYNTH_DIR)/bis.v
 	SIM_NETLIST="$(SIM_NETLIST)" scripts/reset_four_state.sh netlist=$<
 
+# CI shifts the placed netlist; the sign-off target shifts the final one,
+# whose chains were restitched after the clock tree.
+SCAN_NETLIST ?= $(FLOW)/3_place.v
+
 scan-shift: $(FLOW)/3_place.def
-	SIM_NETLIST="$(SIM_NETLIST)" scripts/scan_shift.sh $(FLOW)/3_place.v
+	SIM_NETLIST="$(SIM_NETLIST)" scripts/scan_shift.sh $(SCAN_NETLIST)
 
 sim-checks: reset-four-state reset-four-state-netlist scan-shift
+
+# -----------------------------------------------------------------------------
+# Sign-off: every result from the checkout to GDS, then every check
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff: gds views clock-report layout-figures check-scripts-faults
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	$(MAKE) reset-four-state reset-four-state-netlist
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -169,4 +314,4 @@ ci:
 # -----------------------------------------------------------------------------
 
 clean-flow:
-	rm -rf $(FLOW)/synth $(FLOW)/2_* $(FLOW)/3_* $(REPORTS) $(FLOW)/equivalence
+	rm -rf $(FLOW)/synth $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/4_* $(FLOW)/5_* $(FLOW)/6_* $(REPORTS) $(FLOW)/equivalence

@@ -6,8 +6,12 @@
 # Drivers and loads
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The hand-off timing views leave the drivers out, because a timing model
+# would count the clock driver into every arc.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 
 # The link outputs cross a channel to the link layer.
 set_load 5.0  [all_outputs]

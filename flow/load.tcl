@@ -4,7 +4,15 @@
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib $slow_libs { read_liberty $lib }
+
+# Stages after the clock tree time the slow and the fast corner together.
+if {[info exists ::env(FLOW_CORNERS)]} {
+    define_corners slow fast
+    foreach lib $slow_libs { read_liberty -corner slow $lib }
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
+} else {
+    foreach lib $slow_libs { read_liberty $lib }
+}
 
 if {[info exists ::env(FLOW_NETLIST)]} {
     read_verilog $::env(FLOW_NETLIST)
@@ -13,7 +21,12 @@ if {[info exists ::env(FLOW_NETLIST)]} {
     read_db $::env(FLOW_DB)
 }
 
+# The port budgets follow the tree once it is built.
+if {[info exists ::env(FLOW_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_thread_count $threads
+flow_hook post_load

@@ -17,7 +17,12 @@ source flow/way_regions.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 source flow/scan_stitch.tcl
 
-# The stitched SI nets and the scan_en tree go in by the incremental pass.
+# Every switching port gets its own buffer, so that no port pin drives or
+# loads logic directly.
+buffer_ports -inputs -outputs
+
+# The stitched SI nets, the port buffers and the scan_en tree go in by the
+# incremental pass.
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design

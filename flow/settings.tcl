@@ -4,6 +4,13 @@
 
 set platform_dir $::env(PLATFORM_DIR)
 
+# Steps that only the router's own commands can do stand in hook files.
+proc flow_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
@@ -26,6 +33,9 @@ lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x64.lib
 lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+
+# The SRAM views are typical only, so the fast corner reads the same ones.
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
 
 # The platform bars the narrow (xp) cells for congestion. RVT is read only
 # for the RTL's clock gate and the port drivers of the constraints, and
@@ -70,9 +80,13 @@ set south_pin_span       100.0
 # Power grid
 # -----------------------------------------------------------------------------
 
-set pdn_m5 {width 0.12  spacing 0.072 pitch 10.8 offset 2.7}
-set pdn_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
-set pdn_m7 {width 0.544 spacing 0.128 pitch 21.6 offset 5.4}
+# The rails reach the mesh through single-cut stacks at each M5 strap. At a
+# 10.8 um pitch the router's static estimate read 5.8% of drop in the dense
+# middle of the strip, so M5 and M6 stand twice as dense and twice as wide
+# and M7 twice as dense (1.9%).
+set pdn_m5 {width 0.216 spacing 0.072 pitch 5.4  offset 2.7}
+set pdn_m6 {width 0.544 spacing 0.096 pitch 5.4  offset 2.7}
+set pdn_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 5.4}
 set pdn_m8 {width 1.6   spacing 1.0   pitch 10.8 offset 2.7}
 set pdn_m9 {width 1.6   spacing 1.0   pitch 10.8 offset 2.7}
 set pdn_sram_m5 {width 0.12 spacing 0.072 pitch 2.4 offset 0.6}
@@ -98,3 +112,39 @@ set place_density   0.62
 set way_capture_register raw_q
 set way_region_type      INCLUSIVE
 set threads         8
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_root_cell    BUFx24_ASAP7_75t_L
+set clock_sram_cell    BUFx16f_ASAP7_75t_L
+set clock_sram_sizes   {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_tree_cells   {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer   M5
+set clock_max_skew     30.0
+# The SRAM clock pins lead the mean flop arrival by this much at SS.
+set sram_clock_lead    40.0
+set sram_attach_radius 30.0
+set sram_lead_window   5.0
+set hold_margin        5.0
+# The delay cells fall under the platform's bar on narrow cells. Hold repair
+# alone may use them, since a plain buffer gives about 8 ps at FF.
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+
+set min_routing_layer  M2
+set max_routing_layer  M7
+set route_adjustment   0.25
+# Each threshold flavour has its own implant, so each gets its own fillers.
+# Decap cells take the wide gaps, as in the platform's flow, which keeps the
+# instance count down.
+set fill_cells         {}
+foreach vt {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

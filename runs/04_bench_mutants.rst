@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. 03_bench_mutants.rst    Mutation runs and the bench changes they caused
+.. 04_bench_mutants.rst    Mutation runs and the bench changes they caused
 .. ===========================================================================
 
 ==============================
-Run 03: bench against mutants
+Run 04: bench against mutants
 ==============================
 
 1. First mutation run

@@ -6,11 +6,14 @@
 Runs of bis
 ============
 
-Each run below went through the stage named, at the SS corner with ideal
-clocks. Slack is that of the functional mode. Area is the standard-cell
-area at synthesis, or the placed cell area at the end of global placement,
-and overflow is that of global placement.
-Routing has not been reached, so no DRC count exists yet.
+Each run below went through the stage named. Up to placement, figures are
+at the SS corner with ideal clocks, area is the standard-cell area at
+synthesis or the placed cell area, and overflow is that of global
+placement. From the clock tree on, slack is the worst of SS and FF with
+the tree propagated, on extracted wires once routed, area is the cell area
+without fill, taps and macros, overflow is that of global routing in
+tracks, and DRC is the router's count on the final layout. Slack is that of
+the functional mode, or of the layout constraints from the clock tree on.
 
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 Run    Change                                  Stage       WNS (ps)   TNS (ps)    Hold      Overflow   DRC    Area (um2)
@@ -24,7 +27,16 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 02     32 entries, scan_en bounded             placement   +32.4      0           +13.3     0.096      n/a    6,108
 02     40 entries                              placement   +18.9      0           +12.6     0.096      n/a    6,738
 02     RTL default of 40, clean CI run         placement   -6.1       -6.1        +11.9     0.095      n/a    6,822
+03     own trunk, trees under the taps         clock tree  +5.1       0           -257.3    n/a        n/a    n/a
+03     tree from the port, chains by place     final       +124.2     0           +5.5      0          0      7,717
+03     chains by leaf, port buffers kept       final       +130.3     0           +8.7      0          0      7,442
+03     SRAM lead trimmed on global routes      final       +120.2     0           +6.7      0          0      7,467
+03     M5 to M7 straps denser for IR drop      final       +88.1      0           +4.5      0          0      7,500
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
 figures of run 01 came from an earlier RTL revision than those of run 02.
+The own trunk of run 03 stopped at the clock tree with 412 ps of skew, and
+its hold repair ran into the buffer limit. Sign-off read +137 ps of setup
+and +8 ps of hold on the third routed layout of run 03, +111 ps and
++5.4 ps on the fourth, and +116 ps and +3.7 ps on the last, which passed.

@@ -1,0 +1,45 @@
+# =============================================================================
+# layout_faults.tcl    Routed bis with measurement faults injected
+# =============================================================================
+#
+# Usage: FLOW_DEF=final.def FAULT_DIR=dir openroad -exit layout_faults.tcl
+# Writes one layout a fault; each measurement script must reject its own.
+
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $::env(FLOW_DEF)
+set block [ord::get_db_block]
+set fault_dir $::env(FAULT_DIR)
+file mkdir $fault_dir
+
+set logic {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $name] || [[$inst getMaster] isBlock]} continue
+    lappend logic $inst
+}
+
+# A fifth of the logic renamed as hold buffers
+set count 0
+foreach inst [lrange $logic 0 [expr {[llength $logic] / 5}]] {
+    $inst rename hold[incr count 1000000]
+}
+write_def $fault_dir/hold.def
+
+# A third of the logic on SLVT twins
+foreach inst [lrange $logic 0 [expr {[llength $logic] / 3}]] {
+    regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin
+    set master [[ord::get_db] findMaster $twin]
+    if {$master ne "NULL"} { $inst swapMaster $master }
+}
+write_def $fault_dir/slvt.def
+
+# One SRAM clock pin cut off its buffer
+set sram [$block findInst u_dir_b0_w3.u_macro]
+[$sram findITerm clk] disconnect
+write_def $fault_dir/sram_clock.def
+
+# No rows
+foreach row [$block getRows] { odb::dbRow_destroy $row }
+write_def $fault_dir/rows.def
