@@ -289,6 +289,11 @@ scan-shift: $(FLOW)/3_place.def
 
 sim-checks: reset-four-state reset-four-state-netlist scan-shift
 
+# The README's picture is the routed one at 900 pixels and 64 colours.
+.PHONY: readme-image
+readme-image: doc/images/bis_routed.png
+	convert $< -resize 900x -colors 64 doc/images/bis_routed_small.png
+
 # -----------------------------------------------------------------------------
 # Sign-off: every result from the checkout to GDS, then every check
 # -----------------------------------------------------------------------------

@@ -462,18 +462,19 @@ the RTL. The figures are given below.
 =============================  ======================  ================================
 Figure                         Plan                    Synthesis at 40 entries
 =============================  ======================  ================================
-Standard cells                 20,000 to 31,000        40,062 (10,336 registers)
+Standard cells                 20,000 to 31,000        38,774 (10,336 registers)
                                counted, 50,000
                                targeted
-Standard-cell area (um²)       3,600 to 5,400          5,827
+Standard-cell area (um²)       3,600 to 5,400          5,765
 ``TRACKER_ENTRIES``            32                      40
-Core, width x height (um)      337 x 84 to 356 x 89    362.88 x 90.72
+Core, width x height (um)      337 x 84 to 356 x 89    362.02 x 90.72
 =============================  ======================  ================================
 
 The three trial syntheses gave about 460 cells for each tracker entry, so no
 setting in the range reaches 50,000 cells. ``TRACKER_ENTRIES`` is 40, the
-nearest, and the planned size of the block is corrected to about 40,000
-cells. The run record of the trial synthesis gives the counts.
+nearest, and the planned size of the block is corrected to about 39,000
+cells. The run record of the trial synthesis gives the counts, and the
+figures above are those of the synthesis that was signed off.
 
 8.2 Bands
 ---------
@@ -544,12 +545,20 @@ script places tap cells in every row segment.
 9. Clock tree
 =============
 
-The clock enters at mid-north and runs on a horizontal trunk in the north
-band, just above the SRAM band. The trunk drops a tap at the top of each
-channel, which drives both SRAM clock pins of the pair and the channel's
-flops, and a tap at the spine for the south band. The north-band logic is
-fed by a local tree from the trunk. The SRAM clock pins carry no internal
+The clock enters at mid-north. The register tree is built whole from the
+``clk`` pin with a skew bound of 30 ps, so its root levels form the trunk
+along the north edge of the SRAM band. The SRAM clock pins are taken off the
+clock net before the tree is built. Each way pair then gets one buffer at the
+top of its channel, which drives both SRAM clock pins of the pair, and each
+queue SRAM gets one beside its pins. These buffers hang on tree nets that
+reach the pin through no clock gate. The SRAM clock pins carry no internal
 latency in their model, so each pin is its own clock point.
+
+A hand-built trunk with a tap at each channel and at the spine was tried
+first. The tree builder does not balance the branches of the 44 clock gates
+against the taps, and each of the four write-slot gates drives 529 flops
+spread over the whole strip, so that tree had 412 ps of skew. The run record
+of the clock tree gives the figures.
 
 Each SRAM input needs 50 ps of hold (est.). The SRAM clock pins are therefore
 driven about 40 ps ahead of the mean flop arrival at SS, which also gives the
@@ -566,7 +575,10 @@ Flops about their mean                      ±20 ps      ±12 ps
 Skew over flops and SRAM pins (cap 80 ps)   70 ps       41 ps
 ==========================================  ==========  ===========
 
-Insertion delay stays within 350 ps at every corner.
+Insertion delay stays within 350 ps at every corner. The lead is trimmed by
+sizing the last SRAM clock buffer and adding series buffers, once on the
+placement estimate and again on the first global routes, because the long
+root nets are priced differently before they are routed.
 
 A hold check at an SRAM input at FF needs 50 x 1.10 - 23 + 8 = 40 ps (est.)
 between the launching flop's clock and the data at the pin. A DFFHQNx1 gives
@@ -664,7 +676,11 @@ drop is planned for the mesh and half for the via stacks and the M1 and M2
 rails below it. Over each SRAM, M5 straps reach the macro's M4 supply pins.
 The densest via arrays sit at the queue SRAMs, which draw the most power per
 area. The strap pitches are set in the power-grid script and checked by the
-static IR run.
+static IR run. The first grid, with M5 and M6 straps every 10.8 um, read 5.8%
+in the router's own estimate, so M5 and M6 were widened and set at 5.4 um and
+M7 at 10.8 um. Sign-off of the routed block then read 63.6 mW on the
+workload and a static drop of 0.99% on VDD and 0.96% on VSS (est., since the
+SRAM power comes from their typical views).
 
 12. Scan and test
 =================
