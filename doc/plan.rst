@@ -761,3 +761,7 @@ Sign-off is a whole run of the sign-off command with the specification's
 limits, together with the project's scripts for what it does not measure:
 skew and insertion over flops and SRAM clock pins at SS and FF, hold-buffer
 area, scan shift through every chain and the four-state reset check.
+The SLVT share and the utilization are measured by the project's scripts as
+well. The block is one flat level with no hardened partition, so no flat
+timing across a hierarchy is needed, and the sign-off command's own timing of
+the flat layout is the block's timing.
