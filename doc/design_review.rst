@@ -43,9 +43,9 @@ R5    An entry was freed when its last waiter     medium  The waiter count falls
       so an eviction could take it first. A park          uses next-state values, with a park in    each rule), +test=directed
       in the cycle of the last acknowledgement            the same cycle counted.                   (both orders)
       left a waiter on a freed entry.
-R6    A 64-bit request and a 6-bit index do not   medium  The word holds the request without its    +test=replay_full,
-      fit a 64-bit replay word.                           line (29 bits), and the line is read      +test=random at
-                                                          from the entry, which keeps it while it   TRACKER_ENTRIES 24 and 40
+R6    A 64-bit request and a 6-bit index do not   medium  The word holds the request without its    +test=replay_full (all-ones
+      fit a 64-bit replay word.                           line (29 bits), and the line is read      fields), elaboration at 24,
+                                                          from the entry, which keeps it while it   32 and 40 entries in CI
                                                           has waiters.
 R7    After a main reset the SRAMs hold           high    A 256-cycle clear runs before the ports   +test=reset_main,
       arbitrary words, so the first lookups               are ready, ready is gated by the reset    +test=reset_ring,
@@ -84,8 +84,8 @@ S1    Recall overtakes its grant. A response is   high    A snoop waits until ev
       reaches the slice before the fill.                  the slice before any later snoop of its   rule)
                                                           line.
 S2    Deferred write meets the next write. Bank   high    Two write command registers per bank, in  +test=directed (case c2),
-      0 is read at edges 2, 3 and 7, so two               order. Reads are refused while a write    make model (bis_pipeline)
-      writes want edge 8.                                 of the bank is past due, and writes land
+      0 is read at edges 2, 3 and 7, so two               order. Reads are refused while a write    (the models never reach the
+      writes want edge 8.                                 of the bank is past due, and writes land  second slot)
                                                           by r + 6.
 S3    Rotated queue SRAMs. R90 cannot be built    high    Only R0, MX, MY and R180 are used. Both   floorplan check in CI
       in a FinFET kit, and an upright queue SRAM          queue SRAMs stand upright in a north      (macro orientation)
