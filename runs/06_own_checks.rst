@@ -2,9 +2,9 @@
 .. 06_own_checks.rst    The project's own checks and their failing inputs
 .. ===========================================================================
 
-==============================
+===============================
 Run 06: own checks on bad input
-==============================
+===============================
 
 Each check that the project writes was run once on an input that breaks
 it, and failed. The table below gives the input and what the check printed.
