@@ -85,3 +85,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lookup_rate_pct"
 min    = 100.0
+
+# Outline, fixed at RTL freeze: die 366.34 x 95.04 um, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 34816.0
+max    = 34817.0
