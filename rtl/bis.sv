@@ -40,6 +40,12 @@ module bis
   output logic [8:0]  scan_out
 );
 
+  // The tracker index is 6 bits and the snoop queue holds one snoop per
+  // entry, so sizes outside the specified range stop elaboration.
+  if (TRACKER_ENTRIES < 24 || TRACKER_ENTRIES > 40) begin : gen_entries_range
+    $fatal(1, "TRACKER_ENTRIES is %0d, outside the range 24 to 40", TRACKER_ENTRIES);
+  end
+
   // ==========================================================================
   // Signals
   // ==========================================================================

@@ -5,7 +5,8 @@
 #
 # Usage: scripts/elaborate_range.sh [-f FILE_LIST] [ENTRIES ...]
 # Without arguments the RTL of rtl/files.f is linted at TRACKER_ENTRIES 24,
-# 32 and 40. Every Verilator warning of the default set counts as an error.
+# 32 and 40, which must pass, and at 23 and 41, which the RTL's range check
+# must stop. Every Verilator warning of the default set counts as an error.
 
 set -u
 
@@ -18,7 +19,7 @@ if [ "${1:-}" = "-f" ]; then
 fi
 
 if [ $# -eq 0 ]; then
-  set -- 24 32 40
+  set -- 24 32 40 !23 !41
 fi
 
 # ----------------------------------------------------------------------------
@@ -51,20 +52,37 @@ fi
 passed=0
 failed=0
 
-for entries in "$@"; do
+for size in "$@"; do
+  entries=${size#!}
+  expected=pass
+  if [ "$size" != "$entries" ]; then
+    expected=fail
+  fi
+
+  log=$(mktemp)
   if verilator --lint-only --timing --timescale 1ns/1ps --quiet \
        -Wno-SPECIFYIGN \
        --top-module bis \
        -GTRACKER_ENTRIES="$entries" \
        -f "$file_list" \
        $macro_models \
-       -v "$cell_models"; then
-    echo "PASS TRACKER_ENTRIES=$entries"
+       -v "$cell_models" > "$log" 2>&1; then
+    outcome=pass
+  elif grep -q "USERFATAL.*TRACKER_ENTRIES is $entries, outside" "$log"; then
+    outcome=fail
+  else
+    outcome=error
+  fi
+
+  if [ "$outcome" = "$expected" ]; then
+    echo "PASS TRACKER_ENTRIES=$entries elaboration ${outcome}ed as expected"
     passed=$((passed + 1))
   else
-    echo "FAIL TRACKER_ENTRIES=$entries"
+    cat "$log"
+    echo "FAIL TRACKER_ENTRIES=$entries expected $expected, got $outcome"
     failed=$((failed + 1))
   fi
+  rm -f "$log"
 done
 
 echo "$passed passed, $failed failed"
