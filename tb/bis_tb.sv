@@ -157,7 +157,9 @@ module bis_tb;
   release_c  rel_queue[$];
   release_c  rel_cur;
   release_c  rel_active;
+  release_c  rel_finishing[$];
   bit        rel_done_seen    = 0;
+  bit        rel_early        = 0;
   int        next_release_id  = 1;
 
   // traffic generator
@@ -328,7 +330,7 @@ module bis_tb;
 
     quiet = unresolved_total == 0 && cycle - rsp_low_last > 40 && cycle - set_last_accept[set] > 6 &&
             recalls_live <= 20;
-    if (rel_active != null)
+    if (rel_active != null || rel_finishing.size() != 0)
       quiet = 0;
     if (rel_cur != null)
       quiet = 0;
@@ -435,6 +437,9 @@ module bis_tb;
         rel.recalls.push_back(rc);
       end
     end
+    // an early offer enters before the completion of the walk ahead of it
+    if (rel_active != null)
+      rel_finishing.push_back(rel_active);
     rel_active = rel;
     rel_done_seen = 0;
     if (trace)
@@ -452,20 +457,18 @@ module bis_tb;
     return 1;
   endfunction
 
-  function automatic void check_release_done(bit [39:0] data);
-    if (rel_active == null) begin
+  function automatic void check_release_done(release_c rel, bit [39:0] data);
+    if (rel == null) begin
       fail("RELEASE_DONE without an active release");
       return;
     end
     if (data[13:0] != 0 || data[33:18] != 0 || data[39:34] != 0)
       fail($sformatf("RELEASE_DONE fields not zero: %h", data));
-    if (cycle < rel_active.accept_cycle + longint'(rel_active.length))
-      fail($sformatf("release of %0d lines done after %0d cycles", rel_active.length,
-                     cycle - rel_active.accept_cycle));
-    foreach (rel_active.recalls[i])
-      if (!rel_active.recalls[i].acks_sent || rel_active.recalls[i].last_ack_cycle >= cycle)
-        fail($sformatf("RELEASE_DONE before the recall of line %h was acknowledged",
-                       rel_active.recalls[i].line));
+    if (cycle < rel.accept_cycle + longint'(rel.length))
+      fail($sformatf("release of %0d lines done after %0d cycles", rel.length, cycle - rel.accept_cycle));
+    foreach (rel.recalls[i])
+      if (!rel.recalls[i].acks_sent || rel.recalls[i].last_ack_cycle >= cycle)
+        fail($sformatf("RELEASE_DONE before the recall of line %h was acknowledged", rel.recalls[i].line));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -492,12 +495,15 @@ module bis_tb;
     if (data[39:38] != 0)
       fail($sformatf("response flags 39:38 not zero: %h", data));
 
+    // completions leave in acceptance order
     if (status == ST_RELEASE_DONE) begin
-      check_release_done(data);
-      if (rel_active != null) begin
-        unblock_release(rel_active);
-        rel_active.done = 1;
-        rel_active = null;
+      release_c rel = (rel_finishing.size() != 0) ? rel_finishing.pop_front() : rel_active;
+      check_release_done(rel, data);
+      if (rel != null) begin
+        unblock_release(rel);
+        rel.done = 1;
+        if (rel == rel_active)
+          rel_active = null;
       end
       return;
     end
@@ -746,6 +752,7 @@ module bis_tb;
     rsp_stall_prev = 0;
     rel_cur = null;
     rel_active = null;
+    rel_finishing.delete();
     rel_queue.delete();
     if (req_cur != null) begin
       if (req_cur.op == OP_GPU_EVICT)
@@ -977,7 +984,7 @@ module bis_tb;
     // response port
     if (rsp_stall_prev && (!ha_rsp_valid || ha_rsp_data != rsp_data_prev))
       fail("ha_rsp_valid or data changed before the response was accepted");
-    if (ha_rsp_valid && ha_rsp_data[17:14] == ST_RELEASE_DONE)
+    if (ha_rsp_valid && ha_rsp_data[17:14] == ST_RELEASE_DONE && rel_finishing.size() == 0)
       rel_done_seen = 1;
     if (ha_rsp_valid && ha_rsp_ready)
       check_response(ha_rsp_data);
@@ -1036,9 +1043,9 @@ module bis_tb;
     if (req_cur != null)
       drive_req_data = pack_request(req_cur.line, req_cur.op, req_cur.slice, req_cur.txn);
 
-    // next release
+    // next release, or with rel_early one held on the port behind the walk
     if (rel_cur == null) begin
-      if (rel_active == null) begin
+      if (rel_active == null || (rel_early && rel_finishing.size() == 0)) begin
         if (rel_queue.size() != 0) begin
           rel_cur = rel_queue.pop_front();
           block_release(rel_cur);
@@ -1266,6 +1273,8 @@ module bis_tb;
 
   function automatic bit busy();
     if (req_cur != null || rel_active != null || rel_cur != null || ack_cur != null)
+      return 1;
+    if (rel_finishing.size() != 0)
       return 1;
     return req_queue.size() != 0 || by_txn.size() != 0 || recalls_live != 0 || rel_queue.size() != 0 ||
            ack_queue.size() != 0;
@@ -1585,7 +1594,7 @@ module bis_tb;
   endtask
 
   function automatic bit release_pending();
-    if (rel_active != null)
+    if (rel_active != null || rel_finishing.size() != 0)
       return 1;
     if (rel_cur != null)
       return 1;
@@ -1721,6 +1730,7 @@ module bis_tb;
 
     set_link(16, 1, 10, 2, 30);
     start_run();
+    releases_back_to_back(make_line(tag + 33'd5, 200), make_line(tag + 33'd6, 300));
 
     // region of 600 lines, about half present, some shared
     for (int i = 0; i < 600; i++)
@@ -1805,6 +1815,63 @@ module bis_tb;
     send_release(base, 600);
     wait_release_done();
     finish_run();
+  endtask
+
+  // Each release is offered while the walk ahead of it is still active, so
+  // it enters in the first cycle that the walker is idle. The completion
+  // ahead of it is granted at once, after acknowledgements, behind a stalled
+  // response port, or when a full response buffer has drained.
+  task automatic releases_back_to_back(line_t base, line_t filler_base);
+    request_c fillers[$];
+
+    rel_early = 1;
+
+    // idle walker, lengths 0 and 1
+    send_release(base, 0);
+    send_release(base, 0);
+    send_release(base, 1);
+    send_release(line_t'(base + line_t'(1)), 0);
+    send_release(line_t'(base + line_t'(2)), 1);
+    wait_release_done();
+    drain();
+
+    // completions after acknowledgements, over lines of the walk ahead
+    install(base, 16'h0300);
+    install(line_t'(base + line_t'(2)), 16'h0041);
+    install(line_t'(base + line_t'(3)), 16'h8000);
+    send_release(base, 3);
+    send_release(line_t'(base + line_t'(1)), 3);
+    send_release(line_t'(base + line_t'(3)), 0);
+    wait_release_done();
+    drain();
+
+    // completion held in the response buffer
+    install(line_t'(base + line_t'(4)), 16'h0002);
+    rsp_force = 0;
+    send_release(line_t'(base + line_t'(4)), 1);
+    send_release(line_t'(base + line_t'(5)), 0);
+    wait_edges(200);
+    rsp_force = -1;
+    wait_release_done();
+    drain();
+
+    // completion waiting for a slot while the buffer is full
+    rsp_force = 0;
+    for (int i = 0; i < 20; i++) begin
+      fillers.push_back(make_request(line_t'(filler_base + line_t'(i)), OP_GPU_READ, 4'(i)));
+      send(fillers[i]);
+    end
+    wait_edges(60);
+    send_release(line_t'(base + line_t'(6)), 0);
+    send_release(line_t'(base + line_t'(6)), 2);
+    wait_edges(60);
+    rsp_force = -1;
+    foreach (fillers[i])
+      wait_done(fillers[i]);
+    wait_release_done();
+    drain();
+
+    rel_early = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2058,6 +2125,7 @@ module bis_tb;
 
     set_link(16, 1, 4, 2, 6);
     start_run();
+    replay_turnover();
 
     // a write recall placed in each entry but the last
     for (int entry = 0; entry < ENTRIES - 1; entry++) begin
@@ -2103,6 +2171,79 @@ module bis_tb;
     followers.delete();
     finish_waiters(fresh, waiters, followers);
     finish_run();
+  endtask
+
+  // The queue is filled behind recalls of eight lines in consecutive sets and
+  // of a ninth line, whose further requests wait in the ingress. Once the eight
+  // are acknowledged their waiters replay about once a cycle, and each slot
+  // that a replay frees takes a held request, so parks and replays meet in one
+  // cycle with the queue at its limit.
+  task automatic replay_turnover();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    line_t     heads[8];
+    line_t     tail = make_line(tag, 340);
+    request_c  waiters[$];
+    request_c  held[$];
+    request_c  request;
+    int        waited = 0;
+    int        taken = 0;
+
+    for (int k = 0; k < 8; k++) begin
+      heads[k] = make_line(tag, 320 + k);
+      install(heads[k], 16'h0001 << k);
+    end
+    install(tail, 16'h0100);
+    for (int k = 0; k < 8; k++) begin
+      get_line(heads[k]).ack_hold = 1;
+      send(make_request(heads[k], OP_CPU_WRITE, 0));
+    end
+    get_line(tail).ack_hold = 1;
+    send(make_request(tail, OP_CPU_WRITE, 0));
+    foreach (heads[k])
+      wait_snooped(heads[k]);
+    wait_snooped(tail);
+
+    // 48 waiters on the eight lines in turn, then 16 on the ninth
+    for (int i = 0; i < 64; i++) begin
+      request = make_request((i < 48) ? heads[i % 8] : tail, pick_op(35, 15, 0, 35, 0, 15), 4'(urange(0, 15)));
+      request.replay_rule = REPLAY_YES;
+      waiters.push_back(request);
+      send(request);
+    end
+    for (int i = 0; i < 8; i++) begin
+      request = make_request(tail, pick_op(35, 15, 0, 35, 0, 15), 4'(urange(0, 15)));
+      request.replay_rule = REPLAY_YES;
+      held.push_back(request);
+      send(request);
+    end
+    while (!waiters[63].accepted && waited < 2000) begin
+      wait_edges(1);
+      waited++;
+    end
+    if (!waiters[63].accepted)
+      fail("64 waiting requests not accepted");
+    wait_edges(100);
+    if (ha_req_ready)
+      fail("ha_req_ready high with the replay queue full");
+    foreach (held[i])
+      if (held[i].accepted)
+        taken++;
+    if (taken != 2)
+      fail($sformatf("%0d requests entered the ingress behind a full replay queue, expected 2", taken));
+
+    foreach (heads[k])
+      get_line(heads[k]).ack_hold = 0;
+    for (int i = 0; i < 48; i++)
+      wait_done(waiters[i]);
+    foreach (held[i])
+      if (!held[i].accepted)
+        fail("request held behind a full replay queue not accepted after replays freed it");
+    get_line(tail).ack_hold = 0;
+    foreach (waiters[i])
+      wait_done(waiters[i]);
+    foreach (held[i])
+      wait_done(held[i]);
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
