@@ -270,6 +270,11 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
+# Invariants bound into the RTL, and each seen to fire on a planted fault
+.PHONY: invariant-faults
+invariant-faults:
+	SIM_RTL="$(SIM_RTL)" scripts/invariant_faults.sh
+
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
