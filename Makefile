@@ -257,7 +257,7 @@ image-routed: $(FLOW)/6_final.def
 # Model, bench and sign-off
 # -----------------------------------------------------------------------------
 
-.PHONY: model bench mutants coverage reset-four-state reset-four-state-netlist scan-shift sim-checks ci
+.PHONY: model bench mutants coverage reset-four-state reset-four-state-netlist reset-four-state-final scan-shift sim-checks ci
 
 # Protocol models, run outside CI
 model:
@@ -285,6 +285,10 @@ reset-four-state:
 reset-four-state-netlist: $(SYNTH_DIR)/bis.v
 	SIM_NETLIST="$(SIM_NETLIST)" scripts/reset_four_state.sh netlist=$<
 
+# The hand-off netlist, with scan chains, clock tree and repair buffers
+reset-four-state-final: $(FLOW)/6_final.def
+	SIM_NETLIST="$(SIM_NETLIST)" scripts/reset_four_state.sh netlist=$(FLOW)/6_final.v
+
 # CI shifts the placed netlist; the sign-off target shifts the final one,
 # whose chains were restitched after the clock tree.
 SCAN_NETLIST ?= $(FLOW)/3_place.v
@@ -306,7 +310,7 @@ readme-image: doc/images/bis_routed.png
 .PHONY: signoff
 signoff: gds views clock-report layout-figures check-scripts-faults
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
-	$(MAKE) reset-four-state reset-four-state-netlist
+	$(MAKE) reset-four-state reset-four-state-netlist reset-four-state-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
 
 # -----------------------------------------------------------------------------

@@ -138,8 +138,11 @@ scan_out              out   9      east        Scan chain outputs
 ====================  ====  =====  ==========  ===========================================
 
 In functional use ``scan_en`` and ``test_mode`` are held low, and
-``scan_in`` is ignored. Chains 0 to 7 are in the main domain and chain 8 in
-the ring domain.
+``scan_in`` is ignored. Every ``scan_out`` bit then reads 0 from the first
+clock edge on, whatever state the chains hold, because each chain's last
+stage reaches its pin through an AND gate with ``test_mode``. With
+``test_mode`` high, ``scan_out[n]`` shows the last flop of chain n. Chains 0
+to 7 are in the main domain and chain 8 in the ring domain.
 
 3. Messages
 ===========

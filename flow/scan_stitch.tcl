@@ -42,8 +42,20 @@ proc port_net {block name} {
 }
 
 # The RTL ties each scan_out low, through the port buffers of synthesis.
-# The chain's last QN takes the place of the tie at the last buffer.
-proc end_chain {block name net} {
+# The chain's last QN reaches the last buffer through an AND gate with
+# test_mode, so that scan_out stays low in functional use as in the RTL,
+# even where the last flop has no reset.
+proc end_chain {block chain net} {
+    set name "scan_out\[$chain\]"
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] scan_out_gate_$chain]
+    set last [lindex [$net getITerms] 0]
+    $gate setLocation {*}[[$last getInst] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [port_net $block test_mode]
+    set net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm Y] connect $net
+
     set bterm [$block findBTerm $name]
     set sink_net [$bterm getNet]
     set sink ""
@@ -110,7 +122,7 @@ foreach flops $chains {
             [$inst findITerm QN] connect $previous
         }
     }
-    end_chain $block "scan_out\[$chain\]" $previous
+    end_chain $block $chain $previous
     puts [format "FLOW scan_chain_%d     %10d" $chain [llength $flops]]
     incr chain
 }

@@ -99,6 +99,10 @@ set pdn_sram_halo 0.2
 set scan_chains_main 8
 set scan_chains_ring 1
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Chains are restitched after the tree in tiles of this size (um).
+set scan_tile        16.2
+# Holds each scan_out low while test_mode is low
+set scan_out_gate    AND2x2_ASAP7_75t_L
 # Synchronizer flops stay out of the chains.
 set scan_exclude {*_sync.* *u_reset_sync_*}
 
@@ -123,11 +127,24 @@ set clock_sram_sizes   {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t
 set clock_tree_cells   {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer   M5
 set clock_max_skew     30.0
-# The SRAM clock pins lead the mean flop arrival by this much at SS.
-set sram_clock_lead    40.0
+# The libraries alone let the builder drive registers at 70 ps of slew
+# through trees up to nine levels deep. A 40 ps aim keeps six to seven
+# levels and about 290 ps of insertion at SS.
+set clock_max_slew     40.0
+# The SRAM clock pins lead the mean flop arrival by this much at SS. The
+# routed tree is trimmed until no leaf comes more than 26 ps after the mean,
+# so a lead of 37 ps keeps the skew over flops and SRAM pins near 63 ps
+# before the last reroute moves each end by a few ps.
+set sram_clock_lead    37.0
 set sram_attach_radius 30.0
 set sram_lead_window   5.0
-set hold_margin        5.0
+set sram_routed_window 3.0
+# Routed leaves later than this after the mean flop arrival are sped up.
+set clock_late_limit   26.0
+# Hold is repaired past zero, because the block reads a few ps worse in a
+# flat timing of the chip, and the flow's two-corner estimate reads about
+# 1 ps better than the sign-off extraction.
+set hold_margin        12.0
 # The delay cells fall under the platform's bar on narrow cells. Hold repair
 # alone may use them, since a plain buffer gives about 8 ps at FF.
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -139,6 +156,9 @@ set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 set min_routing_layer  M2
 set max_routing_layer  M7
 set route_adjustment   0.25
+# Routed endpoints under these slacks are repaired by the ECO stage.
+set eco_setup_margin   10.0
+set eco_hold_margin    12.0
 # Each threshold flavour has its own implant, so each gets its own fillers.
 # Decap cells take the wide gaps, as in the platform's flow, which keeps the
 # instance count down.

@@ -8,9 +8,9 @@
 # is added in series. A step back does the reverse, and at the end moves
 # the chain's input one tree level up.
 
-proc pin_arrival {pin corner} {
+proc pin_arrival {pin corner {clock clk}} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
-    set head "(clk ^) r "
+    set head "($clock ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
         utl::error FLW 60 "no clock arrival at $pin"

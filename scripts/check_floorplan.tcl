@@ -248,6 +248,7 @@ proc next_stage {net chain} {
             set cell [[$inst getMaster] getName]
             if {$pin eq "SI" && [string match SDFH* $cell]} { return [list flop $inst] }
             if {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} $cell]} { lappend queue [[$inst findITerm Y] getNet] }
+            if {$pin eq "A" && [$inst getName] eq "scan_out_gate_$chain"} { lappend queue [[$inst findITerm Y] getNet] }
         }
     }
     return {}

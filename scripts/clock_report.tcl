@@ -51,6 +51,7 @@ proc arrival {pin} {
 
 set flop_times {}
 foreach pin [all_registers -clock [get_clocks clk] -rise_clock [get_clocks clk] -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set time [arrival $pin]
     if {$time eq ""} {
         fail "flop pin [get_full_name $pin] has no clock arrival"
@@ -96,6 +97,18 @@ puts $report [format "%-40s %10.1f" "mean flop arrival" $flop_mean]
 puts $report [format "%-40s %10.1f" "earliest arrival" $earliest]
 puts $report [format "%-40s %10.1f" "insertion delay (latest arrival)" $latest]
 puts $report [format "%-40s %10.1f" "skew over flops and SRAM pins" $skew]
+puts $report [format "%-40s %10.1f" "earliest flop arrival" [tcl::mathfunc::min {*}$flop_values]]
+puts $report [format "%-40s %10.1f" "skew over flops" [expr {$latest - [tcl::mathfunc::min {*}$flop_values]}]]
+puts $report ""
+puts $report [format "%-44s %10s" "latest flop clock pins" "arrival"]
+foreach {name time} [lrange [lsort -stride 2 -index 1 -real -decreasing $flop_times] 0 9] {
+    puts $report [format "%-44s %10.1f" $name $time]
+}
+puts $report ""
+puts $report [format "%-44s %10s" "earliest flop clock pins" "arrival"]
+foreach {name time} [lrange [lsort -stride 2 -index 1 -real -increasing $flop_times] 0 9] {
+    puts $report [format "%-44s %10.1f" $name $time]
+}
 puts $report ""
 puts $report [format "%-44s %10s %10s" "SRAM clock pin" "arrival" "lead"]
 foreach name [lsort [dict keys $sram_times]] {

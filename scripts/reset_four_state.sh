@@ -5,8 +5,8 @@
 #
 # Usage: scripts/reset_four_state.sh [rtl[=FILE_LIST]] [netlist[=NETLIST]] ...
 # Without arguments the RTL of rtl/files.f and the synthesized netlist are
-# run. SIM_RTL and SIM_NETLIST hold the simulator commands and come from
-# make.
+# run. Each netlist given runs in a folder named after its file. SIM_RTL
+# and SIM_NETLIST hold the simulator commands and come from make.
 
 set -u
 
@@ -71,6 +71,9 @@ for target in "$@"; do
     continue
   fi
   folder=$work/reset_$kind
+  if [ "$kind" = netlist ] && [ -n "$input" ]; then
+    folder=$work/reset_$(basename "$input" .v)
+  fi
   mkdir -p "$folder"
   sources=$folder/sources.f
 
