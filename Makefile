@@ -194,6 +194,26 @@ $(REPORTS)/%/timing.log: $(FLOW)/3_place.def
 	mv $@.part $@
 
 # -----------------------------------------------------------------------------
+# Worst paths of the signed-off layout
+# -----------------------------------------------------------------------------
+
+# Worst endpoints by class on the sign-off run's own parasitics: setup at SS
+# and hold at FF, in each mode.
+SIGNOFF_OUT ?= build/signoff/full
+PATH_RUNS   := func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
+
+.PHONY: timing-paths
+timing-paths: $(FLOW)/6_final.def
+	mkdir -p $(REPORTS)/paths
+	for run in $(PATH_RUNS); do \
+	  IFS=: read mode corner check <<< "$$run"; \
+	  FLOW_DEF=$< FLOW_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef PATH_MODE=$$mode PATH_CORNER=$$corner \
+	    PATH_CHECK=$$check PATH_COUNT=20 PATH_REPORT=$(REPORTS)/paths/$${check}_$${mode}_$$corner.txt \
+	    openroad -exit -no_init -no_splash scripts/timing_paths.tcl > $(REPORTS)/paths/$${check}_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  grep -E '^(PATHS|FAIL)' $(REPORTS)/paths/$${check}_$${mode}_$$corner.log; \
+	done
+
+# -----------------------------------------------------------------------------
 # Floorplan and scan targets
 # -----------------------------------------------------------------------------
 
@@ -320,6 +340,7 @@ signoff: gds views clock-report layout-figures check-scripts-faults
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	scripts/elaborate_range.sh
+	$(MAKE) invariant-faults
 	$(MAKE) ci-flow
 	$(MAKE) sim-checks
 
