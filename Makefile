@@ -132,21 +132,68 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-VIEWS := $(FLOW)/views
+VIEWS         := $(FLOW)/views
+READBACK      := $(FLOW)/views_readback
+VIEW_SESSIONS := SS:func FF:func SS:shift
+VIEW_SCRIPTS  := scripts/views_readback.sh scripts/views_pins.tcl scripts/views_sdc.tcl scripts/views_flat.tcl \
+                 scripts/views_top.tcl scripts/views_top.sdc scripts/views_slack.tcl
 
-.PHONY: views
+.PHONY: views views-readback views-readback-faults views-record
 views: $(VIEWS)/bis.gds
 
-# Liberty for SS and FF in a session each, SDC for each mode.
-$(VIEWS)/bis.gds: $(FLOW)/6_final.gds flow/views.tcl $(SDC_FILES)
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	for view in slow:func fast:func slow:shift; do \
-	  VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} VIEW_DIR=$(VIEWS) FLOW_DB=$(FLOW)/6_final.odb \
-	    FLOW_SPEF=$(FLOW)/6_final.spef $(PNR_RUN) flow/views.tcl > $(VIEWS)/$${view/:/_}.log 2>&1 || exit 1; \
+# One corner a session, so that no view takes another corner's delays. SS
+# writes the LEF and both SDC files. The set is built aside and moved into
+# place whole. The kit has a single set of extraction rules, so the clock
+# report takes the SS extraction for both corners.
+$(VIEWS)/bis.gds: $(FLOW)/6_final.gds $(FLOW)/6_final.def $(FLOW)/6_final.v flow/views.tcl flow/settings.tcl \
+                  $(SDC_FILES) scripts/clock_report.sh scripts/clock_report.tcl
+	rm -rf $(VIEWS) $(VIEWS).part && mkdir -p $(VIEWS).part
+	for view in $(VIEW_SESSIONS); do \
+	  log=$(VIEWS).part/$${view/:/_}.log; \
+	  VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} VIEW_DIR=$(VIEWS).part FLOW_DB=$(FLOW)/6_final.odb \
+	    $(PNR_RUN) flow/views.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  ! grep -E '$(PNR_SDC_MISS)' $$log || exit 1; \
 	done
-	cp $(FLOW)/6_final.v $(VIEWS)/bis.v
-	cp $(FLOW)/6_final.spef $(VIEWS)/bis.spef
-	cp $(FLOW)/6_final.gds $@
+	scripts/clock_report.sh $(FLOW)/6_final.def $(VIEWS).part/bis_SS.spef $(VIEWS).part/bis_clock.txt
+	cp $(FLOW)/6_final.v $(VIEWS).part/bis.v
+	cp $(FLOW)/6_final.gds $(VIEWS).part/bis.gds
+	mv $(VIEWS).part $(VIEWS)
+
+# Pins, outline, SDC and port timing of the views, read as a top would.
+views-readback: $(READBACK)/readback.txt
+
+$(READBACK)/readback.txt: $(VIEWS)/bis.gds $(FLOW)/6_final.def $(VIEW_SCRIPTS)
+	mkdir -p $(READBACK)
+	SDC_MISS='$(PNR_SDC_MISS)' THREADS=$(THREADS) \
+	  scripts/views_readback.sh $(VIEWS) $(FLOW)/6_final.def $(READBACK) | tee $@.part
+	mv $@.part $@
+
+# The read-back must reject views whose abstract has a pin on the wrong
+# edge, and the pin check an outline off the frozen die.
+views-readback-faults: $(VIEWS)/bis.gds $(FLOW)/6_final.def $(VIEW_SCRIPTS) tests/cases/views_lef_faults.tcl
+	rm -rf $(READBACK)/faults && mkdir -p $(READBACK)/faults/views
+	tclsh tests/cases/views_lef_faults.tcl $(VIEWS)/bis.lef $(READBACK)/faults
+	for view in $(VIEWS)/*; do ln -s $$(realpath $$view) $(READBACK)/faults/views/; done
+	ln -sf $$(realpath $(READBACK)/faults/bis_pin_south.lef) $(READBACK)/faults/views/bis.lef
+	! SDC_MISS='$(PNR_SDC_MISS)' THREADS=$(THREADS) scripts/views_readback.sh $(READBACK)/faults/views \
+	  $(FLOW)/6_final.def $(READBACK)/faults/work > $(READBACK)/faults/pin_south.log 2>&1
+	grep -q "^FAIL pin ha_req_valid is on the south edge, not north" $(READBACK)/faults/pin_south.log
+	grep -q "^READBACK FAIL" $(READBACK)/faults/pin_south.log
+	! VIEW_LEF=$(READBACK)/faults/bis_outline.lef openroad -exit -no_init -no_splash scripts/views_pins.tcl \
+	  > $(READBACK)/faults/outline.log 2>&1
+	grep -q "^FAIL outline .* is not the frozen die" $(READBACK)/faults/outline.log
+
+# Excerpt for the run record. The build keeps a copy of the RTL that it
+# synthesized, which must equal that of BUILD_COMMIT.
+BUILD_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+views-record: $(READBACK)/readback.txt
+	for file in $(SYNTH_DIR)/rtl/*.sv; do \
+	  git show $(BUILD_COMMIT):rtl/$$(basename $$file) | cmp -s - $$file || \
+	    { echo "FAIL $$file differs from commit $(BUILD_COMMIT)"; exit 1; }; \
+	done
+	{ echo "Written by make views-record from the views of the build of commit $(BUILD_COMMIT)."; \
+	  echo; cat $<; } > runs/08_views_readback.txt
 
 # -----------------------------------------------------------------------------
 # Own measurements of the routed layout
