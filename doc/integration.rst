@@ -15,27 +15,69 @@ the signed-off layout of commit ``7679a81``.
 1. Views
 ========
 
-``make views`` writes the hand-off views into ``build/flow/views``. They are
+``make views`` writes the hand-off views of the final layout into
+``build/flow/views``. Each corner is written in a session of its own, with only
+that corner's libraries loaded, from the constraints as the timer reads them
+after the clock tree and without the ports' driving cells. The views are
 listed below.
 
-==================  =================================================================
-File                Content
-==================  =================================================================
-``bis.gds``         layout; the SRAM cells are empty, since their views ship no layout
-``bis.lef``         abstract, pins and obstructions
-``bis_slow.lib``    timing at SS 0.63 V 100 C, functional mode, written in its own session
-``bis_fast.lib``    timing at FF, functional mode, written in its own session
-``bis.v``           final netlist, with scan
-``bis.spef``        extracted parasitics
-``bis_func.sdc``    functional-mode constraints as read by the timer
-``bis_shift.sdc``   scan-shift constraints as read by the timer
-==================  =================================================================
+=======================  ====================================================  ==================
+File                     Content                                               Corner and mode
+=======================  ====================================================  ==================
+``bis.gds``              layout; the SRAM cells are empty, since their views   every
+                         ship no layout
+``bis.lef``              abstract with outline, signal pins, ``VDD`` and       every
+                         ``VSS`` on M9, and every layer blocked over the die
+``bis.v``                final netlist, with scan                              every
+``bis_SS.lib``           timing model, library ``bis_SS``                      SS, functional
+``bis_FF.lib``           timing model, library ``bis_FF``                      FF, functional
+``bis_SS.spef``          extracted parasitics, maximum RC                      SS
+``bis_FF.spef``          extracted parasitics, minimum RC                      FF
+``bis_func.sdc``         constraints with propagated clocks                    SS, functional
+``bis_shift.sdc``        constraints with propagated clocks                    SS, scan shift
+``bis_SS_arrival.txt``   clock arrival at the port reference registers         SS, functional
+``bis_FF_arrival.txt``   clock arrival at the port reference registers         FF, functional
+``bis_clock.txt``        insertion, skew, and arrival and lead at every SRAM   SS and FF
+                         clock pin
+=======================  ====================================================  ==================
+
+The port budgets of the constraints count from the clock at a reference
+register of each clock, the one nearest its mean register arrival. The timer
+takes that arrival late in setup and early in hold analysis. A top therefore
+places the neighbours' clock edges there. Each input delay is the budget plus
+the late arrival (maximum) or the early arrival (minimum), and each output
+delay is the budget less the late arrival (maximum) or the negative early
+arrival (minimum). The arrivals below are measured with the sign-off drivers
+on the ports (``BUFx4_ASAP7_75t_R`` on the clocks and ``BUFx2_ASAP7_75t_R`` on
+the inputs), which the top must put on its own ports too.
+
+==============  ==============  ==============  ==============  ==============
+Clock           SS early        SS late         FF early        FF late
+==============  ==============  ==============  ==============  ==============
+``clk``         239.6 ps        285.4 ps        142.4 ps        164.3 ps
+``ring_clk``    124.5 ps        146.1 ps        80.3 ps         92.9 ps
+==============  ==============  ==============  ==============  ==============
+
+The timing models hold the 5% on-chip variation of the block in their setup
+and hold checks, but not in their delay arcs (clock to output and the clock
+tree paths). The top must therefore derate the models' delays by
+``set_timing_derate -early 0.95`` and ``-late 1.05``, which leaves the checks
+alone, and not with ``-cell_check``. With that derate the views give the port
+slacks of the flat layout within 2.3 ps at both corners, except hold into the
+home-agent inputs at SS, which the model reads 8.3 ps worse than sign-off
+(run record of the hand-off views read back). Every path through an SRAM rests on its
+typical-only view with a 10% derate, so the views are estimates there.
+
+The kit has a single set of extraction rules, so the maximum and the minimum
+RC are one model. The two SPEF files give every net the same capacitance
+(one net differs by 0.00001 fF) and differ in the resistance of 18 of 48,312
+nets, by at most 0.74 ohm in 4.2 kohm. Each corner repeats its own file
+exactly, so the difference follows the libraries loaded with the extractor,
+not the rules. The clock report reads the SS file at both corners.
 
 The source constraints are ``constraints/bis_func.sdc`` and
-``constraints/bis_shift.sdc``. The timing views leave the ports' driving
-cells out, since a timing model would otherwise count the clock driver into
-every arc. Every path through an SRAM rests on its typical-only view with a
-10% derate, so the views are estimates there.
+``constraints/bis_shift.sdc``. ``make views-readback`` reads the views into a
+small top as described above and checks them against the flat layout.
 
 2. Outline and pins
 ===================
