@@ -260,6 +260,17 @@ timing-paths: $(FLOW)/6_final.def
 	  grep -E '^(PATHS|FAIL)' $(REPORTS)/paths/$${check}_$${mode}_$$corner.log; \
 	done
 
+# Excerpt for the run record: the five worst of each list
+PATHS_RECORD ?= runs/09_worst_paths.txt
+
+.PHONY: paths-record
+paths-record: timing-paths
+	{ echo "Written by make paths-record from the sign-off parasitics of the layout of commit $(BUILD_COMMIT)."; \
+	  for run in $(PATH_RUNS); do \
+	    IFS=: read mode corner check <<< "$$run"; \
+	    echo; head -8 $(REPORTS)/paths/$${check}_$${mode}_$$corner.txt; \
+	  done; } > $(PATHS_RECORD)
+
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets
 # -----------------------------------------------------------------------------
@@ -375,8 +386,12 @@ readme-image: doc/images/bis_routed.png
 # -----------------------------------------------------------------------------
 
 .PHONY: signoff
-signoff: gds views clock-report layout-figures check-scripts-faults
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# SIGNOFF_FLAGS takes --release and --record for a release run.
+SIGNOFF_FLAGS ?=
+
+signoff: gds views clock-report layout-figures check-scripts-faults views-readback views-readback-faults
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
+	$(MAKE) timing-paths
 	$(MAKE) reset-four-state reset-four-state-netlist reset-four-state-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
 

@@ -546,8 +546,11 @@ script places tap cells in every row segment.
 =============
 
 The clock enters at mid-north. The register tree is built whole from the
-``clk`` pin with a skew bound of 30 ps, so its root levels form the trunk
-along the north edge of the SRAM band. The SRAM clock pins are taken off the
+``clk`` pin with a skew bound of 30 ps and a 40 ps slew aim at the
+registers, so its root levels form the trunk along the north edge of the
+SRAM band. Without the slew aim, one placement gave a nine-level tree with
+345 ps of latency before routing, against six to seven levels and 294 ps
+with it. The SRAM clock pins are taken off the
 clock net before the tree is built. Each way pair then gets one buffer at the
 top of its channel, which drives both SRAM clock pins of the pair, and each
 queue SRAM gets one beside its pins. These buffers hang on tree nets that
@@ -561,24 +564,33 @@ spread over the whole strip, so that tree had 412 ps of skew. The run record
 of the clock tree gives the figures.
 
 Each SRAM input needs 50 ps of hold (est.). The SRAM clock pins are therefore
-driven about 40 ps ahead of the mean flop arrival at SS, which also gives the
-access path 40 ps. The lead is made of buffer delay, so it shrinks to about
-23 ps at FF, and hold into the SRAM inputs is budgeted there. The budget is
-given below.
+driven ahead of the mean flop arrival at SS, which also gives the access path
+the same time. The lead is made of buffer delay, so it shrinks at FF, and hold
+into the SRAM inputs is budgeted there. The target is 37 ps at SS, inside a
+window of 40 +/- 10 ps, because the latest flops stand up to 26 ps after the
+mean once the tree is routed, and the sum of the two ends is the skew. The
+budget and the figures of the final layout (clock report, ``make
+clock-report``) are given below.
 
-==========================================  ==========  ===========
-Term                                        SS          FF
-==========================================  ==========  ===========
-SRAM clock lead on the mean flop arrival    40 ps       23 ps
-SRAM pins about their target                ±10 ps      ±6 ps
-Flops about their mean                      ±20 ps      ±12 ps
-Skew over flops and SRAM pins (cap 80 ps)   70 ps       41 ps
-==========================================  ==========  ===========
+==========================================  ==========  ==========  ==========  ==========
+Term                                        Budget SS   Budget FF   Layout SS   Layout FF
+==========================================  ==========  ==========  ==========  ==========
+SRAM clock lead on the mean flop arrival    37 ps       20 ps       33 to 41    10 to 27
+Latest flop after the mean                  26 ps       15 ps       28.2        23.8
+Skew over flops and SRAM pins (cap 80 ps)   70 ps       40 ps       69.1        50.8
+Insertion delay (cap 350 ps)                300 ps      180 ps      295.9       178.6
+==========================================  ==========  ==========  ==========  ==========
 
-Insertion delay stays within 350 ps at every corner. The lead is trimmed by
-sizing the last SRAM clock buffer and adding series buffers, once on the
-placement estimate and again on the first global routes, because the long
-root nets are priced differently before they are routed.
+The lead is set in three passes. It is trimmed by sizing the last SRAM clock
+buffer and adding series buffers, once on the placement estimate and again on
+the first global routes, because the long root nets are priced differently
+before they are routed. Detailed routing then moves each group by up to 20 ps,
+so the ECO stage trims the groups once more on the extracted layout, within
+37 +/- 3 ps. In the same stage the latest leaves are sped up. A leaf behind a
+clock gate moves the gate's clock pin one level up the tree, and any other
+leaf has its driver sized up, until no leaf comes more than 26 ps after the
+mean. The last reroute moves both ends by a few ps, so the skew at SS lies
+within 1 ps of its budget (estimate, typical-only SRAM views).
 
 A hold check at an SRAM input at FF needs 50 x 1.10 - 23 + 8 = 40 ps (est.)
 between the launching flop's clock and the data at the pin. A DFFHQNx1 gives
