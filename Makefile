@@ -260,7 +260,8 @@ timing-paths: $(FLOW)/6_final.def
 	  grep -E '^(PATHS|FAIL)' $(REPORTS)/paths/$${check}_$${mode}_$$corner.log; \
 	done
 
-# Excerpt for the run record: the five worst of each list
+# Excerpt for the run record: the five worst setup endpoints and the twenty
+# worst hold endpoints of each mode, with their classes
 PATHS_RECORD ?= runs/09_worst_paths.txt
 
 .PHONY: paths-record
@@ -268,7 +269,9 @@ paths-record: timing-paths
 	{ echo "Written by make paths-record from the sign-off parasitics of the layout of commit $(BUILD_COMMIT)."; \
 	  for run in $(PATH_RUNS); do \
 	    IFS=: read mode corner check <<< "$$run"; \
-	    echo; head -8 $(REPORTS)/paths/$${check}_$${mode}_$$corner.txt; \
+	    echo; \
+	    if [ $$check = setup ]; then head -8 $(REPORTS)/paths/$${check}_$${mode}_$$corner.txt; \
+	    else cat $(REPORTS)/paths/$${check}_$${mode}_$$corner.txt; fi; \
 	  done; } > $(PATHS_RECORD)
 
 # -----------------------------------------------------------------------------
