@@ -32,6 +32,11 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 03     chains by leaf, port buffers kept       final       +130.3     0           +8.7      0          0      7,442
 03     SRAM lead trimmed on global routes      final       +120.2     0           +6.7      0          0      7,467
 03     M5 to M7 straps denser for IR drop      final       +88.1      0           +4.5      0          0      7,500
+09     hold margin 12, SRAM lead in the ECO    final       +89.0      0           +14.1     3          0      7,556
+09     ECO reroutes changed nets only          final       +98.6      0           +13.8     4          0      7,521
+09     tree with a 40 ps slew aim              final       +64.0      0           +13.8     4          0      7,599
+09     late leaves to 22 ps, lead 36 ps        final       +92.6      0           +12.4     7          0      n/a
+09     late leaves to 26 ps, lead 37 ps        final       +55.4      0           +13.7     9          0      7,601
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -40,3 +45,8 @@ The own trunk of run 03 stopped at the clock tree with 412 ps of skew, and
 its hold repair ran into the buffer limit. Sign-off read +137 ps of setup
 and +8 ps of hold on the third routed layout of run 03, +111 ps and
 +5.4 ps on the fourth, and +116 ps and +3.7 ps on the last, which passed.
+
+Run 09 gives the flow's figures on extracted wires, with the port paths
+that the flow constraints time. Its overflow is that of the last global route ahead of detailed
+routing, which then routed every net with no violation. Sign-off read
++72.9 ps of setup and +13.7 ps of hold on the last layout of run 09.
