@@ -10,7 +10,9 @@ The block ``bis`` is handed to the home-agent integrator as a hard macro:
 its GDS, abstract, timing views, netlist, parasitics and constraints, and a
 clock report with the arrival at every SRAM clock pin. This note gives what
 the integrator needs beyond the interface specification. Figures come from
-the signed-off layout of commit ``7679a81``.
+the release build of commit ``RELEASE_COMMIT`` (release 1.0) and its
+sign-off run. Figures that rest on the typical-only SRAM views are marked
+(est.).
 
 1. Views
 ========
@@ -54,8 +56,8 @@ the inputs), which the top must put on its own ports too.
 ==============  ==============  ==============  ==============  ==============
 Clock           SS early        SS late         FF early        FF late
 ==============  ==============  ==============  ==============  ==============
-``clk``         239.6 ps        285.4 ps        142.4 ps        164.3 ps
-``ring_clk``    124.5 ps        146.1 ps        80.3 ps         92.9 ps
+``clk``         246.4 ps        288.9 ps        143.3 ps        166.3 ps
+``ring_clk``    126.7 ps        148.5 ps        82.4 ps         95.2 ps
 ==============  ==============  ==============  ==============  ==============
 
 The timing models hold the 5% on-chip variation of the block in their setup
@@ -64,14 +66,17 @@ tree paths). The top must therefore derate the models' delays by
 ``set_timing_derate -early 0.95`` and ``-late 1.05``, which leaves the checks
 alone, and not with ``-cell_check``. With that derate the views give the port
 slacks of the flat layout within 2.3 ps at both corners, except hold into the
-home-agent inputs at SS, which the model reads 8.3 ps worse than sign-off
-(run record of the hand-off views read back). Every path through an SRAM rests on its
+home-agent and link inputs at SS, which the model reads 5.0 and 6.6 ps worse
+than the flat layout (run record of the hand-off views read back). The model
+is pessimistic there, since its writer's early delays are shorter than those
+of the flat timer. Every path through an SRAM rests on its
 typical-only view with a 10% derate, so the views are estimates there.
 
 The kit has a single set of extraction rules, so the maximum and the minimum
 RC are one model. The two SPEF files give every net the same capacitance
 (one net differs by 0.00001 fF) and differ in the resistance of 18 of 48,312
-nets, by at most 0.74 ohm in 4.2 kohm. Each corner repeats its own file
+nets, by at most 0.74 ohm in 4.2 kohm (0.000 ohm on 11 of 49,960 nets on the
+release layout). Each corner repeats its own file
 exactly, so the difference follows the libraries loaded with the extractor,
 not the rules. The clock report reads the SS file at both corners.
 
@@ -82,51 +87,96 @@ small top as described above and checks them against the flat layout.
 2. Outline and pins
 ===================
 
-The outline is frozen. Its figures are given below.
+The outline is frozen. Signal pins are placed on the edges and layers below,
+at a pitch of 0.096 um or more, and every layer from M1 to M9 is blocked over
+the die. The block's own supply mesh takes M8 and M9 over the whole outline,
+so no top-level wire or strap can cross the block. The top joins ``VDD`` and
+``VSS`` on the M9 pin shapes.
 
-=========================  ==================================================
+=========================  ===========================================================
 Item                       Value
-=========================  ==================================================
+=========================  ===========================================================
 Die                        366.34 x 95.04 um (34,817 um²)
 Core                       362.02 x 90.72 um, 2.16 um inside the die
-North edge                 ``ha_*`` and ``rst_n`` over the centre, ``clk`` at mid-north
-South edge                 ``link_*`` over the centre
-West edge                  ``ring_in_*``, ``ring_clk``, ``ring_rst_n``, ``scan_in``,
-                           ``scan_en``, ``test_mode``, beside the north band
-East edge                  ``ring_out_*``, ``scan_out``, beside the north band
+North edge, M5             176 pins from x = 127.4 to 258.1 um: ``ha_*``, ``rst_n``, and
+                           ``clk`` within 0.01 um of mid-north
+South edge, M5             100 pins from x = 133.2 to 233.1 um: ``link_*``
+West edge, M4              30 pins from y = 57.2 to 92.8 um: ``ring_in_*``, ``ring_clk``,
+                           ``ring_rst_n``, ``scan_in``, ``scan_en``, ``test_mode``
+East edge, M4              26 pins from y = 57.2 to 70.6 um: ``ring_out_*``, ``scan_out``
 Supply pins                ``VDD`` and ``VSS``, 34 shapes each on M9
-Routing inside the block   signals on M1 to M7, supply mesh on M8 and M9
-=========================  ==================================================
+Routing inside the block   signals on M2 to M7, rails on M1, supply mesh on M5 to M9
+=========================  ===========================================================
 
-3. Clock
+3. Ports
+========
+
+The neighbours must meet the port budgets below, which the constraints give
+from the reference register of each clock (section 1). The block was closed
+with the drivers and loads of the table. Every input has a minimum delay of
+0 ps, so hold into the block is met inside it.
+
+==============  ===========  ==========================  ===========================
+Ports           Budget       Driver at the port          Load on the output
+==============  ===========  ==========================  ===========================
+``ha_*``        445 ps       ``BUFx2_ASAP7_75t_R``       5 fF
+``link_*``      555 ps       ``BUFx2_ASAP7_75t_R``       10 fF on ``link_snp_*`` and
+                                                         ``link_ack_credit``
+Ring            5,000 ps     ``BUFx2_ASAP7_75t_R``       5 fF
+Main scan       555.5 ps     ``BUFx2_ASAP7_75t_R``       5 fF
+``clk``         1,111 ps     ``BUFx4_ASAP7_75t_R``       n/a
+``ring_clk``    10,000 ps    ``BUFx4_ASAP7_75t_R``       n/a
+==============  ===========  ==========================  ===========================
+
+The worst port slacks of the flat layout are given below, from the read-back
+of the views (``make views-readback``).
+
+==============  ==================  ==================  ==================  ==================
+Ports           Setup, SS           Hold, SS            Setup, FF           Hold, FF
+==============  ==================  ==================  ==================  ==================
+``ha_*`` in     +70.5 ps            +66.6 ps            +341.7 ps           +30.9 ps
+``ha_*`` out    +273.2 ps           +119.9 ps           +440.4 ps           +56.2 ps
+``link_*`` in   +99.2 ps            +65.2 ps            +294.2 ps           +30.4 ps
+``link_*`` out  +250.9 ps           +107.1 ps           +380.3 ps           +50.8 ps
+Ring in         +4,462.2 ps         +141.5 ps           +4,697.0 ps         +74.4 ps
+Ring out        +4,605.3 ps         +214.4 ps           +4,780.4 ps         +112.7 ps
+==============  ==================  ==================  ==================  ==================
+
+4. Clock
 ========
 
 The main clock tree is built from the ``clk`` pin. The integrator balances
 the block against its neighbours by the insertion delay below, and the SRAM
 clock pins lead the mean flop arrival on purpose, to give the SRAM inputs
-their hold time. ``make clock-report`` writes the arrival at every SRAM
-clock pin, and the run record of the clock tree keeps a copy.
+their hold time. ``make views`` writes the arrival and lead at every SRAM
+clock pin into ``bis_clock.txt`` at SS and FF. The figures are given below.
 
-=====================================  ===========  ===========
-Figure                                 SS           FF
-=====================================  ===========  ===========
-Mean flop arrival                      262.5 ps     153.4 ps
-Insertion delay (latest arrival)       287.8 ps     167.2 ps
-Skew over flops and SRAM clock pins    74.0 ps      39.8 ps
-SRAM clock lead on the mean            24 to 49 ps  18 to 26 ps
-=====================================  ===========  ===========
+=====================================  ===============  ===============
+Figure                                 SS               FF
+=====================================  ===============  ===============
+Mean flop arrival                      267.7 ps         154.8 ps
+Insertion delay (latest arrival)       295.9 ps         178.6 ps
+Earliest SRAM clock arrival            226.9 ps (est.)  127.7 ps (est.)
+Skew over flops and SRAM clock pins    69.1 ps          50.8 ps
+SRAM clock lead on the mean            33 to 41 ps      10 to 27 ps
+=====================================  ===============  ===============
 
-Port budgets count from the mean clock arrival at the port registers, as the
-constraints state. ``ring_clk`` has its own small tree from the west edge.
+``ring_clk`` has its own small tree from the west edge, with a mean flop
+arrival of 137.6 ps at SS and 88.8 ps at FF.
 
-4. Power
+Hold inside the block is met with at least 13.7 ps at FF in both modes, so a
+flat timing of the chip, which reads a block's hold a few ps worse than the
+block alone, keeps a margin.
+
+5. Power
 ========
 
-Sign-off read 63.6 mW at SS on the sustained workload and a static drop of
-0.99% on VDD and 0.96% on VSS, fed over the block's M9 pins (est.). The
-chip's own grid adds its drop to the block's, so the integrator's share of
-the 2% limit is what remains above the block's 1%. The macros' power from
-that run stands against the figures that the requirements take below.
+Sign-off read 63.6 mW (est.) at SS on the sustained workload, 50.9 mW of it in
+the 18 SRAMs. The static drop inside the block is 0.99% on ``VDD`` and 0.96%
+on ``VSS`` (6.2 mV and 6.1 mV, worst at the snoop queue SRAM), fed over the
+block's M9 pins. The chip's own grid adds its drop to the block's, so the
+chip's share of the 2% limit is what remains above the block's 1%. The macros'
+power stands against the figures that the requirements take below.
 
 =======================  ========  ====================  =======================
 Macro                    Count     Power each (est.)     Required figure
@@ -138,20 +188,53 @@ fakeregfile_64x64        2         4.97 mW               1.5 mW at full rate
 The Liberty power of every macro is above the figure that the requirements
 take, so no power was added to them.
 
-5. System rules
+6. Resets and bring-up
+======================
+
+The reset rules that the integrator must keep are given below. Each is stated
+in the interface specification, in the section named.
+
+=================================  ===================================================
+Rule                               Value
+=================================  ===================================================
+``rst_n`` low                      at least 4 ``clk`` cycles (section 1.1)
+``ring_rst_n`` low                 at least 4 ``ring_clk`` cycles (section 1.2)
+Power-up                           both resets asserted together (section 1.1)
+Ready after the main reset         ``ha_req_ready`` and ``ha_rel_ready`` high no later
+                                   than 300 ``clk`` cycles after ``rst_n`` rises
+Snoop credits                      pulses at the first two ``clk`` edges after ``rst_n``
+                                   rises are ignored, every later one is counted
+                                   (section 1.3)
+Acknowledgement credits            8 pulses, returned after the first snoop credit
+Ring flits after the ring reset    flits at the first two ``ring_clk`` edges are
+                                   ignored, a header at the third is taken
+=================================  ===================================================
+
+The link layer must leave reset no earlier than the block and send its
+snoop credits only after leaving reset (section 1.3).
+
+7. System rules
 ===============
 
-The block depends on the system for the rules below. Each is stated in the
-interface specification, in the section named.
+The block depends on the system for the rules below, which it cannot see at
+its ports.
 
-* Both resets are asserted together at power-up (section 1.1).
 * The main reset also resets the link layer's credit state and every GPU L2
   copy of a CPU line, and every snoop and acknowledgement in flight on the
   GPU path is drained or discarded before ``ha_req_ready`` first rises
   (section 1.1). The block cannot tell a stale acknowledgement from a new one
   once the tracker index has been reused.
-* The link layer leaves reset no earlier than the block and sends its snoop
-  credits only after leaving reset (section 1.3).
 * The home agent and the GPU link deliver a granted fill to the GPU slice
   before any later snoop of that line reaches it (section 4.1).
-* ``scan_en`` and ``test_mode`` are held low in functional use (section 2).
+* ``scan_en`` and ``test_mode`` are held low in functional use, and every
+  ``scan_out`` then reads 0 (section 2).
+
+8. Estimates
+============
+
+The SRAM views are characterized at the typical corner only and carry a 10%
+derate at SS and FF. Every figure below rests on them and is an estimate:
+the timing of every path into or out of an SRAM, the SRAM clock arrivals and
+leads, the skew over flops and SRAM pins, the macro power and with it the
+total power and the static drop. The views' timing at those pins is an
+estimate too.
