@@ -2,16 +2,16 @@ name,figure,value
 bis,bench_lookup_rate_pct,100
 bis,bench_window_end_ns,4386.3
 bis,bench_window_start_ns,2108.9
-bis,cell_area_um2,7499.84
+bis,cell_area_um2,7600.96
 bis,core_area_um2,32842.1
 bis,die_area_um2,34816.6
 bis,excepted_endpoints,3340
 bis,exceptions,20
-bis,hold_slack_ns,0.003714
+bis,hold_slack_ns,0.013714
 bis,max_delays_ns,11.111
 bis,period_ns,1.111
-bis,power_mw,63.566
-bis,setup_slack_ns,0.116325
+bis,power_mw,63.5574
+bis,setup_slack_ns,0.072928
 bis,synth_cells,38756
-bis,timed_endpoints,44274
-bis,wire_length_um,490950
+bis,timed_endpoints,44265
+bis,wire_length_um,509775
