@@ -77,16 +77,31 @@ Group      Ports  Check   First top   Final top
 4. Remaining difference
 =======================
 
-Hold into the home-agent inputs at SS reads 8.3 ps worse through the model
-than in the flat timing. The worst path runs from ``ha_rsp_ready`` to
-``u_response.read_pointer_q[0]``. On it the falling A2 input of ``_60404_``
-(AO33x2) takes 29.2 ps in the router's timer, which writes the model, and
-36.5 ps in OpenSTA, at the same 42 ps slew and 0.57 fF. A flat timing of the
-same layout in the router gives 29.8 ps of hold slack there, against the
-model's 29.0 ps, so the model follows the timer that wrote it. The
-difference is left as it is, because it lies on the safe side for the top
-and sign-off judges the block flat in OpenSTA. Every other figure agrees
-within 2.3 ps.
+On the layout of ``7679a81``, hold into the home-agent inputs at SS read
+8.3 ps worse through the model than in the flat timing. The worst path ran
+from ``ha_rsp_ready`` to ``u_response.read_pointer_q[0]``. On it the falling
+A2 input of ``_60404_`` (AO33x2) took 29.2 ps in the router's timer, which
+writes the model, and 36.5 ps in OpenSTA, at the same 42 ps slew and
+0.57 fF. A flat timing of the same layout in the router gave 29.8 ps of hold
+slack there, against the model's 29.0 ps, so the model follows the timer
+that wrote it.
+
+On the release layout (commit ``c1c1b97``, section 6) hold at SS reads
+5.0 ps worse through the model at the home-agent inputs and 6.6 ps worse at
+the link inputs. The worst link path runs from ``link_snp_credit`` through
+three delay cells, a buffer and an OA21x2 into ``u_ack_ingress.granted_q``.
+In the flat timing its data take 122.9 ps after the port, the capture clock
+arrives 278.6 ps after the clock port, and the library hold time is 8.6 ps:
+an equivalent hold arc of 164.3 ps. The model's hold arc for the pin is
+170.2 ps, 5.9 ps more, and the reference arrival written with the views is
+0.8 ps earlier than the register's arrival in the flat timing (246.4 against
+247.2 ps). The two sum to the 6.6 ps. The router's own flat timing was not
+run again on this layout, so the cause found on ``7679a81`` is taken to hold
+here too, and is not shown on this path.
+
+Both differences lie on the safe side for the top: the model reads hold
+tighter than the flat layout, and sign-off judges the block flat in OpenSTA.
+They are left as they are. Every other figure agrees within 2.3 ps.
 
 5. Extractions
 ==============
@@ -103,7 +118,8 @@ the libraries loaded, not the rules.
 ============
 
 ``make views-record BUILD_COMMIT=<commit>`` runs the read-back and writes
-the excerpt below again. It stops when the RTL that the build synthesized
+the excerpt below again. The excerpt was written from the release build of
+commit ``c1c1b97`` (run record 10). It stops when the RTL that the build synthesized
 differs from that commit's.
 
 .. include:: 08_views_readback.txt
