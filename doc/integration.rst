@@ -10,7 +10,7 @@ The block ``bis`` is handed to the home-agent integrator as a hard macro:
 its GDS, abstract, timing views, netlist, parasitics and constraints, and a
 clock report with the arrival at every SRAM clock pin. This note gives what
 the integrator needs beyond the interface specification. Figures come from
-the release build of commit ``RELEASE_COMMIT`` (release 1.0) and its
+the release build of commit ``c1c1b97`` (release 1.0) and its
 sign-off run. Figures that rest on the typical-only SRAM views are marked
 (est.).
 
