@@ -338,7 +338,7 @@ image-routed: $(FLOW)/6_final.def
 # Model, bench and sign-off
 # -----------------------------------------------------------------------------
 
-.PHONY: model bench mutants coverage reset-four-state reset-four-state-netlist reset-four-state-final scan-shift sim-checks ci
+.PHONY: model bench bench-four-state mutants coverage reset-four-state reset-four-state-netlist reset-four-state-final scan-shift sim-checks ci
 
 # Protocol models, run outside CI
 model:
@@ -347,6 +347,10 @@ model:
 # Sign-off groups that need only the sources
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Every bench run on the RTL in four states
+bench-four-state:
+	SIM_RTL="$(SIM_RTL)" scripts/bench_four_state.sh
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -395,6 +399,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds views clock-report layout-figures check-scripts-faults views-readback views-readback-faults
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
 	$(MAKE) timing-paths
+	$(MAKE) bench-four-state
 	$(MAKE) reset-four-state reset-four-state-netlist reset-four-state-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
 
@@ -406,6 +411,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	scripts/elaborate_range.sh
 	$(MAKE) invariant-faults
+	$(MAKE) bench-four-state
 	$(MAKE) ci-flow
 	$(MAKE) sim-checks
 

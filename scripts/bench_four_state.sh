@@ -1,0 +1,114 @@
+#!/usr/bin/env bash
+# ============================================================================
+# bench_four_state.sh    Bench runs on the RTL in four states
+# ============================================================================
+#
+# Usage: scripts/bench_four_state.sh [WORK_FOLDER]
+# Runs every bench run of design.json on the RTL in the simulator of SIM_RTL,
+# from an unknown state: every run starts with both resets. Each run prints
+# a PASS or FAIL line.
+
+set -u
+
+cd "$(dirname "$0")/.."
+
+work=${1:-build/simchecks/bench_four_state}
+cell_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+macro_models="sim/fakeram_256x64.v sim/fakeregfile_64x64.v"
+time_limit=${SIM_TIME_LIMIT:-300}
+
+passed=0
+failed=0
+
+fail() {
+  echo "FAIL $1: $2"
+  failed=$((failed + 1))
+}
+
+finish() {
+  echo "$passed passed, $failed failed"
+  if [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]; then
+    exit 0
+  fi
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Sources and runs
+# ----------------------------------------------------------------------------
+
+rm -rf "$work"
+mkdir -p "$work"
+
+if ! WORK=$work python3 - > "$work/design.env" <<'PYTHON'
+import json, os, shlex
+design = json.load(open("design.json"))
+bench = design["bench"]
+print("rtl_files=" + shlex.quote(" ".join(design["files"])))
+print("bench_files=" + shlex.quote(" ".join(bench["files"])))
+print("bench_top=" + shlex.quote(bench["top"]))
+print("period_ns=" + shlex.quote(str(design["clocks"][0]["period_ns"])))
+with open(os.environ["WORK"] + "/runs", "w") as runs:
+    runs.write("\n".join(bench["plusargs"]) + "\n")
+PYTHON
+then
+  fail design.json "not readable"
+  finish
+fi
+. "$work/design.env"
+
+missing=""
+for file in $rtl_files $bench_files $macro_models $cell_model; do
+  [ -f "$file" ] || missing="$missing $file"
+done
+if [ -n "$missing" ]; then
+  fail sources "missing$missing"
+  finish
+fi
+if [ -z "${SIM_RTL:-}" ]; then
+  fail simulator "no simulator command (SIM_RTL)"
+  finish
+fi
+
+{
+  for file in $rtl_files $macro_models; do
+    echo "$file"
+  done
+  # the clock gate wrapper instantiates the kit's cell
+  echo "-v $cell_model"
+  for file in $bench_files; do
+    echo "$file"
+  done
+} > "$work/sources.f"
+
+# ----------------------------------------------------------------------------
+# One line per run
+# ----------------------------------------------------------------------------
+
+run_number=0
+while read -r args; do
+  [ -n "$args" ] || continue
+  run_number=$((run_number + 1))
+  log=$work/run$run_number.log
+  start=$(date +%s)
+  timeout "$time_limit" $SIM_RTL -f "$work/sources.f" --top "$bench_top" $args +period_ns="$period_ns" \
+    > "$log" 2>&1
+  status=$?
+  if [ "$status" -eq 124 ]; then
+    fail "$args" "no end within $time_limit s"
+  elif [ "$status" -ne 0 ]; then
+    fail "$args" "simulator exit $status, see $log"
+  elif grep -q 'BENCH FAIL' "$log"; then
+    fail "$args" "$(grep -m 1 'BENCH FAIL' "$log")"
+  elif ! grep -q '^BENCH PASS' "$log"; then
+    fail "$args" "no pass line in $log"
+  else
+    echo "PASS $args ($(( $(date +%s) - start )) s)"
+    passed=$((passed + 1))
+  fi
+done < "$work/runs"
+
+if [ "$run_number" -eq 0 ]; then
+  fail design.json "no bench runs listed"
+fi
+finish
