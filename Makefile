@@ -204,6 +204,16 @@ clock-report: $(FLOW)/6_final.def
 	mkdir -p $(REPORTS)
 	scripts/clock_report.sh $< $(FLOW)/6_final.spef $(REPORTS)/clock_report.txt
 
+# Reset release windows at the pins, which the interface specification states
+.PHONY: reset-window
+reset-window: $(FLOW)/6_final.def
+	mkdir -p $(REPORTS)
+	for corner in SS FF; do \
+	  FLOW_DEF=$< FLOW_SPEF=$(FLOW)/6_final.spef WINDOW_CORNER=$$corner \
+	    openroad -exit -no_init -no_splash scripts/reset_window.tcl > $(REPORTS)/reset_window_$$corner.log 2>&1 || exit 1; \
+	done
+	grep -h '^WINDOW' $(REPORTS)/reset_window_SS.log $(REPORTS)/reset_window_FF.log | tee $(REPORTS)/reset_window.txt
+
 layout-figures: $(FLOW)/6_final.def
 	mkdir -p $(REPORTS)
 	for script in hold_buffers vt_share utilization; do \

@@ -18,6 +18,13 @@ module bis_tb;
   bit    backpressure = 0;
   bit    trace        = 0;
 
+  // Release windows of the reset synchronizers at the pins, in ns from a
+  // rising edge of the reset's own clock (interface specification, section 1)
+  localparam real MAIN_WINDOW_FROM = 0.0;
+  localparam real MAIN_WINDOW_TO   = 0.350;
+  localparam real RING_WINDOW_FROM = -0.150;
+  localparam real RING_WINDOW_TO   = 0.050;
+
   // ---------------------------------------------------------------------------
   // Ports and design
   // ---------------------------------------------------------------------------
@@ -91,6 +98,9 @@ module bis_tb;
   longint    last_progress  = 0;
   event      edge_done;
   event      ring_edge_done;
+  realtime   clk_rise_time   = 0;
+  realtime   clk_period_seen = 0;
+  realtime   ring_rise_time  = 0;
 
   // main reset and initialization
   bit        reset_seen     = 0;
@@ -130,6 +140,8 @@ module bis_tb;
   longint    credit_due[$];
   longint    credit_hold_until = 0;
   bit [2:0]  startup_credits  = 0;
+  bit        phase_credits_on = 0;
+  longint    phase_credit_cycles[$];
   longint    first_snp_credit = -1;
   int        ack_credits      = 0;
   int        ack_pulses       = 0;
@@ -181,6 +193,8 @@ module bis_tb;
   ring_item_c ring_tx[$];
   ring_item_c ring_forced[$];
   bit         ring_in_reset   = 0;
+  bit         ring_manual     = 0;
+  bit [16:0]  ring_script[$];
   int         ring_epoch      = 0;
   bit [15:0]  shadow_scratch  = 0;
   bit [15:0]  shadow_inject   = 0;
@@ -1074,14 +1088,24 @@ module bis_tb;
     end
   endfunction
 
+  function automatic bit phase_credit_due(longint at);
+    foreach (phase_credit_cycles[i])
+      if (phase_credit_cycles[i] == at)
+        return 1;
+    return 0;
+  endfunction
+
   always @(posedge clk) begin
+    if (clk_rise_time > 0)
+      clk_period_seen = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
     main_edge();
     ha_req_valid    <= drive_req_valid;
     ha_req_data     <= drive_req_data;
     ha_rel_valid    <= drive_rel_valid;
     ha_rel_data     <= drive_rel_data;
     ha_rsp_ready    <= drive_rsp_ready;
-    link_snp_credit <= drive_snp_credit;
+    link_snp_credit <= phase_credits_on ? phase_credit_due(cycle) : drive_snp_credit;
     link_ack_valid  <= drive_ack_valid;
     link_ack_data   <= drive_ack_data;
     -> edge_done;
@@ -1147,9 +1171,22 @@ module bis_tb;
   function automatic void ring_edge();
     ring_item_c item;
     ring_cycle++;
+    ring_rise_time = $realtime;
     if (trace && (ring_out_valid || ring_in_valid))
       $display("ring %0d in %0d %h out %0d %h rst %0d", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid,
                ring_out_data, ring_rst_n);
+
+    // the release phase run drives and checks the ring itself
+    if (ring_manual) begin
+      bit [16:0] flit = {1'b0, 16'($urandom)};
+      if (!ring_rst_n && ring_out_valid)
+        fail("ring_out_valid high while ring_rst_n is low");
+      if (ring_script.size() != 0)
+        flit = ring_script.pop_front();
+      ring_in_valid <= flit[16];
+      ring_in_data <= flit[15:0];
+      return;
+    end
 
     if (!ring_rst_n) begin
       if (ring_out_valid)
@@ -1405,12 +1442,39 @@ module bis_tb;
   // Resets
   // ---------------------------------------------------------------------------
 
-  // Asserted at a random phase, low for exactly four clock periods
-  task automatic main_reset_pulse(real phase = -1.0);
-    if (phase < 0.0)
-      phase = 0.05 + 0.9 * real'(urange(0, 1000)) / 1000.0;
+  // Resets of the random runs are asserted, and so released, clear of the
+  // synchronizer's window, where the release edge is the first edge after the
+  // release. A release inside the window may be taken one edge early or late,
+  // which only the release phase run checks. A reset due inside the window
+  // moves to a random clear phase. An edge in the current time step that the
+  // bench has not handled yet counts as phase 0.
+  task automatic clear_phase(realtime period, realtime phase, realtime from, realtime to);
+    realtime target = from + (to - from) * real'(urange(0, 1000)) / 1000.0;
+    if (phase >= period - 0.0005)
+      phase = 0;
+    if (phase < from)
+      #(target - phase);
+    else if (phase > to)
+      #(period - phase + target);
+  endtask
+
+  task automatic main_clear_phase();
+    realtime period = (clk_period_seen > 0) ? clk_period_seen : period_ns;
+    clear_phase(period, $realtime - clk_rise_time, MAIN_WINDOW_TO + 0.05, period - 0.05);
+  endtask
+
+  task automatic ring_clear_phase();
+    clear_phase(ring_period, $realtime - ring_rise_time, RING_WINDOW_TO + 0.05,
+                ring_period + RING_WINDOW_FROM - 0.05);
+  endtask
+
+  // Asserted at a random phase clear of the window, low for exactly four
+  // clock periods
+  task automatic main_reset_pulse();
+    realtime period = (clk_period_seen > 0) ? clk_period_seen : period_ns;
+    realtime from = MAIN_WINDOW_TO + 0.05;
     @(posedge clk);
-    #(phase * period_ns);
+    #(from + (period - 0.05 - from) * real'(urange(0, 1000)) / 1000.0);
     main_reset_now();
   endtask
 
@@ -1442,9 +1506,11 @@ module bis_tb;
   // none, a packet at edges 1 and 2, the tail of a packet from the reset at
   // edge 1, or a packet at edges 2 and 3 that delays the first header to edge 4.
   task automatic ring_reset_now(bit first_access = 1);
-    realtime start = $realtime;
+    realtime start;
     ring_result_c result;
     int pattern = first_access ? urange(0, 3) : 0;
+    ring_clear_phase();
+    start = $realtime;
     ring_rst_n = 1'b0;
     ring_reset_asserted();
     #0.001;
@@ -1485,24 +1551,28 @@ module bis_tb;
     end
   endtask
 
-  task automatic ring_reset_pulse(real phase = -1.0, bit first_access = 1);
-    if (phase < 0.0)
-      phase = 0.05 + 0.9 * real'(urange(0, 1000)) / 1000.0;
+  task automatic ring_reset_pulse(bit first_access = 1);
+    realtime from = RING_WINDOW_TO + 0.05;
+    realtime to = ring_period + RING_WINDOW_FROM - 0.05;
     @(posedge ring_clk);
-    #(phase * ring_period);
+    #(from + (to - from) * real'(urange(0, 1000)) / 1000.0);
     ring_reset_now(first_access);
   endtask
 
   // A request is kept offered through the reset, so it is taken in the first
   // cycle that ha_req_ready is high.
   task automatic main_reset_now();
+    realtime phase;
+    main_clear_phase();
+    phase = $realtime - clk_rise_time;
     rst_n = 1'b0;
     main_reset_asserted();
     #0.001;
     if (ha_req_ready !== 1'b0 || ha_rel_ready !== 1'b0 || ha_rsp_valid !== 1'b0 || link_snp_valid !== 1'b0 ||
         link_ack_credit !== 1'b0)
       fail("ready, valid or credit output did not fall with rst_n");
-    #(4.0 * period_ns - 0.001);
+    repeat (4) @(posedge clk);
+    #(phase);
     rst_n = 1'b1;
     rst_rise_cycle = cycle;
     link_snp_credit = startup_credits[0];
@@ -1515,7 +1585,7 @@ module bis_tb;
   task automatic start_run();
     fork
       main_reset_pulse();
-      ring_reset_pulse(-1.0, 0);
+      ring_reset_pulse(0);
     join
     wait_link_up();
   endtask
@@ -2599,6 +2669,8 @@ module bis_tb;
     // from before the data flit is sampled (20 ns) to after the crossing ends
     for (int i = 0; i < 22; i++)
       reset_during_transfer(1, 12.0 + 2.0 * period_ns * real'(i));
+    main_phase_sweep();
+    run_random(1500, 0);
     finish_run();
   endtask
 
@@ -2617,6 +2689,7 @@ module bis_tb;
     // one step per clock cycle across the ring-to-main transfer of INJECT
     for (int i = 0; i < 44; i++)
       reset_during_transfer(0, 12.0 + period_ns * real'(i));
+    ring_phase_sweep();
     finish_run();
   endtask
 
@@ -2633,6 +2706,156 @@ module bis_tb;
     ring_traffic = 0;
     wait_ring_edges(10);
     finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reset release phase
+  // ---------------------------------------------------------------------------
+
+  // Release edge at R for a release before the window of R, at R + 1 for one
+  // after it, and either inside it. Returns the earliest and the latest.
+  function automatic void release_edges(real offset_ns, real window_from, real window_to,
+                                        output int earliest, output int latest);
+    earliest = (offset_ns > window_to) ? 1 : 0;
+    latest = (offset_ns < window_from) ? 0 : 1;
+  endfunction
+
+  // A ring reset of four periods released offset_ns from the rising edge R of
+  // ring_clk, then a read of ID whose header is sampled header_edge edges
+  // after R. The read is handled when its header comes two edges or more
+  // after the release edge, and lost otherwise.
+  task automatic ring_phase_case(real offset_ns, int header_edge, ref int taken_count);
+    localparam int LAST = 12;
+    bit        seen_valid[LAST + 1];
+    bit [15:0] seen_data[LAST + 1];
+    bit [15:0] header = {1'b0, 1'b0, 4'd0, 2'b00, REG_ID};
+    int        earliest;
+    int        latest;
+    bit        taken;
+    bit        lost = 1;
+
+    // Once edge A is handled, script entry j is sampled at A + 2 + j and R is
+    // A + 5. The idle edges before let every pending check finish.
+    wait_ring_edges(3);
+    ring_manual = 1;
+    ring_script.delete();
+    for (int j = 0; j < LAST; j++)
+      ring_script.push_back({1'b0, 16'($urandom)});
+    ring_script[3 + header_edge] = {1'b1, header};
+    ring_script[4 + header_edge] = {1'b1, 16'($urandom)};
+
+    fork
+      begin
+        #(ring_period + offset_ns);
+        ring_rst_n = 1'b0;
+        ring_reset_asserted();
+        #(4.0 * ring_period);
+        ring_rst_n = 1'b1;
+        ring_epoch++;
+        ring_in_reset = 0;
+      end
+      // outputs after edge A + n, for the flit sampled at A + n
+      for (int n = 1; n <= LAST; n++) begin
+        @(ring_edge_done);
+        #1.0;
+        seen_valid[n] = ring_out_valid;
+        seen_data[n] = ring_out_data;
+      end
+    join
+    ring_manual = 0;
+
+    for (int n = 1; n <= LAST; n++)
+      if (seen_valid[n] && n != 5 + header_edge && n != 6 + header_edge)
+        fail($sformatf("ring release %.3f ns: ring_out_valid at edge %0d from R with no flit to forward",
+                       offset_ns, n - 5));
+    taken = seen_valid[5 + header_edge] && seen_valid[6 + header_edge];
+    lost = !seen_valid[5 + header_edge] && !seen_valid[6 + header_edge];
+    if (!taken && !lost)
+      fail($sformatf("ring release %.3f ns: half of the packet at R+%0d handled", offset_ns, header_edge));
+    if (taken && (seen_data[5 + header_edge] != (header | 16'h8000) || seen_data[6 + header_edge] != ID_VALUE))
+      fail($sformatf("ring release %.3f ns: response %h %h to the read of ID at R+%0d", offset_ns,
+                     seen_data[5 + header_edge], seen_data[6 + header_edge], header_edge));
+
+    release_edges(offset_ns, RING_WINDOW_FROM, RING_WINDOW_TO, earliest, latest);
+    if (taken && header_edge < earliest + 2)
+      fail($sformatf("ring release %.3f ns: header at R+%0d handled, release edge R+%0d to R+%0d",
+                     offset_ns, header_edge, earliest, latest));
+    if (lost && header_edge >= latest + 2)
+      fail($sformatf("ring release %.3f ns: header at R+%0d lost, release edge R+%0d to R+%0d",
+                     offset_ns, header_edge, earliest, latest));
+    if (taken)
+      taken_count++;
+    $display("PHASE ring release %.3f ns, header at R+%0d: %s", offset_ns, header_edge,
+             taken ? "handled" : "lost");
+  endtask
+
+  // A main reset of four periods released offset_ns from the rising edge R of
+  // clk, with link_snp_credit pulses sampled at R + 1, R + 2 and R + 3. The
+  // pulses from the second edge after the release edge on are counted, so
+  // STATE shows two credits for a release edge at R and one for R + 1.
+  task automatic main_phase_case(real offset_ns, ref int early_count);
+    realtime  period;
+    longint   edge_a;
+    bit [15:0] state_value;
+    int        earliest;
+    int        latest;
+    int        credits;
+
+    release_edges(offset_ns, MAIN_WINDOW_FROM, MAIN_WINDOW_TO, earliest, latest);
+    link_start_delay = 1000000;
+    startup_credits = 0;
+    @(edge_done);
+    edge_a = cycle;
+    period = clk_period_seen;
+    #(period + offset_ns);
+    rst_n = 1'b0;
+    main_reset_asserted();
+    phase_credit_cycles = '{edge_a + 5, edge_a + 6, edge_a + 7};
+    phase_credits_on = 1;
+    #(4.0 * period);
+    rst_n = 1'b1;
+    // The model counts from the earliest release edge, so that no
+    // acknowledgement credit is taken as early.
+    rst_rise_cycle = edge_a + 4 + longint'(earliest);
+
+    while (!init_done)
+      wait_edges(1);
+    wait_crossing();
+    ring_read(REG_STATE, state_value);
+    phase_credits_on = 0;
+    phase_credit_cycles.delete();
+    credits = int'(state_value[13:8]);
+    if (credits != 2 - latest && credits != 2 - earliest)
+      fail($sformatf("main release %.3f ns: %0d snoop credits counted, release edge R+%0d to R+%0d",
+                     offset_ns, credits, earliest, latest));
+    if (credits == 2)
+      early_count++;
+    snp_credits = credits;
+    $display("PHASE main release %.3f ns: %0d snoop credits, release edge R+%0d", offset_ns, credits,
+             2 - credits);
+  endtask
+
+  // Releases across one period of each clock, nine of them within 50 ps of
+  // the edge and one in the time step of the edge
+  task automatic ring_phase_sweep();
+    real ring_offsets[20] = '{-5.0, -3.0, -1.0, -0.3, -0.15, -0.1, -0.05, -0.03, -0.01, -0.001, 0.0,
+                              0.001, 0.01, 0.03, 0.05, 0.1, 0.3, 1.0, 3.0, 4.999};
+    int  taken = 0;
+    foreach (ring_offsets[i])
+      for (int header_edge = 0; header_edge < 4; header_edge++)
+        ring_phase_case(ring_offsets[i], header_edge, taken);
+    $display("PHASE ring: %0d of 80 reads handled", taken);
+  endtask
+
+  task automatic main_phase_sweep();
+    real main_offsets[18] = '{-0.5, -0.3, -0.1, -0.05, -0.03, -0.01, -0.001, 0.0, 0.001, 0.01, 0.03,
+                              0.05, 0.1, 0.2, 0.35, 0.36, 0.45, 0.55};
+    int  early = 0;
+    foreach (main_offsets[i])
+      main_phase_case(main_offsets[i], early);
+    $display("PHASE main: %0d of 18 releases taken at R", early);
+    link_start_delay = 3;
+    wait_link_up();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3297,7 +3520,7 @@ module bis_tb;
     startup_credits = 3'b011;
     fork
       main_reset_pulse();
-      ring_reset_pulse(-1.0, 0);
+      ring_reset_pulse(0);
     join
     while (!init_done)
       wait_edges(1);
