@@ -13,8 +13,8 @@ fixed in the plan, unless the table gives the reason for no change.
 1. Faults and fixes
 ===================
 
-The faults are listed below. R1 to R13 were found in the architecture, and S1
-to S5 in the plan as first fixed.
+The faults are listed below. R1 to R13 were found in the architecture, S1 to
+S5 in the plan as first fixed, and T1 in the testbench after release 1.0.
 
 ====  ==========================================  ======  ========================================  ==========================
 ID    Failing case                                Sev.    Fix, or reason for none                   Covered by
@@ -100,6 +100,14 @@ S5    Stale acknowledgement. One from before a    high    Integration rule: ever
       reuses its tracker index.                           discarded before ha_req_ready first       integration requirement
                                                           rises. The block itself drops only those
                                                           before an entry's first snoop.
+T1    The bench released a reset in the time      medium  Random resets are asserted and released   +test=reset_ring and
+      step of a clock edge and checked as if the          clear of the release window. The          +test=reset_main (release
+      release came after the edge. A ring reset           interface specification gives each        phases across one period,
+      asserted at a clk edge met a ring_clk edge          reset's window and release edge, and      9 of each within 50 ps of
+      once in 1,250, and a header at the second           either outcome inside the window.         the edge),
+      ring edge after the release was taken                                                         make bench-four-state
+      (+test=reset_ring, seed 1, four-state
+      simulator).
 ====  ==========================================  ======  ========================================  ==========================
 
 2. Findings of the protocol models

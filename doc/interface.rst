@@ -31,6 +31,29 @@ Every port except the ring ports and ``ring_rst_n`` belongs to the ``clk``
 domain and is sampled or launched on its rising edge. The ring ports belong to
 ``ring_clk``.
 
+Each reset is released through a two-stage synchronizer on its own clock.
+The release is taken at one rising edge of that clock, called the release
+edge here, and the logic behind the reset leaves reset after the next edge.
+Each rising edge has a release window at the pins, given in the table below
+relative to that edge at the clock pin. A release that falls between the
+windows of two consecutive edges is taken at the later edge, so the release
+edge is the first rising edge after the release. A release inside the window
+of an edge E is taken at E or at the edge after E, and which one is not
+specified. This holds in silicon and in simulation, where a release in the
+time step of an edge is inside the window.
+
+============  =========  =====================================
+Reset         Clock      Release window around a rising edge
+============  =========  =====================================
+rst_n         clk        0 to 350 ps after the edge
+ring_rst_n    ring_clk   150 ps before to 50 ps after the edge
+============  =========  =====================================
+
+The windows hold the recovery and removal times of the synchronizer flops at
+the SS and FF corners, with the clock and reset paths of the layout, and at
+least 30 ps of margin on each side. The ``clk`` window lies after the edge
+because the clock reaches the synchronizer about 270 ps after the pin at SS.
+
 1.1 Main reset
 --------------
 
@@ -73,10 +96,19 @@ it:
 ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles. It returns
 every configuration register to its reset value and empties the ring node.
 While it is low ``ring_out_valid`` is low and ``ring_in_valid`` is ignored,
-from the same cycle as ``ring_rst_n`` falls. The reset is released through a
-two-stage synchronizer, so flits sampled at the first two ``ring_clk`` edges
-after ``ring_rst_n`` rises are also ignored. A header sampled at the third
-edge is handled. The main domain keeps working
+from the same cycle as ``ring_rst_n`` falls.
+
+Flits sampled at the release edge and at the edge after it are also ignored,
+and a header sampled at the second edge after the release edge is handled.
+For a release clear of every window, flits at the first two ``ring_clk``
+edges after ``ring_rst_n`` rises are ignored and a header at the third is
+handled. For a release inside the window of an edge E, flits at E and at the
+edge after E are ignored, a packet whose header is sampled at the second edge
+after E is either handled or lost as a whole, and a header from the third
+edge after E on is handled. A packet whose header is ignored loses its data
+flit too, which is never taken as a header.
+
+The main domain keeps working
 through a ring reset. It takes the reset values of the configuration registers
 within 32 ``clk`` cycles plus 8 ``ring_clk`` cycles after ``ring_rst_n``
 rises, and the status registers read their live values again within the same
@@ -87,10 +119,14 @@ The two resets can be asserted together, alone, or overlapping in any order.
 1.3 Link start-up
 -----------------
 
-Both credit counters are zero after the main reset. The main reset is
-released through a two-stage synchronizer, so ``link_snp_credit`` pulses
-sampled at the first two ``clk`` edges after ``rst_n`` rises are ignored, and
-every pulse from the third edge on is counted. It returns its
+Both credit counters are zero after the main reset. ``link_snp_credit``
+pulses sampled at the release edge of ``rst_n`` and at the edge after it are
+ignored, and every pulse from the second edge after the release edge on is
+counted (section 1). For a release clear of every window these are the first
+two ``clk`` edges after ``rst_n`` rises. For a release inside the window of an
+edge E, pulses at E and at the edge after E are ignored, a pulse at the second
+edge after E may or may not be counted, and every pulse from the third edge
+after E on is counted. It returns its
 8 acknowledgement credits only after the first snoop credit has arrived, as 8
 pulses on ``link_ack_credit`` in consecutive cycles. The link layer must leave
 reset no earlier than the block, and must send its initial snoop credits only
@@ -379,8 +415,8 @@ more than 8 acknowledgements in its buffer.
 4.8 Ring access during a reset
 ------------------------------
 
-A ring packet that enters while ``ring_rst_n`` is low, or in the first two
-``ring_clk`` cycles after it rises, is lost. A write to
+A ring packet whose header is sampled while ``ring_rst_n`` is low, or at the
+release edge or the edge after it (section 1.2), is lost. A write to
 INJECT that is under way when the main reset is asserted takes effect in the
 main domain after the reset. A read of a status register during a main reset,
 or within 32 ``clk`` cycles plus 8 ``ring_clk`` cycles after it ends, returns

@@ -593,12 +593,21 @@ mean. The last reroute moves both ends by a few ps, so the skew at SS lies
 within 1 ps of its budget (estimate, typical-only SRAM views).
 
 A hold check at an SRAM input at FF needs 50 x 1.10 - 23 + 8 = 40 ps (est.)
-between the launching flop's clock and the data at the pin. A DFFHQNx1 gives
-about 38 ps of clock to Q at FF by its Liberty, so most of the roughly 1,300
-SRAM input pins need one small delay cell (est.). At 0.058 um² for an HB1xp67 that is
-under 100 um², far inside the cap of 10% of the standard-cell area. Hold from
-the SRAM outputs is not at risk, since the access time is far above any flop's
-hold.
+between the launching flop's clock and the data at the pin, with the 23 ps
+lead that the budget assumed. A DFFHQNx1 gives about 38 ps of clock to Q at
+FF by its Liberty, so most of the roughly 1,300 SRAM input pins need one small
+delay cell (est.). At 0.058 um² for an HB1xp67 that is under 100 um², far
+inside the cap of 10% of the standard-cell area. Hold from the SRAM outputs is
+not at risk, since the access time is far above any flop's hold.
+
+The built tree keeps less lead at FF than budgeted. The lead is trimmed at SS,
+and its buffer delay shrinks by more than the flop tree's at FF, so the leads
+at FF run from 10.2 to 27 ps, below the 20 ps of the budget on some pins. With
+10 ps of lead the need rises to 50 x 1.10 - 10 + 8 = 53 ps. The hold repair
+meets it with delay cells on the SRAM input paths: in the release layout 1,084
+of the 1,472 SRAM input pins are driven by a hold cell, and the worst hold
+slack at an SRAM input at FF is +21.3 ps (estimate, typical-only SRAM views).
+Hold cells of the whole block take 5.05% of the standard-cell area.
 
 Port registers take the mean arrival. ``ring_clk`` has its own small tree
 from the west edge.
@@ -735,8 +744,10 @@ ecc            Single and double errors through INJECT in every field, write-bac
 replay_full    64 requests parked behind one line and drained, all-ones replay fields
 tracker_full   Every entry busy, every entry but one with waiters, eviction by the head
 reset_main     Main reset alone at 4 cycles in mid-traffic and from a random state, a
-               request in the first ready cycle, a late acknowledgement dropped
-reset_ring     Ring reset alone at 4 ``ring_clk`` cycles in mid-packet
+               request in the first ready cycle, a late acknowledgement dropped,
+               releases at 18 phases of a ``clk`` period with credits counted
+reset_ring     Ring reset alone at 4 ``ring_clk`` cycles in mid-packet, releases at
+               20 phases of a ``ring_clk`` period with a read at each edge after
 reset_both     Both resets at their minimum, overlapping in either order, in each
                cycle of a handshake round
 directed       Case c1 (snoop behind a held response), case c2 (bank 0 read at edges
@@ -745,9 +756,12 @@ credits        Start-up order, acknowledgement credits after the first snoop cre
                127 snoop credits, no snoop without a credit
 =============  ========================================================================
 
-The same testbench runs on the synthesized and final netlists from random
-start states. A short four-state simulation shows that no control output is
-unknown after reset.
+Every run releases its resets clear of the synchronizer's window
+(interface specification, section 1), except the release phase cases, which
+accept either release edge inside it. The same testbench runs on the
+synthesized and final netlists from random start states, and on the RTL in
+the four-state simulator. A short four-state simulation shows that no control
+output is unknown after reset.
 
 13.2 Protocol models
 --------------------
