@@ -17,58 +17,13 @@ cell_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7
 macro_models="sim/fakeram_256x64.v sim/fakeregfile_64x64.v"
 time_limit=${SIM_TIME_LIMIT:-300}
 
-passed=0
-failed=0
-
-fail() {
-  echo "FAIL $1: $2"
-  failed=$((failed + 1))
-}
-
-finish() {
-  echo "$passed passed, $failed failed"
-  if [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]; then
-    exit 0
-  fi
-  exit 1
-}
+. scripts/bench_setup.sh
 
 # ----------------------------------------------------------------------------
 # Sources and runs
 # ----------------------------------------------------------------------------
 
-rm -rf "$work"
-mkdir -p "$work"
-
-if ! WORK=$work python3 - > "$work/design.env" <<'PYTHON'
-import json, os, shlex
-design = json.load(open("design.json"))
-bench = design["bench"]
-print("rtl_files=" + shlex.quote(" ".join(design["files"])))
-print("bench_files=" + shlex.quote(" ".join(bench["files"])))
-print("bench_top=" + shlex.quote(bench["top"]))
-print("period_ns=" + shlex.quote(str(design["clocks"][0]["period_ns"])))
-with open(os.environ["WORK"] + "/runs", "w") as runs:
-    runs.write("\n".join(bench["plusargs"]) + "\n")
-PYTHON
-then
-  fail design.json "not readable"
-  finish
-fi
-. "$work/design.env"
-
-missing=""
-for file in $rtl_files $bench_files $macro_models $cell_model; do
-  [ -f "$file" ] || missing="$missing $file"
-done
-if [ -n "$missing" ]; then
-  fail sources "missing$missing"
-  finish
-fi
-if [ -z "${SIM_RTL:-}" ]; then
-  fail simulator "no simulator command (SIM_RTL)"
-  finish
-fi
+bench_setup "$work" $macro_models $cell_model
 
 {
   for file in $rtl_files $macro_models; do
@@ -103,8 +58,7 @@ while read -r args; do
   elif ! grep -q '^BENCH PASS' "$log"; then
     fail "$args" "no pass line in $log"
   else
-    echo "PASS $args ($(( $(date +%s) - start )) s)"
-    passed=$((passed + 1))
+    pass "$args ($(( $(date +%s) - start )) s)"
   fi
 done < "$work/runs"
 

@@ -17,63 +17,13 @@ macro_models="sim/fakeram_256x64.v sim/fakeregfile_64x64.v"
 invariants=tb/bis_invariants.sv
 time_limit=${SIM_TIME_LIMIT:-120}
 
-passed=0
-failed=0
-
-fail() {
-  echo "FAIL $1: $2"
-  failed=$((failed + 1))
-}
-
-pass() {
-  echo "PASS $1"
-  passed=$((passed + 1))
-}
-
-finish() {
-  echo "$passed passed, $failed failed"
-  if [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]; then
-    exit 0
-  fi
-  exit 1
-}
+. scripts/bench_setup.sh
 
 # ----------------------------------------------------------------------------
 # Sources from design.json
 # ----------------------------------------------------------------------------
 
-rm -rf "$work"
-mkdir -p "$work"
-
-if ! WORK=$work python3 - > "$work/design.env" <<'EOF'
-import json, os, shlex
-design = json.load(open("design.json"))
-bench = design["bench"]
-print("rtl_files=" + shlex.quote(" ".join(design["files"])))
-print("bench_files=" + shlex.quote(" ".join(bench["files"])))
-print("bench_top=" + shlex.quote(bench["top"]))
-print("period_ns=" + shlex.quote(str(design["clocks"][0]["period_ns"])))
-with open(os.environ["WORK"] + "/runs", "w") as runs:
-    runs.write("\n".join(bench["plusargs"]) + "\n")
-EOF
-then
-  fail design.json "not readable"
-  finish
-fi
-. "$work/design.env"
-
-missing=""
-for file in $rtl_files $bench_files $invariants $macro_models $cell_model; do
-  [ -f "$file" ] || missing="$missing $file"
-done
-if [ -n "$missing" ]; then
-  fail sources "missing$missing"
-  finish
-fi
-if [ -z "${SIM_RTL:-}" ]; then
-  fail simulator "no simulator command (SIM_RTL)"
-  finish
-fi
+bench_setup "$work" $invariants $macro_models $cell_model
 
 # Bench sources around one copy of the RTL
 sources() {
