@@ -10,8 +10,8 @@ The block ``bis`` is handed to the home-agent integrator as a hard macro:
 its GDS, abstract, timing views, netlist, parasitics and constraints, and a
 clock report with the arrival at every SRAM clock pin. This note gives what
 the integrator needs beyond the interface specification. Figures come from
-the release build of commit ``c1c1b97`` (release 1.0) and its
-sign-off run. Figures that rest on the typical-only SRAM views are marked
+the release build of commit ``c7378df`` (release 1.1, with the layout of
+release 1.0) and its sign-off run. Figures that rest on the typical-only SRAM views are marked
 (est.).
 
 1. Views
@@ -171,7 +171,7 @@ block alone, keeps a margin.
 5. Power
 ========
 
-Sign-off read 63.6 mW (est.) at SS on the sustained workload, 50.9 mW of it in
+Sign-off read 63.5 mW (est.) at SS on the sustained workload, 50.9 mW of it in
 the 18 SRAMs. The static drop inside the block is 0.99% on ``VDD`` and 0.96%
 on ``VSS`` (6.2 mV and 6.1 mV, worst at the snoop queue SRAM), fed over the
 block's M9 pins. The chip's own grid adds its drop to the block's, so the
@@ -202,12 +202,19 @@ Rule                               Value
 Power-up                           both resets asserted together (section 1.1)
 Ready after the main reset         ``ha_req_ready`` and ``ha_rel_ready`` high no later
                                    than 300 ``clk`` cycles after ``rst_n`` rises
-Snoop credits                      pulses at the first two ``clk`` edges after ``rst_n``
-                                   rises are ignored, every later one is counted
-                                   (section 1.3)
+Release windows                    0 to 350 ps after a ``clk`` edge (``rst_n``) and
+                                   150 ps before to 50 ps after a ``ring_clk`` edge
+                                   (``ring_rst_n``). A release inside one is taken
+                                   at that edge or the next (section 1).
+Snoop credits                      pulses at the release edge and the edge after it
+                                   are ignored, and every later one is counted. Clear
+                                   of the window these are the first two ``clk``
+                                   edges after ``rst_n`` rises (section 1.3).
 Acknowledgement credits            8 pulses, returned after the first snoop credit
-Ring flits after the ring reset    flits at the first two ``ring_clk`` edges are
-                                   ignored, a header at the third is taken
+Ring flits after the ring reset    flits at the release edge and the edge after it
+                                   are ignored, and a header at the next edge is
+                                   taken. Clear of the window that is the third edge
+                                   after ``ring_rst_n`` rises (section 1.2).
 =================================  ===================================================
 
 The link layer must leave reset no earlier than the block and send its

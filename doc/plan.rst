@@ -699,7 +699,7 @@ The densest via arrays sit at the queue SRAMs, which draw the most power per
 area. The strap pitches are set in the power-grid script and checked by the
 static IR run. The first grid, with M5 and M6 straps every 10.8 um, read 5.8%
 in the router's own estimate, so M5 and M6 were widened and set at 5.4 um and
-M7 at 10.8 um. Sign-off of the routed block then read 63.6 mW on the
+M7 at 10.8 um. Sign-off of the routed block then read 63.5 mW on the
 workload and a static drop of 0.99% on VDD and 0.96% on VSS (est., since the
 SRAM power comes from their typical views).
 

@@ -37,6 +37,8 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 09     tree with a 40 ps slew aim              final       +64.0      0           +13.8     4          0      7,599
 09     late leaves to 22 ps, lead 36 ps        final       +92.6      0           +12.4     7          0      n/a
 09     late leaves to 26 ps, lead 37 ps        final       +55.4      0           +13.7     9          0      7,601
+11     bench only: reset release phases        bench       n/a        n/a         n/a       n/a        n/a    n/a
+12     release 1.1, layout of run 09           final       +55.4      0           +13.7     9          0      7,601
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -50,3 +52,6 @@ Run 09 gives the flow's figures on extracted wires, with the port paths
 that the flow constraints time. Its overflow is that of the last global route ahead of detailed
 routing, which then routed every net with no violation. Sign-off read
 +72.9 ps of setup and +13.7 ps of hold on the last layout of run 09.
+
+Run 11 changed the bench only. Run 12 rebuilt the layout of run 09 from the
+checkout of release 1.1, with the same DEF and GDS.
