@@ -25,6 +25,8 @@ FLOW_COMMON     := flow/settings.tcl flow/load.tcl
 FLOORPLAN_TCL   := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/tapcell.tcl \
                    flow/pdn.tcl flow/scan_swap.tcl
 PLACE_TCL       := flow/place.tcl flow/way_regions.tcl flow/scan_stitch.tcl
+# Scripts of the stages that repair hold
+HOLD_TCL        := flow/hold_report.tcl $(wildcard $(FLOW_HOOKS)/hold_repair.tcl)
 
 .PHONY: synth floorplan place cts cts-repair grt route antenna fill final gds eco report check-floorplan \
         check-floorplan-faults equivalence early ci-flow image clean-flow clock-report layout-figures \
@@ -89,10 +91,10 @@ gds: $(FLOW)/6_final.gds
 $(FLOW)/4_1_cts.def: $(FLOW)/3_place.def flow/cts.tcl flow/clock_sram.tcl flow/sram_lead.tcl flow/scan_reorder.tcl
 	$(call pnr_stage,$(ROUTE_RUN),$(FLOW)/3_place.odb,flow/cts.tcl,$(FLOW)/4_1_cts.log)
 
-$(FLOW)/4_cts.def: $(FLOW)/4_1_cts.def flow/cts_repair.tcl
+$(FLOW)/4_cts.def: $(FLOW)/4_1_cts.def flow/cts_repair.tcl $(HOLD_TCL)
 	$(call pnr_stage,$(TREE_RUN),$(FLOW)/4_1_cts.odb,flow/cts_repair.tcl,$(FLOW)/4_cts.log)
 
-$(FLOW)/5_1_grt.def: $(FLOW)/4_cts.def flow/grt.tcl flow/sram_lead.tcl
+$(FLOW)/5_1_grt.def: $(FLOW)/4_cts.def flow/grt.tcl flow/sram_lead.tcl $(HOLD_TCL)
 	$(call pnr_stage,$(TREE_RUN),$(FLOW)/4_cts.odb,flow/grt.tcl,$(FLOW)/5_1_grt.log)
 
 $(FLOW)/5_2_route.def: $(FLOW)/5_1_grt.def flow/droute.tcl
@@ -105,7 +107,7 @@ $(FLOW)/6_1_fill.def: $(FLOW)/5_3_antenna.def flow/fill.tcl
 	$(call pnr_stage,$(TREE_RUN),$(FLOW)/5_3_antenna.odb,flow/fill.tcl,$(FLOW)/6_1_fill.log)
 
 # The ECO stage runs on every build and changes nothing on a clean layout.
-$(FLOW)/6_2_eco.def: $(FLOW)/6_1_fill.def flow/eco.tcl
+$(FLOW)/6_2_eco.def: $(FLOW)/6_1_fill.def flow/eco.tcl $(HOLD_TCL)
 	$(call pnr_stage,$(TREE_RUN),$(FLOW)/6_1_fill.odb,flow/eco.tcl,$(FLOW)/6_2_eco.log)
 
 eco: $(FLOW)/6_2_eco.def
@@ -266,6 +268,8 @@ timing-paths: $(FLOW)/6_final.def
 	  IFS=: read mode corner check <<< "$$run"; \
 	  FLOW_DEF=$< FLOW_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef PATH_MODE=$$mode PATH_CORNER=$$corner \
 	    PATH_CHECK=$$check PATH_COUNT=20 PATH_REPORT=$(REPORTS)/paths/$${check}_$${mode}_$$corner.txt \
+	    PATH_CLASSES=$(REPORTS)/paths/classes_$${check}_$${mode}_$$corner.txt \
+	    PATH_HOLD_CELLS=$(REPORTS)/paths/classes_setup_$${mode}_SS.txt.cells \
 	    openroad -exit -no_init -no_splash scripts/timing_paths.tcl > $(REPORTS)/paths/$${check}_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  grep -E '^(PATHS|FAIL)' $(REPORTS)/paths/$${check}_$${mode}_$$corner.log; \
 	done

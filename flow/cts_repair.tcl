@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
+source flow/hold_report.tcl
 
 set out_dir $::env(FLOW_OUT)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,6 +15,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+hold_inputs cts_repair
+hold_mark
 
 # -----------------------------------------------------------------------------
 # Setup and hold at both corners
@@ -21,9 +24,12 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup
+hold_worst cts_repair $hold_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_repair_args
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 set_dont_use $hold_cells
+hold_added cts_repair
 
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/sram_lead.tcl
+source flow/hold_report.tcl
 
 set out_dir $::env(FLOW_OUT)
 set block   [ord::get_db_block]
@@ -50,6 +51,12 @@ proc endpoint_report {file} {
 # -----------------------------------------------------------------------------
 
 extract_corners $out_dir/6_2_eco_before.spef
+# The constraints were read before any wire was priced, so the port budgets
+# are read again on the extracted wires, and the parasitics after them, as a
+# later set_load is timed wrongly until they are read again.
+read_sdc $::env(FLOW_SDC)
+read_spef -corner slow $out_dir/6_2_eco_before.spef
+read_spef -corner fast $out_dir/6_2_eco_before.spef
 set flop_mean [mean_clock_arrival clk slow]
 set sram_group_pins {}
 foreach inst [$block getInsts] {
@@ -66,6 +73,8 @@ puts [format "FLOW eco_flop_mean_ps %10.1f" $flop_mean]
 puts [format "FLOW eco_setup_wns_ps %10.1f" [worst_slack -max]]
 puts [format "FLOW eco_hold_wns_ps  %10.1f" [worst_slack -min]]
 sram_leads before
+hold_inputs eco
+hold_mark
 
 # -----------------------------------------------------------------------------
 # Layout before the changes
@@ -118,9 +127,13 @@ sram_hold 1
 # on a typical-only view. Cells stay where they are and the tree is left
 # alone, so that the trimmed leads hold.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp -skip_placing_again
+hold_worst eco $eco_hold_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin -skip_cell_moves -skip_placing_again \
+    {*}$hold_repair_args
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again {*}$hold_repair_args
 set_dont_use $hold_cells
+hold_added eco
 
 # Only new and resized cells may move while the rows are legalized again.
 set locked {}

@@ -32,6 +32,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 write_spef $out_dir/6_final.spef
+# The port budgets are read again on the extracted wires, as sign-off reads
+# them, and the parasitics after them.
+read_sdc $::env(FLOW_SDC)
+read_spef -corner slow $out_dir/6_final.spef
+read_spef -corner fast $out_dir/6_final.spef
 
 puts [format "FLOW setup_wns_ps     %10.1f" [worst_slack -max]]
 puts [format "FLOW setup_tns_ps     %10.1f" [total_negative_slack -max]]

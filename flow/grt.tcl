@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
+source flow/hold_report.tcl
 
 set out_dir $::env(FLOW_OUT)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,6 +16,14 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route
 
 global_route -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The constraints were read before any wire was priced, so the register
+# that stood nearest the mean arrival then is not the one that does on the
+# routes. The port budgets are read again on the routed estimates.
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -global_routing
+hold_inputs grt
+hold_mark
 
 # -----------------------------------------------------------------------------
 # SRAM clock lead on routed estimates
@@ -54,9 +63,12 @@ estimate_parasitics -global_routing
 
 repair_design
 repair_timing -setup
+hold_worst grt $hold_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_repair_args
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 set_dont_use $hold_cells
+hold_added grt
 detailed_placement
 check_placement -verbose
 global_connect

@@ -148,6 +148,14 @@ set hold_margin        12.0
 # The delay cells fall under the platform's bar on narrow cells. Hold repair
 # alone may use them, since a plain buffer gives about 8 ps at FF.
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Hold is repaired first where the setup slack stays above this, so that
+# the delay goes on the branch of the short path and not on a segment that
+# a long path shares; a second pass without it repairs what is left.
+set hold_setup_margin  100.0
+# Options of the hold repair beyond its margin, which the router's hook
+# for hold repair sets; none by default.
+set hold_repair_args   {}
+flow_hook hold_repair
 
 # -----------------------------------------------------------------------------
 # Routing and fill
