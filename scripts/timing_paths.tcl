@@ -4,7 +4,11 @@
 #
 # Usage: FLOW_DEF=final.def FLOW_SPEF=corner.spef PATH_MODE=func|shift
 #        PATH_CORNER=SS|FF PATH_CHECK=setup|hold PATH_COUNT=N
-#        PATH_REPORT=out.txt openroad -exit timing_paths.tcl
+#        PATH_REPORT=out.txt [PATH_CLASSES=classes.txt]
+#        [PATH_HOLD_CELLS=cells.txt] openroad -exit timing_paths.tcl
+# PATH_CLASSES adds the worst endpoint of each class, and for setup the hold
+# cells on each of those paths (in classes.txt.cells). PATH_HOLD_CELLS, in a
+# hold session, tells for each cell listed whether a hold check needs it.
 # Exits 1 when the layout has no path of the kind asked for.
 
 source flow/settings.tcl
@@ -46,9 +50,11 @@ foreach lib $libs {
     read_liberty $copy
 }
 read_def $::env(FLOW_DEF)
+# The parasitics come first, as in the sign-off timing: the port budgets
+# take the register nearest the mean arrival on the wires as read.
+read_spef $::env(FLOW_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/bis_$mode.sdc
-read_spef $::env(FLOW_SPEF)
 
 # -----------------------------------------------------------------------------
 # Classes
@@ -59,12 +65,16 @@ proc on_sram {pin} {
     string match fake* [get_property [get_cells -of_objects $pin] ref_name]
 }
 
+# A path into a way's capture register (raw_q), from the bank select or
+# the SRAM read data, ends the read stage of the lookup, and is told apart
+# from the other register paths.
 proc path_class {start end} {
     set end_name [get_full_name $end]
     if {[on_sram $end]}                        { return "into SRAM" }
     if {[on_sram $start]}                      { return "from SRAM" }
     if {[string match */SI $end_name]}         { return "scan shift" }
     if {[get_property $start is_port] || [get_property $end is_port]} { return "port" }
+    if {[string match "u_way*.${::way_capture_register}\\\[*" $end_name]} { return "way capture" }
     return "flop to flop"
 }
 
@@ -103,6 +113,90 @@ dict for {class number} $tally {
     puts $report [format "%-13s %4d" $class $number]
 }
 close $report
+
+# With PATH_CLASSES, the worst endpoint of each class over every endpoint
+if {[info exists ::env(PATH_CLASSES)]} {
+    set worst {}
+    set number {}
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        set end   [get_property $path endpoint]
+        set class [path_class $start $end]
+        set slack [get_property $path slack]
+        dict incr number $class
+        if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+            dict set worst $class [list $slack [get_full_name $start] [get_full_name $end]]
+        }
+    }
+    set report [open $::env(PATH_CLASSES) w]
+    puts $report [format "Worst %s endpoint of each class, mode %s, corner %s (ps)" $check $mode $corner]
+    puts $report ""
+    puts $report [format "%-13s  %9s  %8s  %-58s  %s" "class" "endpoints" "slack" "startpoint" "endpoint"]
+    foreach class [lsort [dict keys $worst]] {
+        lassign [dict get $worst $class] slack start end
+        puts $report [format "%-13s  %9d  %8.1f  %-58s  %s" $class [dict get $number $class] $slack $start $end]
+    }
+
+    # The hold cells (hold<N>) on each class's worst setup path, one line a
+    # class, for the hold session of the same mode.
+    if {$check eq "setup"} {
+        set lines {}
+        puts $report ""
+        puts $report "Hold cells on the worst path of each class"
+        foreach class [lsort [dict keys $worst]] {
+            set end [lindex [dict get $worst $class] 2]
+            set to [expr {[llength [get_ports -quiet $end]] ? [get_ports $end] : [get_pins $end]}]
+            set path [lindex [find_timing_paths -path_delay max -to $to] 0]
+            if {$path eq ""} {
+                puts "FAIL no setup path to $end"
+                exit 1
+            }
+            set cells {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {$pin in {"" NULL} || [get_property $pin is_port]} continue
+                set cell [get_full_name [get_cells -of_objects $pin]]
+                if {[regexp {^hold\d+$} $cell] && $cell ni $cells} { lappend cells $cell }
+            }
+            puts $report [format "%-13s  %s" $class [expr {[llength $cells] ? [join $cells " "] : "none"}]]
+            if {[llength $cells]} { lappend lines "$class|[join $cells " "]" }
+        }
+        set list [open $::env(PATH_CLASSES).cells w]
+        puts -nonewline $list [join $lines \n]
+        close $list
+    }
+
+    # At FF, how much of the hold delay on each of those paths a hold check
+    # needs: the shortest path through the cells against their delay. The
+    # delay above the margin could go without a hold check missing it.
+    if {$check eq "hold" && [info exists ::env(PATH_HOLD_CELLS)]} {
+        set list [open $::env(PATH_HOLD_CELLS) r]
+        set lines [split [string trim [read $list]] \n]
+        close $list
+        puts $report ""
+        puts $report "Hold cells on the worst setup path of each class of mode $mode, at $corner (ps)"
+        puts $report [format "%-13s  %5s  %11s  %10s  %13s  %s" "class" "cells" "hold slack" "cell delay" "beyond margin" "cells"]
+        foreach line $lines {
+            if {$line eq ""} continue
+            lassign [split $line |] class names
+            set slack {}
+            set delay 0.0
+            foreach name $names {
+                set edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
+                if {[llength $edge] != 1} {
+                    puts "FAIL no timing arc from $name/A to $name/Y"
+                    exit 1
+                }
+                set delay [expr {$delay + min([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+                set through [get_property [find_timing_paths -path_delay min -through [get_pins $name/Y]] slack]
+                if {$slack eq {} || $through < $slack} { set slack $through }
+            }
+            set beyond [expr {max(0.0, min($delay, $slack - $::hold_margin))}]
+            puts $report [format "%-13s  %5d  %11.1f  %10.1f  %13.1f  %s" $class [llength $names] $slack $delay $beyond $names]
+        }
+    }
+    close $report
+}
 
 # The worst path in full, for the terms that take its period
 report_checks -path_delay $side -group_path_count 1 -fields {fanout cap slew} -digits 1 > $::env(PATH_REPORT).worst
