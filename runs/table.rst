@@ -39,6 +39,9 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 09     late leaves to 26 ps, lead 37 ps        final       +55.4      0           +13.7     9          0      7,601
 11     bench only: reset release phases        bench       n/a        n/a         n/a       n/a        n/a    n/a
 12     release 1.1, layout of run 09           final       +55.4      0           +13.7     9          0      7,601
+13     padding off, budgets read again         final       +49.6      0           +11.5     3          0      7,422
+13     hold repair at a 100 ps setup margin    final       +126.7     0           +10.5     5          0      7,447
+13     as above, ECO hold margin 14 ps         final       +104.0     0           +10.0     5          0      7,455
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -55,3 +58,8 @@ routing, which then routed every net with no violation. Sign-off read
 
 Run 11 changed the bench only. Run 12 rebuilt the layout of run 09 from the
 checkout of release 1.1, with the same DEF and GDS.
+
+Run 13 changed the hold repair. Its flow figures read the port budgets again
+on the extracted wires, as sign-off does. Sign-off read +78.9 ps of setup
+and +8.7 ps of hold on the first layout and +129.2 ps and +8.8 ps on the
+second, which is release 1.2; the third was not taken.
