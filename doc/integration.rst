@@ -10,8 +10,8 @@ The block ``bis`` is handed to the home-agent integrator as a hard macro:
 its GDS, abstract, timing views, netlist, parasitics and constraints, and a
 clock report with the arrival at every SRAM clock pin. This note gives what
 the integrator needs beyond the interface specification. Figures come from
-the release build of commit ``c7378df`` (release 1.1, with the layout of
-release 1.0) and its sign-off run. Figures that rest on the typical-only SRAM views are marked
+the release build of release 1.2 and its sign-off run (section "Release 1.2" of
+the README names the commit). Figures that rest on the typical-only SRAM views are marked
 (est.).
 
 1. Views
@@ -56,8 +56,8 @@ the inputs), which the top must put on its own ports too.
 ==============  ==============  ==============  ==============  ==============
 Clock           SS early        SS late         FF early        FF late
 ==============  ==============  ==============  ==============  ==============
-``clk``         246.4 ps        288.9 ps        143.3 ps        166.3 ps
-``ring_clk``    126.7 ps        148.5 ps        82.4 ps         95.2 ps
+``clk``         246.1 ps        290.0 ps        144.3 ps        166.9 ps
+``ring_clk``    129.9 ps        151.8 ps        84.9 ps         98.2 ps
 ==============  ==============  ==============  ==============  ==============
 
 The timing models hold the 5% on-chip variation of the block in their setup
@@ -65,9 +65,11 @@ and hold checks, but not in their delay arcs (clock to output and the clock
 tree paths). The top must therefore derate the models' delays by
 ``set_timing_derate -early 0.95`` and ``-late 1.05``, which leaves the checks
 alone, and not with ``-cell_check``. With that derate the views give the port
-slacks of the flat layout within 2.3 ps at both corners, except hold into the
-home-agent and link inputs at SS, which the model reads 5.0 and 6.6 ps worse
-than the flat layout (run record of the hand-off views read back). The model
+slacks of the flat layout within 2.6 ps at both corners, except four figures
+of the inputs, which the model reads worse than the flat layout: setup into
+the home-agent inputs at FF by 8.0 ps, setup and hold into the link inputs at
+SS by 4.7 and 5.0 ps, and hold into the home-agent inputs at SS by 3.4 ps
+(``make views-readback`` on release 1.2). The model
 is pessimistic there, since its writer's early delays are shorter than those
 of the flat timer. Every path through an SRAM rests on its
 typical-only view with a 10% derate, so the views are estimates there.
@@ -134,12 +136,12 @@ of the views (``make views-readback``).
 ==============  ==================  ==================  ==================  ==================
 Ports           Setup, SS           Hold, SS            Setup, FF           Hold, FF
 ==============  ==================  ==================  ==================  ==================
-``ha_*`` in     +70.5 ps            +66.6 ps            +341.7 ps           +30.9 ps
-``ha_*`` out    +273.2 ps           +119.9 ps           +440.4 ps           +56.2 ps
-``link_*`` in   +99.2 ps            +65.2 ps            +294.2 ps           +30.4 ps
-``link_*`` out  +250.9 ps           +107.1 ps           +380.3 ps           +50.8 ps
-Ring in         +4,462.2 ps         +141.5 ps           +4,697.0 ps         +74.4 ps
-Ring out        +4,605.3 ps         +214.4 ps           +4,780.4 ps         +112.7 ps
+``ha_*`` in     +141.4 ps           +36.9 ps            +368.6 ps           +13.8 ps
+``ha_*`` out    +276.3 ps           +124.3 ps           +440.2 ps           +60.1 ps
+``link_*`` in   +130.5 ps           +39.2 ps            +301.6 ps           +14.9 ps
+``link_*`` out  +274.9 ps           +108.5 ps           +389.3 ps           +51.4 ps
+Ring in         +4,439.7 ps         +139.6 ps           +4,687.6 ps         +77.3 ps
+Ring out        +4,613.0 ps         +220.4 ps           +4,780.4 ps         +114.7 ps
 ==============  ==================  ==================  ==================  ==================
 
 4. Clock
@@ -154,24 +156,25 @@ clock pin into ``bis_clock.txt`` at SS and FF. The figures are given below.
 =====================================  ===============  ===============
 Figure                                 SS               FF
 =====================================  ===============  ===============
-Mean flop arrival                      267.7 ps         154.8 ps
-Insertion delay (latest arrival)       295.9 ps         178.6 ps
-Earliest SRAM clock arrival            226.9 ps (est.)  127.7 ps (est.)
-Skew over flops and SRAM clock pins    69.1 ps          50.8 ps
-SRAM clock lead on the mean            33 to 41 ps      10 to 27 ps
+Mean flop arrival                      268.1 ps         155.6 ps
+Insertion delay (latest arrival)       297.8 ps         178.5 ps
+Earliest SRAM clock arrival            226.4 ps (est.)  125.7 ps (est.)
+Skew over flops and SRAM clock pins    71.3 ps          52.8 ps
+SRAM clock lead on the mean            33 to 42 ps      10 to 30 ps
 =====================================  ===============  ===============
 
 ``ring_clk`` has its own small tree from the west edge, with a mean flop
-arrival of 137.6 ps at SS and 88.8 ps at FF.
+arrival of 140.8 ps at SS and 91.5 ps at FF.
 
-Hold inside the block is met with at least 13.7 ps at FF in both modes, so a
+Hold inside the block is met with at least 8.8 ps at FF in both modes, so a
 flat timing of the chip, which reads a block's hold a few ps worse than the
-block alone, keeps a margin.
+block alone (4 to 6 ps seen on this kit), keeps a margin. Release 1.1 had
+13.7 ps; release 1.2 no longer pads endpoints past the repair's margin.
 
 5. Power
 ========
 
-Sign-off read 63.5 mW (est.) at SS on the sustained workload, 50.9 mW of it in
+Sign-off read 63.4 mW (est.) at SS on the sustained workload, 50.9 mW of it in
 the 18 SRAMs. The static drop inside the block is 0.99% on ``VDD`` and 0.96%
 on ``VSS`` (6.2 mV and 6.1 mV, worst at the snoop queue SRAM), fed over the
 block's M9 pins. The chip's own grid adds its drop to the block's, so the

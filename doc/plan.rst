@@ -575,10 +575,10 @@ clock-report``) are given below.
 ==========================================  ==========  ==========  ==========  ==========
 Term                                        Budget SS   Budget FF   Layout SS   Layout FF
 ==========================================  ==========  ==========  ==========  ==========
-SRAM clock lead on the mean flop arrival    37 ps       20 ps       33 to 41    10 to 27
-Latest flop after the mean                  26 ps       15 ps       28.2        23.8
-Skew over flops and SRAM pins (cap 80 ps)   70 ps       40 ps       69.1        50.8
-Insertion delay (cap 350 ps)                300 ps      180 ps      295.9       178.6
+SRAM clock lead on the mean flop arrival    37 ps       20 ps       33 to 42    10 to 30
+Latest flop after the mean                  26 ps       15 ps       29.7        22.9
+Skew over flops and SRAM pins (cap 80 ps)   70 ps       40 ps       71.3        52.8
+Insertion delay (cap 350 ps)                300 ps      180 ps      297.8       178.5
 ==========================================  ==========  ==========  ==========  ==========
 
 The lead is set in three passes. It is trimmed by sizing the last SRAM clock
@@ -590,7 +590,11 @@ so the ECO stage trims the groups once more on the extracted layout, within
 clock gate moves the gate's clock pin one level up the tree, and any other
 leaf has its driver sized up, until no leaf comes more than 26 ps after the
 mean. The last reroute moves both ends by a few ps, so the skew at SS lies
-within 1 ps of its budget (estimate, typical-only SRAM views).
+near its budget: 69.1 ps on release 1.1 and 71.3 ps on release 1.2, 1.3 ps
+over the plan's 70 ps and 8.7 ps inside the specification's 80 ps (estimate,
+typical-only SRAM views). On release 1.2 the ECO's reroute left the latest
+flops (``u_way7.raw_q``) 29.7 ps after the mean and one SRAM group 41.7 ps
+ahead of it, each about 4 ps beyond its trim.
 
 A hold check at an SRAM input at FF needs 50 x 1.10 - 23 + 8 = 40 ps (est.)
 between the launching flop's clock and the data at the pin, with the 23 ps
@@ -604,10 +608,11 @@ The built tree keeps less lead at FF than budgeted. The lead is trimmed at SS,
 and its buffer delay shrinks by more than the flop tree's at FF, so the leads
 at FF run from 10.2 to 27 ps, below the 20 ps of the budget on some pins. With
 10 ps of lead the need rises to 50 x 1.10 - 10 + 8 = 53 ps. The hold repair
-meets it with delay cells on the SRAM input paths: in the release layout 1,084
-of the 1,472 SRAM input pins are driven by a hold cell, and the worst hold
-slack at an SRAM input at FF is +21.3 ps (estimate, typical-only SRAM views).
-Hold cells of the whole block take 5.05% of the standard-cell area.
+meets it with delay cells on the SRAM input paths: on release 1.2, 1,375
+hold cells (108.2 um2) serve the SRAM inputs, and the worst hold slack at an
+SRAM input at FF is +10.2 ps (estimate, typical-only SRAM views; release 1.1:
+2,144 cells, +18.9 ps). Hold cells of the whole block take 3.06% of the
+standard-cell area (section 10.4).
 
 Port registers take the mean arrival. ``ring_clk`` has its own small tree
 from the west edge.
@@ -649,22 +654,43 @@ strip and for slow SRAM views, which may lengthen P1 and P2 (est.).
 10.2 Ports
 ----------
 
-Port budgets are set against the edge of ``clk`` at the port. The budget below
-counts the clock's insertion delay (350 ps at the cap) in full against outputs
-and gives inputs no credit for it.
+Port budgets count from the clock at a reference register of each clock,
+the one nearest its mean register arrival, as the sign-off timing defines
+them. Before the tree is built they count from the edge at the port. The
+outside time is the neighbour's share of the cycle. An input keeps the
+cycle less the budget, less the capture register's arrival against the
+reference's; an output keeps the cycle less the budget, less the launching
+register's arrival against the reference's and its clock to Q. The inside
+times below are the cycle less the budget and the 33 ps of uncertainty,
+with the registers at the mean.
 
 ================  ========  ========  ========================================
 Ports             Outside   Inside    Use of the inside time
 ================  ========  ========  ========================================
-``ha_*`` in       445 ps    633 ps    buffer and wire to the ingress flops
-``ha_*`` out      445 ps    633 ps    350 insertion, 80 clock to Q, 203 for
-                                      the reset gate and the wire to the pin
+``ha_*`` in       445 ps    633 ps    buffer and wire to the ingress flops,
+                                      the skid and request select, setup
+``ha_*`` out      445 ps    633 ps    80 clock to Q, the reset gate and the
+                                      wire to the pin
 ``link_*`` in     555 ps    523 ps    buffer and wire to the south-band flops
-``link_*`` out    555 ps    523 ps    350 insertion, 80 clock to Q, 93 for
-                                      the gate and wire, so the output flops
-                                      sit within about 20 um of their pins
+``link_*`` out    555 ps    523 ps    80 clock to Q, gate and wire, so the
+                                      output flops sit within about 20 um of
+                                      their pins
 Ring ports        5,000 ps  4,967 ps  wire across the strip at 100 MHz
 ================  ========  ========  ========================================
+
+Every input has a minimum delay of 0 ps from the reference. The timer takes
+the reference's arrival early in hold analysis and the capture register's
+late, so a capture register at the mean sees the input about 23 ps early at
+FF (5% of the tree each way) plus the 8 ps of uncertainty. The input's own
+buffer and logic cover most of that, and the hold repair adds the rest on
+the input's branch (section 10.4).
+
+The flow reads the constraints again once the wires of a stage are priced:
+after the tree (on the placement estimate), after the first global route and
+on the extracted wires of the ECO and the final stage. Read before any wire
+is priced, the choice of the reference register was off the mean by 2.0 ps
+at global route and 6.7 ps in the ECO at FF, which took port inputs early by
+that much.
 
 10.3 Exceptions
 ---------------
@@ -675,6 +701,31 @@ before the receiver sees the flipped request. The asynchronous assertion from
 ``rst_n`` and ``ring_rst_n`` through the reset synchronizer and the output
 gates is not timed against the clock, because the pin is asynchronous. The
 release is timed as an ordinary path from the synchronizer's second flop.
+
+10.4 Hold repair
+----------------
+
+Hold is repaired to a margin of 12 ps at FF on the placement after the tree,
+on the first global routes, and on the extracted wires in the ECO stage.
+The margin covers the few ps by which a flat timing of the chip reads a
+block's hold worse than the block alone.
+
+* Only endpoints under the margin are repaired, each to the margin.
+  Endpoints that already meet it get no padding out of their setup slack.
+* Each repair runs first with a setup margin of 100 ps: a delay cell goes
+  only where every path through it keeps 100 ps of setup, so the delay is
+  placed on the branch of the short path, ahead of the point where a long
+  path joins it. A second pass without that margin repairs what is left.
+* Each repairing stage prints, under ``HOLD``, the reference register of the
+  inputs and its arrival at each corner, the worst hold path at FF of each
+  class before the repair, and the hold cells added by class (port input,
+  flop to flop, into an SRAM, scan shift) and by place (the endpoint's own
+  branch or a segment shared by several endpoints).
+
+Run record 13 gives the cause, the attempts and the figures. On release
+1.2 the hold cells are 3,106 cells and 3.06% of the standard-cell area
+(5,823 and 5.05% on release 1.1), and the worst setup slack at SS is
++129.2 ps (+72.9 ps) (estimates, typical-only SRAM views).
 
 11. Power and IR drop
 =====================
