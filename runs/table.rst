@@ -42,6 +42,7 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 13     padding off, budgets read again         final       +49.6      0           +11.5     3          0      7,422
 13     hold repair at a 100 ps setup margin    final       +126.7     0           +10.5     5          0      7,447
 13     as above, ECO hold margin 14 ps         final       +104.0     0           +10.0     5          0      7,455
+14     release 1.2, layout of run 13           final       +126.7     0           +10.5     5          0      7,447
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -63,3 +64,5 @@ Run 13 changed the hold repair. Its flow figures read the port budgets again
 on the extracted wires, as sign-off does. Sign-off read +78.9 ps of setup
 and +8.7 ps of hold on the first layout and +129.2 ps and +8.8 ps on the
 second, which is release 1.2; the third was not taken.
+Run 14 rebuilt that layout from the checkout of release 1.2, with the same
+DEF and GDS as the recording run.
