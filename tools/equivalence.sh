@@ -14,8 +14,10 @@ placed=$3
 tracker=${4:-}
 libs=$PLATFORM_DIR/lib/NLDM
 
-# The SRAMs and the RVT clock gate are library cells in both designs.
-macros=("$libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" "$libs/fakeram_256x64.lib" "$libs/fakeregfile_64x64.lib")
+# The SRAMs, the RVT clock gate and the RVT revision ties are library cells
+# in both designs.
+macros=("$libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" "$libs/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz"
+        "$libs/fakeram_256x64.lib" "$libs/fakeregfile_64x64.lib")
 cells=()
 for vt in LVT SLVT; do
     cells+=("$libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")

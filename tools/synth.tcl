@@ -14,7 +14,8 @@ set libs     $platform/lib/NLDM
 # -----------------------------------------------------------------------------
 
 # The first library sets the units (ps, fF). RVT is read only for the clock
-# gate of the RTL's wrapper and for the port drivers of the constraints.
+# gate and the tie cells of the RTL's wrappers and for the port drivers of
+# the constraints.
 foreach vt {LVT SLVT} {
     read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
@@ -23,6 +24,7 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_liberty $libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $libs/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 read_liberty $libs/fakeram_256x64.lib
 read_liberty $libs/fakeregfile_64x64.lib
 
@@ -74,6 +76,11 @@ read_slang -top bis {*}$parameters {*}$sources
 link_design bis
 
 read_sdc -read_dir /opt/signoff constraints/bis_flow.sdc
+
+# The metal revision's tie cells and their nets into the read multiplexer
+# stay as written, so that a revision is a change of metal alone.
+set_dont_touch [get_cells -hierarchical {*u_revision.g_bit*}]
+set_dont_touch [get_nets {u_config.revision*}]
 
 # -----------------------------------------------------------------------------
 # Synthesis
