@@ -488,7 +488,12 @@ Address  Name             Type  Reset    Description
 0x06     STATE            RO    0x0000   bit 15 initialization done, bits 13:8 snoop
                                          credits (saturating at 63), bits 5:0 busy
                                          tracker entries
+0x07     REVISION         RO    0x0000   bits 7:0 metal revision, bits 15:8 zero
 =======  ===============  ====  =======  =====================================================
+
+REVISION reads 0 in the base layers. Each of its bits is wired to one of a
+tie-low and tie-high pair that stand side by side, so that a later revision
+of the metal layers alone can set it. It has no reset and takes no write.
 
 The main reset clears the sources of UNCORR_LOG, CORRECTED, PROTOCOL_ERRORS
 and STATE. A status register follows its source within 32 ``clk`` cycles

@@ -25,6 +25,7 @@ module bis_config (
   localparam logic [7:0]  ADDRESS_CORRECTED       = 8'h04;
   localparam logic [7:0]  ADDRESS_PROTOCOL_ERRORS = 8'h05;
   localparam logic [7:0]  ADDRESS_STATE           = 8'h06;
+  localparam logic [7:0]  ADDRESS_REVISION        = 8'h07;
   localparam logic [15:0] BLOCK_ID                = 16'h0B15;
 
   // Both crossings are toggle handshakes that run without pause. The sender
@@ -182,6 +183,16 @@ module bis_config (
   );
 
   // --------------------------------------------------------------------------
+  // Metal revision
+  // --------------------------------------------------------------------------
+
+  logic [7:0] revision;
+
+  bis_revision u_revision (
+    .revision (revision)
+  );
+
+  // --------------------------------------------------------------------------
   // Read multiplexer
   // --------------------------------------------------------------------------
 
@@ -194,6 +205,7 @@ module bis_config (
       ADDRESS_CORRECTED:       reg_read_data = corrected;
       ADDRESS_PROTOCOL_ERRORS: reg_read_data = protocol_errors;
       ADDRESS_STATE:           reg_read_data = {state[12], 1'b0, state[11:6], 2'b00, state[5:0]};
+      ADDRESS_REVISION:        reg_read_data = {8'h00, revision};
       default:                 reg_read_data = 16'h0000;
     endcase
   end

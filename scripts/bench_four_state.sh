@@ -13,7 +13,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 work=${1:-build/simchecks/bench_four_state}
-cell_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cell_models="$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v $cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 macro_models="sim/fakeram_256x64.v sim/fakeregfile_64x64.v"
 time_limit=${SIM_TIME_LIMIT:-300}
 
@@ -23,14 +24,16 @@ time_limit=${SIM_TIME_LIMIT:-300}
 # Sources and runs
 # ----------------------------------------------------------------------------
 
-bench_setup "$work" $macro_models $cell_model
+bench_setup "$work" $macro_models $cell_models
 
 {
   for file in $rtl_files $macro_models; do
     echo "$file"
   done
-  # the clock gate wrapper instantiates the kit's cell
-  echo "-v $cell_model"
+  # the clock gate and revision wrappers instantiate the kit's cells
+  for file in $cell_models; do
+    echo "-v $file"
+  done
   for file in $bench_files; do
     echo "$file"
   done

@@ -26,12 +26,13 @@ fi
 # Inputs
 # ----------------------------------------------------------------------------
 
-# The clock gate cell comes from the kit's Verilog and the SRAMs from the
+# The clock gate and tie cells come from the kit's Verilog and the SRAMs from the
 # project's own models, so every instance resolves to a module.
-cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cell_models="$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v $cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 macro_models="sim/fakeram_256x64.v sim/fakeregfile_64x64.v"
 
-for input in "$file_list" "$cell_models" $macro_models; do
+for input in "$file_list" $cell_models $macro_models; do
   if [ ! -f "$input" ]; then
     echo "FAIL missing input $input"
     echo "0 passed, $# failed"
@@ -66,7 +67,7 @@ for size in "$@"; do
        -GTRACKER_ENTRIES="$entries" \
        -f "$file_list" \
        $macro_models \
-       -v "$cell_models" > "$log" 2>&1; then
+       $(printf -- '-v %s ' $cell_models) > "$log" 2>&1; then
     outcome=pass
   elif grep -q "USERFATAL.*TRACKER_ENTRIES is $entries, outside" "$log"; then
     outcome=fail

@@ -12,7 +12,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 work=${1:-build/mut_a}/invariants
-cell_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cell_models="$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v $cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 macro_models="sim/fakeram_256x64.v sim/fakeregfile_64x64.v"
 invariants=tb/bis_invariants.sv
 time_limit=${SIM_TIME_LIMIT:-120}
@@ -23,7 +24,7 @@ time_limit=${SIM_TIME_LIMIT:-120}
 # Sources from design.json
 # ----------------------------------------------------------------------------
 
-bench_setup "$work" $invariants $macro_models $cell_model
+bench_setup "$work" $invariants $macro_models $cell_models
 
 # Bench sources around one copy of the RTL
 sources() {
@@ -32,7 +33,9 @@ sources() {
     echo "$copy/${file#rtl/}"
   done
   echo "$macro_models" | tr ' ' '\n'
-  echo "-v $cell_model"
+  for file in $cell_models; do
+    echo "-v $file"
+  done
   echo "$bench_files" | tr ' ' '\n'
   echo "$invariants"
 }

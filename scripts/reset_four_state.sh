@@ -85,10 +85,11 @@ for target in "$@"; do
         continue
       fi
       sed -e 's://.*::' -e 's:#.*::' "$input" | awk 'NF {print $1}' > "$sources"
-      # The clock gate instantiates the kit's cell, so its model is read as
-      # a library.
+      # The clock gate and the revision ties instantiate the kit's cells, so
+      # their models are read as libraries.
       echo "$macro_models" | tr ' ' '\n' >> "$sources"
       echo "-v $cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$sources"
+      echo "-v $cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" >> "$sources"
       command=${SIM_RTL:-}
       ;;
     netlist)
