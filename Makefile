@@ -24,7 +24,7 @@ SDC_FILES       := $(wildcard constraints/*.sdc)
 FLOW_COMMON     := flow/settings.tcl flow/load.tcl
 FLOORPLAN_TCL   := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/tapcell.tcl \
                    flow/pdn.tcl flow/scan_swap.tcl
-PLACE_TCL       := flow/place.tcl flow/way_regions.tcl flow/scan_stitch.tcl
+PLACE_TCL       := flow/place.tcl flow/way_regions.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 # Scripts of the stages that repair hold
 HOLD_TCL        := flow/hold_report.tcl $(wildcard $(FLOW_HOOKS)/hold_repair.tcl)
 

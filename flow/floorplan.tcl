@@ -66,6 +66,23 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # -----------------------------------------------------------------------------
+# Metal revision
+# -----------------------------------------------------------------------------
+
+# Its tie cells and their nets stay as synthesized, with no buffer, resize
+# or removal, so that a new revision changes metal alone.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {![string match {u_config.u_revision.*} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+    incr revision_ties
+}
+if {$revision_ties != 16} { utl::error FLW 3 "the metal revision has $revision_ties tie cells, not 16" }
+
+# -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 

@@ -27,6 +27,10 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# Spares go in once the logic has its place, and legalization moves the
+# logic around them.
+source flow/spare_cells.tcl
+
 # -----------------------------------------------------------------------------
 # Detailed placement
 # -----------------------------------------------------------------------------

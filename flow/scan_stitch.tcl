@@ -128,7 +128,7 @@ foreach flops $chains {
 }
 
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[lindex [$inst getITerms] 0] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         odb::dbInst_destroy $inst

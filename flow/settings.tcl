@@ -31,6 +31,7 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x64.lib
 lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 
@@ -38,7 +39,8 @@ lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 set fast_libs [string map {_SS_ _FF_} $slow_libs]
 
 # The platform bars the narrow (xp) cells for congestion. RVT is read only
-# for the RTL's clock gate and the port drivers of the constraints, and
+# for the RTL's clock gate and revision ties and the port drivers of the
+# constraints, and
 # FAx1 stays barred as in synthesis.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQ* ICG* SDF* FAx1_*}
 
@@ -51,7 +53,8 @@ set core_utilization   0.54
 set core_aspect        4.0
 set core_margin        2.16
 # Empty sizes the core from the netlist; {width height} in um freezes it.
-set core_size          {}
+# The outline was frozen with the RTL of release 1.0.
+set core_size          {362.016 90.72}
 
 set south_band_height  12.96
 set sram_band_height   42.0
@@ -105,6 +108,39 @@ set scan_tile        16.2
 set scan_out_gate    AND2x2_ASAP7_75t_L
 # Synchronizer flops stay out of the chains.
 set scan_exclude {*_sync.* *u_reset_sync_*}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# One group: kind, master and count. The tie-low cells hold every spare
+# input, and the tie-high cell is left open for a metal-only change.
+set spare_group {
+    inv        INVx2_ASAP7_75t_L     4
+    buf        BUFx4f_ASAP7_75t_L    1
+    buf_strong BUFx12f_ASAP7_75t_L   1
+    nand2      NAND2x1_ASAP7_75t_L   2
+    nor2       NOR2x1_ASAP7_75t_L    2
+    nand3      NAND3x1_ASAP7_75t_L   1
+    nor3       NOR3x1_ASAP7_75t_L    1
+    aoi21      AOI21x1_ASAP7_75t_L   1
+    oai21      OAI21x1_ASAP7_75t_L   1
+    aoi22      AOI22x1_ASAP7_75t_L   1
+    oai22      OAI22x1_ASAP7_75t_L   1
+    xor2       XOR2x2_ASAP7_75t_L    1
+    xnor2      XNOR2x2_ASAP7_75t_L   1
+    dff        DFFHQNx1_ASAP7_75t_L  2
+    tiehi      TIEHIx1_ASAP7_75t_L   1
+    tielo      TIELOx1_ASAP7_75t_L   2
+}
+# Groups stand this far apart along the north and south bands, in two rows
+# in the north band and one in the south band, and one in each gap of the
+# SRAM band. A group's cells fill rows of this width about its centre.
+set spare_pitch         24.0
+set spare_rows_north    2
+set spare_group_width   4.32
+set spare_max_distance  40.0
+set spare_area_pct      {1.5 3.0}
 
 # -----------------------------------------------------------------------------
 # Placement and routing
