@@ -221,6 +221,8 @@ layout-figures: $(FLOW)/6_final.def
 	for script in hold_buffers vt_share utilization; do \
 	  FLOW_DEF=$< openroad -exit -no_init -no_splash scripts/$$script.tcl 2>&1 | tee $(REPORTS)/$$script.log || exit 1; \
 	done
+	FLOW_DEF=$< SPARE_RECORD=$(FLOW)/3_place_spares.txt openroad -exit -no_init -no_splash scripts/spare_cells.tcl \
+	  2>&1 | tee $(REPORTS)/spare_cells.log
 
 # Each measurement must reject a layout that breaks its limit.
 check-scripts-faults: $(FLOW)/6_final.def
@@ -238,6 +240,12 @@ check-scripts-faults: $(FLOW)/6_final.def
 	! scripts/clock_report.sh $(FLOW)/faults/sram_clock.def $(FLOW)/6_final.spef $(REPORTS)/clock_report_faults.txt \
 	  > $(REPORTS)/clock_report_faults.log 2>&1
 	grep -q "FAIL SRAM pin .* has no clock arrival" $(REPORTS)/clock_report_faults.log
+	! FLOW_DEF=$(FLOW)/faults/spare_missing.def SPARE_RECORD=$(FLOW)/3_place_spares.txt \
+	  openroad -exit -no_init -no_splash scripts/spare_cells.tcl > $(REPORTS)/spare_missing_faults.log 2>&1
+	grep -q "FAIL spare spare_g.* is missing" $(REPORTS)/spare_missing_faults.log
+	! FLOW_DEF=$(FLOW)/faults/spare_floating.def SPARE_RECORD=$(FLOW)/3_place_spares.txt \
+	  openroad -exit -no_init -no_splash scripts/spare_cells.tcl > $(REPORTS)/spare_floating_faults.log 2>&1
+	grep -q "FAIL spare input .* is floating" $(REPORTS)/spare_floating_faults.log
 
 # -----------------------------------------------------------------------------
 # Placed timing, one report folder a mode

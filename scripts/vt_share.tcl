@@ -10,11 +10,18 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(FLOW_DEF)
 
+# Spare cells (spare_g<NN>_<kind>_<k>) are left out of the count, because
+# their LVT masters would otherwise lower the share.
 set limit_pct 25.0
 set counts {L 0 SL 0 R 0}
+set spare_count 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+    if {[regexp {^spare_g\d\d_.+_\d+$} [$inst getName]]} {
+        incr spare_count
+        continue
+    }
     if {[regexp {_ASAP7_75t_(L|SL|R)$} $name -> vt]} { dict incr counts $vt }
 }
 set total [tcl::mathop::+ {*}[dict values $counts]]
@@ -24,8 +31,8 @@ if {$total == 0} {
 }
 
 set share [expr {100.0 * [dict get $counts SL] / $total}]
-puts [format "VT cells %d LVT %d SLVT %d RVT %d slvt_pct %.2f limit_pct %.1f" $total \
-    [dict get $counts L] [dict get $counts SL] [dict get $counts R] $share $limit_pct]
+puts [format "VT cells %d LVT %d SLVT %d RVT %d slvt_pct %.2f limit_pct %.1f spares_excluded %d" $total \
+    [dict get $counts L] [dict get $counts SL] [dict get $counts R] $share $limit_pct $spare_count]
 if {$share > $limit_pct} {
     puts [format "FAIL SLVT is %.2f%% of the cells" $share]
     exit 1

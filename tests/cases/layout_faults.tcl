@@ -13,6 +13,35 @@ set block [ord::get_db_block]
 set fault_dir $::env(FAULT_DIR)
 file mkdir $fault_dir
 
+# One spare gate with a floating input, then removed
+set spare NULL
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g\d\d_.+_\d+$} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+        set spare $inst
+        break
+    }
+}
+if {$spare eq "NULL"} {
+    error "no spare gate in $::env(FLOW_DEF)"
+}
+set spare_pin NULL
+foreach iterm [$spare getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        set spare_pin $iterm
+        break
+    }
+}
+if {$spare_pin eq "NULL"} {
+    error "spare [$spare getName] has no connected input"
+}
+set tie_net [$spare_pin getNet]
+$spare_pin disconnect
+write_def $fault_dir/spare_floating.def
+$spare_pin connect $tie_net
+
+odb::dbInst_destroy $spare
+write_def $fault_dir/spare_missing.def
+
 set logic {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
