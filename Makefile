@@ -443,3 +443,52 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/2_* $(FLOW)/3_* $(FLOW)/4_* $(FLOW)/5_* $(FLOW)/6_* $(REPORTS) $(FLOW)/equivalence
+
+# -----------------------------------------------------------------------------
+# Metal-only ECO
+# -----------------------------------------------------------------------------
+
+# A trial under eco/NAME holds its change list and its RTL patch. The patch
+# goes onto a copy of the RTL, which is synthesized for the equivalence
+# check, and the change list onto the routed base, whose cells stay as they
+# are. ECO_BASE may point at a copy of the base.
+ECO_TRIAL ?=
+ECO_BASE  ?= $(FLOW)
+ECO_DIR    = build/eco/$(ECO_TRIAL)
+ECO_RUN    = ECO_THREADS=$(THREADS) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_SDC=constraints/bis_flow.sdc
+
+ifneq ($(filter eco-metal,$(MAKECMDGOALS)),)
+ifeq ($(ECO_TRIAL),)
+$(error ECO_TRIAL must name a trial under eco/)
+endif
+endif
+
+.PHONY: eco-metal eco-metal-faults
+eco-metal: $(ECO_DIR)/synth/bis.v $(ECO_DIR)/eco.gds
+
+$(ECO_DIR)/synth/bis.v: eco/$(ECO_TRIAL)/rtl.patch rtl/files.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/synth && mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/synth
+	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	patch -p1 -d $(ECO_DIR) < $<
+	for f in $(RTL_FILES); do echo $(ECO_DIR)/rtl/$$(basename $$f); done > $(ECO_DIR)/rtl/files.f
+	$(SYNTH_RUN) $(ECO_DIR)/synth $(ECO_DIR)/rtl/files.f $(THREADS) $(TRACKER_ENTRIES) 2>&1 | tee $(ECO_DIR)/synth/synth.log
+	! grep -E '$(SYNTH_SDC_MISS)' $(ECO_DIR)/synth/synth.log
+
+$(ECO_DIR)/eco.def: $(ECO_BASE)/6_final.def eco/$(ECO_TRIAL)/changes.txt flow/eco_metal.tcl $(FLOW_COMMON)
+	mkdir -p $(ECO_DIR)
+	$(call pnr_stage,$(ECO_RUN) ECO_CHANGES=eco/$(ECO_TRIAL)/changes.txt FLOW_OUT=$(ECO_DIR),$(ECO_BASE)/6_final.odb,flow/eco_metal.tcl,$(ECO_DIR)/eco.log)
+
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ bis "$(GDS_LEFS)" "$(GDS_CELLS)" '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(ECO_DIR)/eco_gds.log
+
+# The stage must refuse a change list that needs a new cell, and one that
+# gives a net a second driver.
+ECO_FAULTS := eco_new_cell:no.instance.for eco_second_driver:has.a.driver.already
+
+eco-metal-faults: $(ECO_BASE)/6_final.def flow/eco_metal.tcl
+	for fault in $(ECO_FAULTS); do \
+	  name=$${fault%%:*}; mkdir -p build/eco/faults/$$name; \
+	  ! $(ECO_RUN) ECO_CHANGES=tests/cases/$$name.txt FLOW_OUT=build/eco/faults/$$name FLOW_DB=$(ECO_BASE)/6_final.odb \
+	    $(PNR_RUN) flow/eco_metal.tcl > build/eco/faults/$$name.log 2>&1 || exit 1; \
+	  grep -E "FLW-0090.*$${fault#*:}" build/eco/faults/$$name.log || exit 1; \
+	done

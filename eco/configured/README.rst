@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. README.rst    CONFIGURED flag trial, a metal-only functional change
+.. ===========================================================================
+
+==========================
+Trial ECO: CONFIGURED flag
+==========================
+
+REVISION bit 8 (CONFIGURED) reads 1 once SCRATCH has been written since the
+last ring reset, and 0 after a ring reset. A ring reset clears INJECT and
+SCRATCH without a trace on the ring, and SCRATCH reads 0 both after a reset
+and after firmware has written 0 to it, so firmware cannot tell a slice that
+lost its settings from one that it has set up. With the flag, firmware writes
+SCRATCH last when it sets up a slice, and reads REVISION to see whether the
+slice was reset since. The change lies in the ring domain of ``bis_config``
+(10 ns), beside spare group 34, and needs one flop and three gates.
+
+The RTL change is ``rtl.patch``. The change list ``changes.txt`` builds it
+from spare group 34 on the base of release 1.3 that ``make eco-metal`` reads
+as ``ECO_BASE``, and names that base's nets, so it must be built again by hand
+for any other base. The cells are given below.
+
+=====================  ================  ==========================================
+Cell                   Master            Use
+=====================  ================  ==========================================
+``spare_g34_dff_0``    DFFHQNx1          the flag, on ``clknet_leaf_7_ring_clk``
+``spare_g34_aoi21_0``  AOI21x1           next state: set by a SCRATCH write,
+                                         cleared in ring reset
+``spare_g34_oai21_0``  OAI21x1           bit 8 of the read data at address 0x07
+``spare_g34_inv_0``    INVx2             into the address-0 term of ``_56672_``
+=====================  ================  ==========================================
