@@ -41,9 +41,9 @@ when logic behind it reaches more than one endpoint, else on the endpoint's
    HOLD eco        before port input       5 under 12.0 ps, worst     8.2 ps ha_req_data[2] -> u_ingress.skid_q[32]$_DFFE_PP_/D
 
 The input delay was applied from a reference register, at its early
-arrival at FF (146.1 ps after the tree), not from the ideal edge. The issue's
-first reading, that the repair timed the inputs from the ideal edge, does
-not hold. Two other faults showed instead.
+arrival at FF (146.1 ps after the tree), not from the ideal edge. The
+first reading of the loss, that the repair timed the inputs from the ideal
+edge, does not hold. Two other faults showed instead.
 
 * **Stale reference.** The global-route and ECO stages read the constraints
   when they load, before any wire is priced, so ``at_mean_arrival`` chose
