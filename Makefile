@@ -260,6 +260,19 @@ $(REPORTS)/%/timing.log: $(FLOW)/3_place.def
 	! grep -E '$(PNR_SDC_MISS)' $@.part
 	mv $@.part $@
 
+# The report must reject a design flop without a clock, while it allows the
+# spare flops, whose clock pins are tied low.
+.PHONY: report-faults
+report-faults: $(FLOW)/3_place.def
+	mkdir -p $(REPORTS)/faults
+	FLOW_DB=$(FLOW)/3_place.odb FAULT_DB=$(REPORTS)/faults/unclocked.odb \
+	  $(PNR_RUN) tests/cases/report_faults.tcl > $(REPORTS)/faults/unclocked_db.log 2>&1
+	! FLOW_DB=$(REPORTS)/faults/unclocked.odb FLOW_SDC=constraints/bis_func.sdc FLOW_REPORTS=$(REPORTS)/faults \
+	  $(PNR_RUN) flow/report.tcl > $(REPORTS)/faults/unclocked.log 2>&1
+	grep -q "FLW-0040" $(REPORTS)/faults/unclocked.log
+	grep -q "unclocked register/latch pin.* $$(sed -n 's/^FAULT unclocked //p' $(REPORTS)/faults/unclocked_db.log)$$" \
+	  $(REPORTS)/faults/unclocked.log
+
 # -----------------------------------------------------------------------------
 # Worst paths of the signed-off layout
 # -----------------------------------------------------------------------------
@@ -337,7 +350,7 @@ early: $(FLOW)/3_place.def
 # Continuous integration: synthesis to placement, then its checks
 # -----------------------------------------------------------------------------
 
-ci-flow: report check-floorplan check-floorplan-faults equivalence early
+ci-flow: report report-faults check-floorplan check-floorplan-faults equivalence early
 
 # -----------------------------------------------------------------------------
 # Layout picture
@@ -457,7 +470,7 @@ ECO_BASE  ?= $(FLOW)
 ECO_DIR    = build/eco/$(ECO_TRIAL)
 ECO_RUN    = ECO_THREADS=$(THREADS) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_SDC=constraints/bis_flow.sdc
 
-ifneq ($(filter eco-metal,$(MAKECMDGOALS)),)
+ifneq ($(filter eco-metal eco-equivalence,$(MAKECMDGOALS)),)
 ifeq ($(ECO_TRIAL),)
 $(error ECO_TRIAL must name a trial under eco/)
 endif
@@ -480,6 +493,16 @@ $(ECO_DIR)/eco.def: $(ECO_BASE)/6_final.def eco/$(ECO_TRIAL)/changes.txt flow/ec
 
 $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ bis "$(GDS_LEFS)" "$(GDS_CELLS)" '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(ECO_DIR)/eco_gds.log
+
+# The layout keeps the base's logic, which a fresh synthesis of the patched
+# RTL does not, so it is proved against the patched RTL with the base's
+# synthesis stages as hints.
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_DIR)/equivalence/pass
+
+$(ECO_DIR)/equivalence/pass: $(ECO_DIR)/eco.def $(ECO_DIR)/synth/bis.v tools/equivalence.sh
+	RTL_LIST=$(ECO_DIR)/rtl/files.f $(EQUIVALENCE_RUN) $(ECO_DIR)/equivalence $(ECO_BASE)/synth $(ECO_DIR)/eco.odb $(TRACKER_ENTRIES)
+	touch $@
 
 # The stage must refuse a change list that needs a new cell, and one that
 # gives a net a second driver.

@@ -12,16 +12,36 @@ estimate_parasitics -placement
 # Constraint coverage
 # -----------------------------------------------------------------------------
 
-# Every endpoint must be timed and every register clocked; check_setup
-# prints nothing when that holds.
+# Every endpoint must be timed and every register clocked.
 with_output_to_variable setup_text {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 set setup_file [open $report_dir/check_setup.rpt w]
 puts $setup_file $setup_text
 close $setup_file
-if {[string trim $setup_text] ne ""} {
-    puts $setup_text
+
+# The spare flops have their clock pins tied low by design, so their clock
+# pins are the only unclocked register pins allowed. Any other line fails.
+set findings {}
+set spare_clocks 0
+set heading ""
+foreach line [split $setup_text \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (is|are) \d+ } $line]} {
+        set heading $line
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin] && $heading ne ""} {
+        if {[string match "*unclocked register/latch pin*" $heading] && [regexp {^spare_g\d+_dff_\d+/CLK$} $pin]} {
+            incr spare_clocks
+        } else {
+            lappend findings "$heading $pin"
+        }
+    } else {
+        lappend findings $line
+    }
+}
+puts [format "FLOW spare_clock_pins %9d" $spare_clocks]
+if {[llength $findings]} {
+    puts [join $findings \n]
     utl::error FLW 40 "check_setup found unconstrained or unclocked logic"
 }
 
