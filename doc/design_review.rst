@@ -14,7 +14,8 @@ fixed in the plan, unless the table gives the reason for no change.
 ===================
 
 The faults are listed below. R1 to R13 were found in the architecture, S1 to
-S5 in the plan as first fixed, and T1 in the testbench after release 1.0.
+S5 in the plan as first fixed, T1 in the testbench after release 1.0, and
+U1 to U4 in the plan of release 1.3 (spare cells and metal revision).
 
 ====  ==========================================  ======  ========================================  ==========================
 ID    Failing case                                Sev.    Fix, or reason for none                   Covered by
@@ -108,6 +109,22 @@ T1    The bench released a reset in the time      medium  Random resets are asse
       ring edge after the release was taken                                                         make bench-four-state
       (+test=reset_ring, seed 1, four-state
       simulator).
+U1    The scan stitch removed every tie cell      high    The stitch leaves dont_touch cells, and   spare_cells.tcl stops the
+      without a load. The revision's tie-high             the revision ties are dont_touch from     place stage when a tie pair
+      cells have open outputs by design, so               the floorplan on.                         is missing (FLW 40),
+      they went at placement and no bit could                                                       ECO trial revision
+      be set to 1 in metal.
+U2    The core was sized from the netlist's       high    The core size is set to the frozen        sign-off goal
+      cell area, so the 16 revision ties                  outline in the flow settings.             die_area_um2, floorplan
+      (0.7 um2) could move the snapped outline,                                                     check core_um
+      which is frozen.
+U3    Synthesis folds a tie-low constant into     high    The ties and their nets into the read     ECO trial revision (equiv
+      the read multiplexer, which leaves no               multiplexer are dont_touch in             against the RTL at 0x01)
+      wire for a metal change to move.                    synthesis.
+U4    Spare flops on the clock tree add sinks     medium  Spare flops have their clock tied low.    make clock-report, ECO
+      at grid points that hold few registers,             A fix that uses one connects it to the    trial with a spare flop
+      and a dont_touch flop stops the tree                nearest leaf and times it.
+      builder.
 ====  ==========================================  ======  ========================================  ==========================
 
 2. Findings of the protocol models

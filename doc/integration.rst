@@ -239,7 +239,34 @@ its ports.
 * ``scan_en`` and ``test_mode`` are held low in functional use, and every
   ``scan_out`` then reads 0 (section 2).
 
-8. Estimates
+8. Metal revision and spare cells
+=================================
+
+The register ``REVISION`` (ring address 0x07) gives the metal revision of the
+block in bits 7:0 and reads 0x0000 in the base layers. Software that needs
+to tell a metal fix from the base reads it. Each bit comes from a tie-low and
+tie-high pair, so that a metal-only revision can set it. A read of 0x07 on
+release 1.2 also returned 0, so no existing software sees a change.
+
+Spare cells for metal-only fixes stand in 56 groups over the standard-cell
+rows, none under a macro or in a halo. Their figures are given below.
+
+==============================  =======================================================
+Figure                          Value
+==============================  =======================================================
+Groups                          56, each of 23 cells (plan, section 13.1)
+Spare cells                     1,288, of which 112 flip-flops (DFFHQNx1)
+Spare area                      159.2 um², 2.16% of the 7,376.0 um² of logic cells
+Furthest logic cell             32.1 um from the nearest group's centre (Manhattan)
+Spare flip-flop clock           tied low, off the clock tree
+==============================  =======================================================
+
+The spares draw only leakage. They are inside the block's LVS and DRC, and
+the timing views, netlist and parasitics hold them like any cell. The
+netlist gives every spare input tied to its group's tie-low cells and every
+spare output open.
+
+9. Estimates
 ============
 
 The SRAM views are characterized at the typical corner only and carry a 10%

@@ -769,10 +769,122 @@ scan flop has an asynchronous reset. A scan shift simulation passes a pattern
 through every chain. The SRAMs are reached only through functional paths, and
 no memory BIST is planned.
 
-13. Verification
+13. Spare cells and metal-only ECOs
+===================================
+
+13.1 Spare groups
+-----------------
+
+Spare cells let a late fix be made in the metal layers alone. They stand in
+identical groups over the standard-cell rows, and each group holds the cells
+listed below. The mix follows what small fixes take: inverters and two-input
+gates most often, complex gates to fold a term into an existing cone, an
+exclusive OR for a parity or compare bit, a strong buffer to drive a wire of
+up to about 150 um across the strip, and flip-flops of the type that the
+synchronizers use. The gates are x1 and the inverters x2, the sizes of most
+logic in the block, so that a spare can take the place of the gate that it
+mends.
+
+==============  ===============  =====  ===========  ====================================
+Kind            Cell             Count  Area (um²)   Use
+==============  ===============  =====  ===========  ====================================
+Inverter        INVx2            4      0.233        polarity, small fan-out
+Buffer          BUFx4f           1      0.117        local repeat
+Strong buffer   BUFx12f          1      0.262        long ECO wire
+NAND2, NOR2     NAND2x1, NOR2x1  2 + 2  0.350        most small fixes
+NAND3, NOR3     NAND3x1, NOR3x1  1 + 1  0.321        three-input terms
+AOI21, OAI21    x1               1 + 1  0.233        a term folded into a cone
+AOI22, OAI22    x1               1 + 1  0.292        two-way selection
+XOR2, XNOR2     XOR2x2, XNOR2x2  1 + 1  0.321        parity, compare
+Flip-flop       DFFHQNx1         2      0.583        a new state bit
+Tie-high        TIEHIx1          1      0.044        a constant 1 for the fix
+Tie-low         TIELOx1          2      0.087        holds every spare input
+Group                            23     2.843
+==============  ===============  =====  ===========  ====================================
+
+All cells are LVT. Every input of a spare is tied low through one of the
+group's two tie-low cells, which share the inputs alike, and every output is
+left open. The tie-high cell is left open too, ready to drive a 1.
+
+The groups stand in two rows in the north band, at a quarter and three
+quarters of its height, and in one row along the middle of the south band,
+24 um apart along each row, with the second north row offset by half that
+pitch. One more group stands in each gap of the SRAM band, the eight way
+channels, the spine and both ends, at the band's middle height. A group that
+would fall on a queue SRAM moves beside it. This gives 56 groups and 1,288
+cells, 2.2% of the standard-cell area, inside the 1.5% to 3% that the grid
+must keep. Every logic cell is within 40 um of a group's centre (Manhattan
+distance), and the furthest is about 32 um away.
+
+Spares go in after the global placement, once the logic has its place. Each
+group fills three rows of about 4.3 um about its centre, on free sites,
+clear of the tap cells. The spares are then fixed and marked dont_touch, and
+the detailed placement legalizes the logic around them. No later stage
+resizes, moves, buffers or removes a spare, and none is stitched into a scan
+chain, since the spare flip-flops are no scan cells. ``scripts/spare_cells.tcl``
+checks the groups, the ties, the open outputs, the area share, the distance
+and the count against the record that the insertion writes.
+
+13.2 Spare flip-flops
+---------------------
+
+The clock pin of each spare flip-flop is tied low with its data pin. Hung on
+the tree, the 112 spare flops would have added sinks at every grid point,
+including the corners of the bands and the ends of the SRAM band that hold
+few registers, and with them tree branches, clock power and skew to the
+base layers, for flops that may never be used. A metal fix that uses one
+connects its clock pin to the nearest leaf net of its clock. That adds one
+sink of 0.46 fF and its wire to that leaf, a few ps of delay to the leaf's
+other sinks, and an arrival near theirs for the new flop. The fix's own run
+times the new paths and the skew.
+
+13.3 Metal revision
+-------------------
+
+``REVISION`` (ring address 0x07) reads eight bits from eight pairs of tie
+cells, one tie-high and one tie-low side by side, placed as abutting pairs
+next to the read multiplexer. The base layers connect every bit to its
+tie-low, so the register reads 0. A metal revision moves a bit's wire from
+one cell of its pair to the other. Synthesis keeps the tie cells and their
+nets as written, so the constant is not folded into the multiplexer, and the
+layout keeps them fixed and dont_touch. The RTL instantiates the kit's RVT
+tie cells in ``bis_revision``, so the equivalence checks see the base value
+0 through the same cells in the RTL and in the netlist.
+
+13.4 Metal-only ECO stage
+-------------------------
+
+A metal-only fix is a list of connection changes under ``eco/NAME``
+(``changes.txt``), with its RTL change as a patch (``rtl.patch``). ``make
+eco-metal ECO_TRIAL=NAME`` applies the patch to a copy of the RTL and
+synthesizes it, for the equivalence check, and runs ``flow/eco_metal.tcl``
+on the routed base, whose RTL, scripts and database stay as they are. The
+stage works as follows.
+
+* It reads the list, whose three kinds of line create a net, disconnect a
+  pin and connect a pin to a net. The names are those of the base layout.
+* It starts an incremental global route, makes the changes, destroys the
+  wires of every net that they touch, ends the incremental route and runs
+  the detailed route. Where the router stops on a pin that it cannot reach,
+  on a net that was not touched, that net loses its wires too.
+* It fails on a change that would need a new cell, a net with two drivers
+  or without a load, and on any cell, fill included, that was added,
+  removed, resized or moved, since the cells are the base layers.
+* It extracts the wires and times every changed path, setup at SS and hold
+  at FF, and gives the load, sink arrivals and skew of any clock leaf that
+  it touched, before and after.
+
+A fix that uses a spare flip-flop connects its clock pin to a leaf net of
+its clock near the group. The ECO'd layout is signed off by
+``signoff/bis_eco.toml``, with the locked limits and a ``[frozen]`` table
+that holds the base layers (every cell in its place), the pins, the outline
+and the layers that carry only the power grid (V7, M8, V8 and M9). The
+run records of run 15 give two trials.
+
+14. Verification
 ================
 
-13.1 Reference model and testbench
+14.1 Reference model and testbench
 ----------------------------------
 
 A SystemVerilog reference model of the directory, tracker and queues is
@@ -814,7 +926,7 @@ synthesized and final netlists from random start states, and on the RTL in
 the four-state simulator. A short four-state simulation shows that no control
 output is unknown after reset.
 
-13.2 Protocol models
+14.2 Protocol models
 --------------------
 
 Two Murphi models run under ``make model`` at the smallest size at which
@@ -831,7 +943,7 @@ next-state free test, the waiter decrement at the decision or the victim
 search must fail. What each model leaves out is stated beside
 it, and each counterexample becomes a directed case.
 
-13.3 Sign-off
+14.3 Sign-off
 -------------
 
 Sign-off is a whole run of the sign-off command with the specification's

@@ -43,6 +43,10 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 13     hold repair at a 100 ps setup margin    final       +126.7     0           +10.5     5          0      7,447
 13     as above, ECO hold margin 14 ps         final       +104.0     0           +10.0     5          0      7,455
 14     release 1.2, layout of run 13           final       +126.7     0           +10.5     5          0      7,447
+15     REVISION, no spares (diagnosis)         final       +93.2      0           +10.5     n/a        n/a    n/a
+15     REVISION and 56 spare groups            final       +80.4      0           +9.8      6          0      7,535
+15     metal ECO trial, REVISION 0x01          metal ECO   +103.5     0           +8.6      n/a        0      n/a
+15     metal ECO trial, CONFIGURED flag        metal ECO   +103.5     0           +8.6      n/a        0      n/a
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -66,3 +70,12 @@ and +8.7 ps of hold on the first layout and +129.2 ps and +8.8 ps on the
 second, which is release 1.2; the third was not taken.
 Run 14 rebuilt that layout from the checkout of release 1.2, with the same
 DEF and GDS as the recording run.
+
+Run 15 added the revision register and the spare cells. A build without
+the spare insertion, kept only to split the setup loss between the two,
+read +93.2 ps; the layout with the spares is the one of the recording run
+of release 1.3, whose area includes 159.2 um2 of spares. The two trials of
+run 15 reconnect spare and tie cells of one routed base
+of release 1.3 without a change of cells, so their area is the base's.
+Their figures are sign-off's, setup at SS and hold at FF, and the router
+left no violation. Neither trial is released.
