@@ -5,13 +5,15 @@
 #
 # Usage: tools/equivalence.sh OUT_DIR SYNTH_DIR PLACED_ODB [TRACKER_ENTRIES]
 # Run from the repository root, with PLATFORM_DIR, THREADS and WALL set.
-# Exits with eqcheck's code, so only 0 passes.
+# Exits with eqcheck's code, so only 0 passes. RTL_LIST names another copy of
+# the RTL than the one in SYNTH_DIR, whose stages still serve as hints.
 set -euo pipefail
 
 out=$1
 synth=$2
 placed=$3
 tracker=${4:-}
+rtl_list=${RTL_LIST:-$synth/rtl/files.f}
 libs=$PLATFORM_DIR/lib/NLDM
 
 # The SRAMs, the RVT clock gate and the RVT revision ties are library cells
@@ -37,7 +39,7 @@ if [ -n "$tracker" ]; then parameters=(-G "TRACKER_ENTRIES=$tracker"); fi
 gatesyn ref --top bis --threads "$THREADS" "${parameters[@]}" \
     $(printf -- '--lib %s ' "${macros[@]}") \
     --remove-port scan_out --findings "$out/findings.txt" \
-    -o "$out/in/ref.v" $(cat "$synth/rtl/files.f") 2>&1 | tee "$out/ref.log"
+    -o "$out/in/ref.v" $(cat "$rtl_list") 2>&1 | tee "$out/ref.log"
 
 FLOW_DB=$placed EQCHECK_NETLIST=$out/in/net.v \
     laypnr -exit -no_splash -threads "$THREADS" tools/eqcheck_netlist.tcl 2>&1 | tee "$out/netlist.log"
