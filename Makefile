@@ -463,8 +463,9 @@ clean-flow:
 
 # A trial under eco/NAME holds its change list and its RTL patch. The patch
 # goes onto a copy of the RTL, which is synthesized for the equivalence
-# check, and the change list onto the routed base, whose cells stay as they
-# are. ECO_BASE may point at a copy of the base.
+# check and named in the trial's design file for the RTL comparison, and the
+# change list onto the routed base, whose cells stay as they are. ECO_BASE
+# may point at a copy of the base.
 ECO_TRIAL ?=
 ECO_BASE  ?= $(FLOW)
 ECO_DIR    = build/eco/$(ECO_TRIAL)
@@ -484,6 +485,9 @@ $(ECO_DIR)/synth/bis.v: eco/$(ECO_TRIAL)/rtl.patch rtl/files.f $(RTL_FILES) $(SD
 	cp $(RTL_FILES) $(ECO_DIR)/rtl/
 	patch -p1 -d $(ECO_DIR) < $<
 	for f in $(RTL_FILES); do echo $(ECO_DIR)/rtl/$$(basename $$f); done > $(ECO_DIR)/rtl/files.f
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f.split("/")[-1] for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[1] + "/../design.json", "w"), indent=2)' $(ECO_DIR)/rtl
 	$(SYNTH_RUN) $(ECO_DIR)/synth $(ECO_DIR)/rtl/files.f $(THREADS) $(TRACKER_ENTRIES) 2>&1 | tee $(ECO_DIR)/synth/synth.log
 	! grep -E '$(SYNTH_SDC_MISS)' $(ECO_DIR)/synth/synth.log
 

@@ -3,9 +3,10 @@
 # =============================================================================
 
 # bis.toml sets [files], which an including file could not change, so its
-# modes, macros, scan, allows and crossings are repeated here.
+# modes, macros, scan, allows and crossings are repeated here. The design
+# file is the trial's, whose sources are the patched copy of the RTL.
 include = "signoff/bis.limits.toml"
-design  = "design.json"
+design  = "build/eco/$trial/design.json"
 name    = "bis-$trial"
 
 [vars]

@@ -2,21 +2,23 @@
 # changes.txt    CONFIGURED flag in REVISION bit 8, spare group 34
 # =============================================================================
 
-# Register: spare flop on the ring_clk leaf beside the group
-create      u_config.configured
+# Register: spare flop on the ring_clk leaf beside the group. The flop has
+# only QN, so its output net carries the flag's complement and must not
+# bear the RTL register's name, which the RTL comparison pairs by.
+create      u_config.configured_n
 create      u_config.configured_next
 disconnect  spare_g34_dff_0/CLK
 disconnect  spare_g34_dff_0/D
 connect     spare_g34_dff_0/CLK       clknet_leaf_7_ring_clk
 connect     spare_g34_dff_0/D         u_config.configured_next
-connect     spare_g34_dff_0/QN        u_config.configured
+connect     spare_g34_dff_0/QN        u_config.configured_n
 
 # Next state: set by a SCRATCH write, cleared in ring reset.
 # _28630_ is low on a SCRATCH write or in reset, _28481_ is high in reset.
 disconnect  spare_g34_aoi21_0/A1
 disconnect  spare_g34_aoi21_0/A2
 disconnect  spare_g34_aoi21_0/B
-connect     spare_g34_aoi21_0/A1      u_config.configured
+connect     spare_g34_aoi21_0/A1      u_config.configured_n
 connect     spare_g34_aoi21_0/A2      _28630_
 connect     spare_g34_aoi21_0/B       _28481_
 connect     spare_g34_aoi21_0/Y       u_config.configured_next
@@ -29,7 +31,7 @@ disconnect  spare_g34_oai21_0/A1
 disconnect  spare_g34_oai21_0/A2
 disconnect  spare_g34_oai21_0/B
 connect     spare_g34_oai21_0/A1      _28391_
-connect     spare_g34_oai21_0/A2      u_config.configured
+connect     spare_g34_oai21_0/A2      u_config.configured_n
 connect     spare_g34_oai21_0/B       _28378_
 connect     spare_g34_oai21_0/Y       u_config.read_bit8_set
 disconnect  spare_g34_inv_0/A
