@@ -10,7 +10,7 @@ The block ``bis`` is handed to the home-agent integrator as a hard macro:
 its GDS, abstract, timing views, netlist, parasitics and constraints, and a
 clock report with the arrival at every SRAM clock pin. This note gives what
 the integrator needs beyond the interface specification. Figures come from
-the release build of release 1.2 and its sign-off run (section "Release 1.2" of
+the release build of release 1.3 and its sign-off run (section "Release 1.3" of
 the README names the commit). Figures that rest on the typical-only SRAM views are marked
 (est.).
 
@@ -56,8 +56,8 @@ the inputs), which the top must put on its own ports too.
 ==============  ==============  ==============  ==============  ==============
 Clock           SS early        SS late         FF early        FF late
 ==============  ==============  ==============  ==============  ==============
-``clk``         246.1 ps        290.0 ps        144.3 ps        166.9 ps
-``ring_clk``    129.9 ps        151.8 ps        84.9 ps         98.2 ps
+``clk``         245.7 ps        287.4 ps        142.4 ps        164.2 ps
+``ring_clk``    129.5 ps        151.5 ps        83.2 ps         96.0 ps
 ==============  ==============  ==============  ==============  ==============
 
 The timing models hold the 5% on-chip variation of the block in their setup
@@ -65,20 +65,18 @@ and hold checks, but not in their delay arcs (clock to output and the clock
 tree paths). The top must therefore derate the models' delays by
 ``set_timing_derate -early 0.95`` and ``-late 1.05``, which leaves the checks
 alone, and not with ``-cell_check``. With that derate the views give the port
-slacks of the flat layout within 2.6 ps at both corners, except four figures
-of the inputs, which the model reads worse than the flat layout: setup into
-the home-agent inputs at FF by 8.0 ps, setup and hold into the link inputs at
-SS by 4.7 and 5.0 ps, and hold into the home-agent inputs at SS by 3.4 ps
-(``make views-readback`` on release 1.2). The model
+slacks of the flat layout within 2.3 ps at both corners, except two figures
+of the inputs, which the model reads worse than the flat layout: hold into
+the link inputs at SS by 7.8 ps and hold into the home-agent inputs at SS by
+3.4 ps (``make views-readback`` on release 1.3). The model
 is pessimistic there, since its writer's early delays are shorter than those
 of the flat timer. Every path through an SRAM rests on its
 typical-only view with a 10% derate, so the views are estimates there.
 
 The kit has a single set of extraction rules, so the maximum and the minimum
 RC are one model. The two SPEF files give every net the same capacitance
-(one net differs by 0.00001 fF) and differ in the resistance of 18 of 48,312
-nets, by at most 0.74 ohm in 4.2 kohm (0.000 ohm on 11 of 49,960 nets on the
-release layout). Each corner repeats its own file
+and differ in the resistance of 3 of 47,196 nets, by at most 0.045 ohm, on
+the layout of release 1.3. Each corner repeats its own file
 exactly, so the difference follows the libraries loaded with the extractor,
 not the rules. The clock report reads the SS file at both corners.
 
@@ -136,12 +134,12 @@ of the views (``make views-readback``).
 ==============  ==================  ==================  ==================  ==================
 Ports           Setup, SS           Hold, SS            Setup, FF           Hold, FF
 ==============  ==================  ==================  ==================  ==================
-``ha_*`` in     +141.4 ps           +36.9 ps            +368.6 ps           +13.8 ps
-``ha_*`` out    +276.3 ps           +124.3 ps           +440.2 ps           +60.1 ps
-``link_*`` in   +130.5 ps           +39.2 ps            +301.6 ps           +14.9 ps
-``link_*`` out  +274.9 ps           +108.5 ps           +389.3 ps           +51.4 ps
-Ring in         +4,439.7 ps         +139.6 ps           +4,687.6 ps         +77.3 ps
-Ring out        +4,613.0 ps         +220.4 ps           +4,780.4 ps         +114.7 ps
+``ha_*`` in     +124.4 ps           +34.1 ps            +355.9 ps           +12.0 ps
+``ha_*`` out    +401.2 ps           +90.0 ps            +512.4 ps           +42.0 ps
+``link_*`` in   +117.5 ps           +44.6 ps            +290.5 ps           +14.2 ps
+``link_*`` out  +248.3 ps           +107.3 ps           +380.3 ps           +52.3 ps
+Ring in         +4,393.3 ps         +127.9 ps           +4,656.4 ps         +63.7 ps
+Ring out        +4,618.5 ps         +193.4 ps           +4,786.8 ps         +99.8 ps
 ==============  ==================  ==================  ==================  ==================
 
 4. Clock
@@ -156,25 +154,26 @@ clock pin into ``bis_clock.txt`` at SS and FF. The figures are given below.
 =====================================  ===============  ===============
 Figure                                 SS               FF
 =====================================  ===============  ===============
-Mean flop arrival                      268.1 ps         155.6 ps
-Insertion delay (latest arrival)       297.8 ps         178.5 ps
-Earliest SRAM clock arrival            226.4 ps (est.)  125.7 ps (est.)
-Skew over flops and SRAM clock pins    71.3 ps          52.8 ps
-SRAM clock lead on the mean            33 to 42 ps      10 to 30 ps
+Mean flop arrival                      266.6 ps         153.4 ps
+Insertion delay (latest arrival)       288.6 ps         172.9 ps
+Earliest SRAM clock arrival            226.2 ps (est.)  128.4 ps (est.)
+Skew over flops and SRAM clock pins    62.4 ps          44.4 ps
+SRAM clock lead on the mean            31 to 41 ps      18 to 25 ps
 =====================================  ===============  ===============
 
 ``ring_clk`` has its own small tree from the west edge, with a mean flop
-arrival of 140.8 ps at SS and 91.5 ps at FF.
+arrival of 140.5 ps at SS and 89.6 ps at FF.
 
-Hold inside the block is met with at least 8.8 ps at FF in both modes, so a
+Hold inside the block is met with at least 8.6 ps at FF in both modes, so a
 flat timing of the chip, which reads a block's hold a few ps worse than the
 block alone (4 to 6 ps seen on this kit), keeps a margin. Release 1.1 had
-13.7 ps; release 1.2 no longer pads endpoints past the repair's margin.
+13.7 ps; releases 1.2 and 1.3 no longer pad endpoints past the repair's
+margin.
 
 5. Power
 ========
 
-Sign-off read 63.4 mW (est.) at SS on the sustained workload, 50.9 mW of it in
+Sign-off read 63.3 mW (est.) at SS on the sustained workload, 50.9 mW of it in
 the 18 SRAMs. The static drop inside the block is 0.99% on ``VDD`` and 0.96%
 on ``VSS`` (6.2 mV and 6.1 mV, worst at the snoop queue SRAM), fed over the
 block's M9 pins. The chip's own grid adds its drop to the block's, so the

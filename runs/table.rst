@@ -47,6 +47,7 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 15     REVISION and 56 spare groups            final       +80.4      0           +9.8      6          0      7,535
 15     metal ECO trial, REVISION 0x01          metal ECO   +103.5     0           +8.6      n/a        0      n/a
 15     metal ECO trial, CONFIGURED flag        metal ECO   +103.5     0           +8.6      n/a        0      n/a
+16     release 1.3, layout of run 15           final       +80.4      0           +9.8      6          0      7,535
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
