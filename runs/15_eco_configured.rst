@@ -43,7 +43,9 @@ Eleven nets were touched and rerouted: the four new ``u_config`` nets, the
 four base nets that gained a load, the clock leaf, and the group's two
 tie-low nets. The reroute took 1.6 to 5.3 s of wall time over four runs,
 with one violation in the first iteration and 0 after it, and no wiring
-fault. A rerun gave the same DEF (``fcdb7b2c0093...``).
+fault. A rerun gave the same DEF (``fcdb7b2c0093...``). The list with the
+output net renamed (section 8) gave the DEF ``2a22995f0745...``, rerouted
+in 1.8 s.
 
 2. Clock leaf
 =============
