@@ -4,6 +4,8 @@
 #
 # Usage: gatesyn tools/synth.tcl OUT_DIR FILE_LIST THREADS [TRACKER_ENTRIES]
 # Run from the repository root. Without TRACKER_ENTRIES the RTL default holds.
+# SYNTH_BORDERS names the border times of an earlier run (borders.txt), as an
+# ECO's synthesis of patched RTL takes them from its base.
 
 lassign $argv out_dir file_list threads tracker_entries
 set platform $::env(PLATFORM_DIR)
@@ -73,6 +75,18 @@ close $list
 set parameters {}
 if {$tracker_entries ne ""} { lappend parameters -G TRACKER_ENTRIES=$tracker_entries }
 read_slang -top bis {*}$parameters {*}$sources
+
+# Each unit of the plan is built once, inside its own ports, so that an edit
+# of one unit leaves the cells of every other unit as they were. The
+# netlist is written flat, with the names of a flat build. The top keeps
+# only the reset gating of its handshake outputs.
+set units {
+    bis_ingress      bis_release_walker  bis_issue        bis_tracker
+    bis_replay_queue bis_dir_write       bis_way_slice    bis_decide
+    bis_response     bis_snoop_queue     bis_ack_ingress  bis_ring_node
+    bis_config       bis_reset_sync      bis_entry_count
+}
+set_keep_hierarchy -ports {*}$units
 link_design bis
 
 read_sdc -read_dir /opt/signoff constraints/bis_flow.sdc
@@ -80,16 +94,23 @@ read_sdc -read_dir /opt/signoff constraints/bis_flow.sdc
 # The metal revision's tie cells and their nets into the read multiplexer
 # stay as written, so that a revision is a change of metal alone.
 set_dont_touch [get_cells -hierarchical {*u_revision.g_bit*}]
-set_dont_touch [get_nets {u_config.revision*}]
+set_dont_touch [get_nets {u_config/revision*}]
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 
-set_thread_count $threads
-synthesize -effort medium -stages $out_dir/stages
+set borders {}
+if {[info exists ::env(SYNTH_BORDERS)]} {
+    set borders [list -borders $::env(SYNTH_BORDERS)]
+}
 
-write_netlist $out_dir/bis.v
+set_thread_count $threads
+synthesize -effort medium -stages $out_dir/stages {*}$borders
+
+write_netlist -flat -paths $out_dir/bis.v
+write_netlist          $out_dir/bis_units.v
+report_borders         > $out_dir/borders.txt
 report_cell_usage      > $out_dir/cells.rpt
 report_design_area     > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
