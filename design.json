@@ -4,6 +4,7 @@
     "rtl/bis_pkg.sv",
     "rtl/bis_clock_gate.sv",
     "rtl/bis_revision.sv",
+    "rtl/bis_entry_count.sv",
     "rtl/bis_sync.sv",
     "rtl/bis_reset_sync.sv",
     "rtl/bis_sram_dir.sv",

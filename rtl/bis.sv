@@ -176,7 +176,6 @@ module bis
   logic [15:0]           reg_write_data;
   logic [15:0]           reg_read_data;
   logic [15:0]           cfg_inject;
-  logic [15:0]           stat_state_q;
 
   // ==========================================================================
   // Resets
@@ -536,15 +535,6 @@ module bis
     .reg_read_data  (reg_read_data)
   );
 
-  // STATE source
-  always_ff @(posedge clk) begin
-    if (!main_rst_n) begin
-      stat_state_q <= '0;
-    end else begin
-      stat_state_q <= {init_done, 1'b0, (snoop_credit > 7'd63) ? 6'd63 : snoop_credit[5:0], 2'b00, busy_entries};
-    end
-  end
-
   bis_config u_config (
     .ring_clk             (ring_clk),
     .ring_rst_n           (ring_domain_rst_n),
@@ -558,7 +548,9 @@ module bis
     .stat_uncorr_log      (uncorrectable_log),
     .stat_corrected       (corrected_count),
     .stat_protocol_errors (protocol_errors),
-    .stat_state           (stat_state_q)
+    .stat_init_done       (init_done),
+    .stat_snoop_credit    (snoop_credit),
+    .stat_busy_entries    (busy_entries)
   );
 
 endmodule

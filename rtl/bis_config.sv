@@ -15,7 +15,9 @@ module bis_config (
   input  logic [15:0] stat_uncorr_log,
   input  logic [15:0] stat_corrected,
   input  logic [15:0] stat_protocol_errors,
-  input  logic [15:0] stat_state
+  input  logic        stat_init_done,
+  input  logic [6:0]  stat_snoop_credit,
+  input  logic [5:0]  stat_busy_entries
 );
 
   localparam logic [7:0]  ADDRESS_ID              = 8'h00;
@@ -130,6 +132,17 @@ module bis_config (
   logic [15:0] protocol_errors;
   logic [12:0] state;
 
+  // STATE source, registered ahead of the hold register
+  logic [15:0] stat_state_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stat_state_q <= '0;
+    else
+      stat_state_q <= {stat_init_done, 1'b0, (stat_snoop_credit > 7'd63) ? 6'd63 : stat_snoop_credit[5:0],
+                       2'b00, stat_busy_entries};
+  end
+
   assign status_load = status_acknowledge_main == status_request;
 
   // The request starts from a known value, so the first transfer after a
@@ -147,7 +160,7 @@ module bis_config (
       status_hold <= {stat_uncorr_log[15:12], stat_uncorr_log[8:0],
                       stat_corrected,
                       stat_protocol_errors,
-                      stat_state[15], stat_state[13:8], stat_state[5:0]};
+                      stat_state_q[15], stat_state_q[13:8], stat_state_q[5:0]};
   end
 
   bis_sync #(.WIDTH(1)) u_status_request_sync (

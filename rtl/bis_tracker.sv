@@ -404,16 +404,22 @@ module bis_tracker
   // Counts and release status
   // ==========================================================================
 
-  always_comb begin
-    free_count   = '0;
-    waiter_count = '0;
-    busy_count   = '0;
-    for (int i = 0; i < N; i++) begin
-      free_count   = free_count + 7'(!entry_busy[i]);
-      waiter_count = waiter_count + 7'(entry_waiting[i]);
-      busy_count   = busy_count + 7'(entry_busy[i]);
-    end
-  end
+  // Each count is a unit of its own in synthesis, so that a change elsewhere
+  // in the tracker does not rebuild these wide sums in another form.
+  bis_entry_count #(.N(N)) u_free_count (
+    .bits  (~entry_busy),
+    .count (free_count)
+  );
+
+  bis_entry_count #(.N(N)) u_waiter_count (
+    .bits  (entry_waiting),
+    .count (waiter_count)
+  );
+
+  bis_entry_count #(.N(N)) u_busy_count (
+    .bits  (entry_busy),
+    .count (busy_count)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
