@@ -47,6 +47,10 @@ $(SYNTH_DIR)/bis.v: rtl/files.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	$(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_DIR)/rtl/files.f $(THREADS) $(TRACKER_ENTRIES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	! grep -E '$(SYNTH_SDC_MISS)' $(SYNTH_DIR)/synth.log
 
+# Border times and the hierarchical netlist come with the flat one.
+$(SYNTH_DIR)/borders.txt $(SYNTH_DIR)/bis_units.v: $(SYNTH_DIR)/bis.v
+	test -s $@
+
 # -----------------------------------------------------------------------------
 # Floorplan and placement
 # -----------------------------------------------------------------------------
@@ -437,6 +441,7 @@ signoff: gds views clock-report layout-figures check-scripts-faults views-readba
 	$(MAKE) bench-four-state
 	$(MAKE) reset-four-state reset-four-state-netlist reset-four-state-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
+	$(MAKE) unit-compare unit-compare-faults
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -449,6 +454,7 @@ ci:
 	$(MAKE) bench-four-state
 	$(MAKE) ci-flow
 	$(MAKE) sim-checks
+	$(MAKE) unit-compare unit-compare-faults
 
 # -----------------------------------------------------------------------------
 # Housekeeping
@@ -471,7 +477,7 @@ ECO_BASE  ?= $(FLOW)
 ECO_DIR    = build/eco/$(ECO_TRIAL)
 ECO_RUN    = ECO_THREADS=$(THREADS) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_SDC=constraints/bis_flow.sdc
 
-ifneq ($(filter eco-metal eco-equivalence,$(MAKECMDGOALS)),)
+ifneq ($(filter eco-metal eco-equivalence unit-compare-trial,$(MAKECMDGOALS)),)
 ifeq ($(ECO_TRIAL),)
 $(error ECO_TRIAL must name a trial under eco/)
 endif
@@ -480,7 +486,7 @@ endif
 .PHONY: eco-metal eco-metal-faults
 eco-metal: $(ECO_DIR)/synth/bis.v $(ECO_DIR)/eco.gds
 
-$(ECO_DIR)/synth/bis.v: eco/$(ECO_TRIAL)/rtl.patch rtl/files.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(ECO_DIR)/synth/bis.v: eco/$(ECO_TRIAL)/rtl.patch $(ECO_BASE)/synth/borders.txt rtl/files.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/synth && mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/synth
 	cp $(RTL_FILES) $(ECO_DIR)/rtl/
 	patch -p1 -d $(ECO_DIR) < $<
@@ -488,7 +494,7 @@ $(ECO_DIR)/synth/bis.v: eco/$(ECO_TRIAL)/rtl.patch rtl/files.f $(RTL_FILES) $(SD
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = [sys.argv[1] + "/" + f.split("/")[-1] for f in d["files"]]; \
 	  json.dump(d, open(sys.argv[1] + "/../design.json", "w"), indent=2)' $(ECO_DIR)/rtl
-	$(SYNTH_RUN) $(ECO_DIR)/synth $(ECO_DIR)/rtl/files.f $(THREADS) $(TRACKER_ENTRIES) 2>&1 | tee $(ECO_DIR)/synth/synth.log
+	SYNTH_BORDERS=$(ECO_BASE)/synth/borders.txt $(SYNTH_RUN) $(ECO_DIR)/synth $(ECO_DIR)/rtl/files.f $(THREADS) $(TRACKER_ENTRIES) 2>&1 | tee $(ECO_DIR)/synth/synth.log
 	! grep -E '$(SYNTH_SDC_MISS)' $(ECO_DIR)/synth/synth.log
 
 $(ECO_DIR)/eco.def: $(ECO_BASE)/6_final.def eco/$(ECO_TRIAL)/changes.txt flow/eco_metal.tcl $(FLOW_COMMON)
@@ -519,3 +525,35 @@ eco-metal-faults: $(ECO_BASE)/6_final.def flow/eco_metal.tcl
 	    $(PNR_RUN) flow/eco_metal.tcl > build/eco/faults/$$name.log 2>&1 || exit 1; \
 	  grep -E "FLW-0090.*$${fault#*:}" build/eco/faults/$$name.log || exit 1; \
 	done
+
+# -----------------------------------------------------------------------------
+# Unit comparison of each trial's synthesis against the base's
+# -----------------------------------------------------------------------------
+
+# Each trial names the units that its patch may change. Every other unit
+# must come out of the patched RTL's synthesis with the base's cells.
+ECO_TRIALS             := revision configured snoop_spacing
+ECO_UNITS_revision      := bis_config
+ECO_UNITS_configured    := bis_config
+ECO_UNITS_snoop_spacing := bis_snoop_queue
+UNIT_COMPARE_LIBS      := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* $(PLATFORM_DIR)/lib/NLDM/fake*.lib
+
+.PHONY: unit-compare unit-compare-trial unit-compare-faults
+unit-compare:
+	for trial in $(ECO_TRIALS); do $(MAKE) unit-compare-trial ECO_TRIAL=$$trial || exit 1; done
+
+unit-compare-trial: $(ECO_DIR)/synth/bis.v
+	python3 scripts/unit_compare.py $(ECO_BASE)/synth/bis_units.v $(ECO_DIR)/synth/bis_units.v "$(UNIT_COMPARE_LIBS)" \
+	  $(foreach unit,$(ECO_UNITS_$(ECO_TRIAL)),--patched $(unit)) | tee $(ECO_DIR)/unit_compare.txt
+
+# The comparison must fail where a trial names the wrong unit, and on a
+# netlist cut short.
+unit-compare-faults:
+	$(MAKE) unit-compare-trial ECO_TRIAL=configured
+	! python3 scripts/unit_compare.py $(ECO_BASE)/synth/bis_units.v build/eco/configured/synth/bis_units.v \
+	  "$(UNIT_COMPARE_LIBS)" --patched bis_tracker > build/eco/unit_compare_wrong.log
+	grep -q "^FAIL 1 modules outside the patched ones differ" build/eco/unit_compare_wrong.log
+	head -c 2000000 $(ECO_BASE)/synth/bis_units.v > build/eco/unit_compare_cut.v
+	! python3 scripts/unit_compare.py $(ECO_BASE)/synth/bis_units.v build/eco/unit_compare_cut.v \
+	  "$(UNIT_COMPARE_LIBS)" > build/eco/unit_compare_cut.log
+	grep -q "^FAIL .*unread" build/eco/unit_compare_cut.log

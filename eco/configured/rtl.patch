@@ -1,6 +1,6 @@
 --- a/rtl/bis_config.sv
 +++ b/rtl/bis_config.sv
-@@ -58,6 +58,16 @@
+@@ -60,6 +60,16 @@
      end
    end
  
@@ -17,7 +17,7 @@
    // --------------------------------------------------------------------------
    // INJECT to the main domain
    // --------------------------------------------------------------------------
-@@ -205,7 +215,7 @@
+@@ -218,7 +228,7 @@
        ADDRESS_CORRECTED:       reg_read_data = corrected;
        ADDRESS_PROTOCOL_ERRORS: reg_read_data = protocol_errors;
        ADDRESS_STATE:           reg_read_data = {state[12], 1'b0, state[11:6], 2'b00, state[5:0]};
