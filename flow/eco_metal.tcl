@@ -35,8 +35,15 @@ proc eco_iterm {name} {
     return $iterm
 }
 
+# A net may be named by a pin on it, as @INST/PIN, so that a list can name
+# the register that drives it rather than the net's generated name.
 proc eco_net {name} {
-    set net [$::block findNet $name]
+    if {[string index $name 0] eq "@"} {
+        set net [[eco_iterm [string range $name 1 end]] getNet]
+        if {$net eq "NULL"} { eco_fail "pin [string range $name 1 end] is not connected" }
+    } else {
+        set net [$::block findNet $name]
+    }
     if {$net eq "NULL"} { eco_fail "no net $name" }
     if {[$net isSpecial]} { eco_fail "$name is a supply net" }
     return $net
@@ -84,6 +91,27 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 if {![llength $changes]} { eco_fail "no changes" }
+
+# Base nets that the list names, by origin: those of the RTL (a net named
+# by a register's pin counts so), those the flow gives (spare ties, clock
+# tree), and those that synthesis or repair makes up, which a rebuild of
+# the changed unit renames. Nets that the list creates are its own.
+set origins {rtl 0 flow 0 generated 0}
+set created {}
+foreach change $changes {
+    lassign $change verb first second
+    if {$verb eq "create"} { lappend created $first }
+    if {$verb ne "connect" || $second in $created} continue
+    if {[regexp {^@.*\$_} $second] || ![regexp {(^|\.)_\d+_$|^(spare_g\d+_|clknet_|net\d|rebuffer|split|hold)} $second]} {
+        dict incr origins rtl
+    } elseif {[regexp {^(spare_g\d+_|clknet_)} $second]} {
+        dict incr origins flow
+    } else {
+        dict incr origins generated
+    }
+}
+puts "ECO base nets [dict get $origins rtl] of the RTL, [dict get $origins flow] of the flow,\
+    [dict get $origins generated] generated"
 
 # -----------------------------------------------------------------------------
 # Clock leaves on the base parasitics
