@@ -442,6 +442,7 @@ signoff: gds views clock-report layout-figures check-scripts-faults views-readba
 	$(MAKE) reset-four-state reset-four-state-netlist reset-four-state-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
 	$(MAKE) unit-compare unit-compare-faults
+	$(MAKE) eco-trials
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -475,6 +476,7 @@ clean-flow:
 ECO_TRIAL ?=
 ECO_BASE  ?= $(FLOW)
 ECO_DIR    = build/eco/$(ECO_TRIAL)
+ECO_PATCH ?= eco/$(ECO_TRIAL)/rtl.patch
 ECO_RUN    = ECO_THREADS=$(THREADS) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_SDC=constraints/bis_flow.sdc
 
 ifneq ($(filter eco-metal eco-equivalence unit-compare-trial,$(MAKECMDGOALS)),)
@@ -486,7 +488,7 @@ endif
 .PHONY: eco-metal eco-metal-faults
 eco-metal: $(ECO_DIR)/synth/bis.v $(ECO_DIR)/eco.gds
 
-$(ECO_DIR)/synth/bis.v: eco/$(ECO_TRIAL)/rtl.patch $(ECO_BASE)/synth/borders.txt rtl/files.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(ECO_DIR)/synth/bis.v: $(ECO_PATCH) $(ECO_BASE)/synth/borders.txt rtl/files.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/synth && mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/synth
 	cp $(RTL_FILES) $(ECO_DIR)/rtl/
 	patch -p1 -d $(ECO_DIR) < $<
@@ -526,21 +528,38 @@ eco-metal-faults: $(ECO_BASE)/6_final.def flow/eco_metal.tcl
 	  grep -E "FLW-0090.*$${fault#*:}" build/eco/faults/$$name.log || exit 1; \
 	done
 
+# Every trial on the routed base, the stage's faults, and the directed
+# runs of snoop_spacing with its strap clear and set, on the patched RTL
+# and on the ECO'd netlist.
+.PHONY: eco-trials eco-directed
+eco-trials:
+	for trial in $(ECO_TRIALS); do $(MAKE) eco-metal ECO_TRIAL=$$trial || exit 1; done
+	$(MAKE) eco-metal-faults
+	$(MAKE) eco-directed
+
+eco-directed:
+	SIM_RTL="$(SIM_RTL)" SIM_NETLIST="$(SIM_NETLIST)" scripts/eco_directed.sh \
+	  rtl=build/eco/snoop_spacing/rtl/files.f netlist=build/eco/snoop_spacing/eco.v
+
 # -----------------------------------------------------------------------------
 # Unit comparison of each trial's synthesis against the base's
 # -----------------------------------------------------------------------------
 
 # Each trial names the units that its patch may change. Every other unit
-# must come out of the patched RTL's synthesis with the base's cells.
-ECO_TRIALS             := revision configured snoop_spacing
+# must come out of the patched RTL's synthesis with the base's cells. The
+# tracker probe is no trial: it shows that a patch of the tracker leaves
+# the counts' unit as it was.
+ECO_TRIALS              := revision configured snoop_spacing
 ECO_UNITS_revision      := bis_config
 ECO_UNITS_configured    := bis_config
 ECO_UNITS_snoop_spacing := bis_snoop_queue
+ECO_UNITS_tracker_probe := bis_tracker
 UNIT_COMPARE_LIBS      := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* $(PLATFORM_DIR)/lib/NLDM/fake*.lib
 
 .PHONY: unit-compare unit-compare-trial unit-compare-faults
 unit-compare:
 	for trial in $(ECO_TRIALS); do $(MAKE) unit-compare-trial ECO_TRIAL=$$trial || exit 1; done
+	$(MAKE) unit-compare-trial ECO_TRIAL=tracker_probe ECO_PATCH=tests/cases/tracker_probe.patch
 
 unit-compare-trial: $(ECO_DIR)/synth/bis.v
 	python3 scripts/unit_compare.py $(ECO_BASE)/synth/bis_units.v $(ECO_DIR)/synth/bis_units.v "$(UNIT_COMPARE_LIBS)" \

@@ -1,0 +1,41 @@
+.. ===========================================================================
+.. README.rst    Snoop spacing trial, a metal-only change in the main domain
+.. ===========================================================================
+
+=======================
+Trial ECO: snoop spacing
+=======================
+
+With the spacing strap set, the snoop queue sends a snoop only when none
+has left in either of the two cycles before, so ``link_snp_valid`` is
+followed by at least two low cycles. This serves a link layer that needs two
+idle cycles between snoop flits. With the strap clear, which is how the base
+metal leaves it, snoops leave back to back as the interface specification
+states, and nothing else changes. Snoop order, credits and the barrier
+behind queued responses are the same in both settings. The change lies in
+``bis_snoop_queue`` (``clk``, 1.111 ns), beside spare group 35, and needs
+one flop and four gates.
+
+The strap is a tie-low in the RTL patch (``u_snoop_queue.u_spacing_low``).
+In the layout it is the B pin of the group's OAI21, which stays on the
+group's tie-low net ``spare_g35_low_1``. A later revision of the metal
+layers sets it by moving that pin to the group's tie-high.
+
+The RTL change is ``rtl.patch``. The change list ``changes.txt`` builds it
+from spare group 35 of the release 1.4 base. It names the two registers it
+reads by their pins (``@INST/PIN``), which keep the RTL's names, so only
+the cell ``u_snoop_queue._0745_`` and the clock leaf depend on the build.
+The cells are given below.
+
+=====================  ================  ==============================================
+Cell                   Master            Use
+=====================  ================  ==============================================
+``spare_g35_dff_0``    DFFHQNx1          ``sent_before_q``, on ``clknet_leaf_176_clk``
+``spare_g35_inv_0``    INVx2             snoop valid from the valid register's QN
+``spare_g35_oai21_0``  OAI21x1           spacing allow; B is the strap
+``spare_g35_inv_1``    INVx2             head valid from the head register's QN
+``spare_g35_nand2_0``  NAND2x1           send blocked, into pin C of ``_0745_``
+=====================  ================  ==============================================
+
+The directed test ``tests/cases/snoop_spacing_tb.sv`` sets the strap by
+forcing it, on the patched RTL and on the ECO'd netlist.
