@@ -96,6 +96,9 @@ read_sdc -read_dir /opt/signoff constraints/bis_flow.sdc
 set_dont_touch [get_cells -hierarchical {*u_revision.g_bit*}]
 set_dont_touch [get_nets {u_config/revision*}]
 
+# The reset synchronizers' test bypass keeps the cells of the RTL.
+set_dont_touch [get_cells -hierarchical {*u_pin_term *u_stage_term *u_bypass}]
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
