@@ -24,7 +24,29 @@ module bis_reset_sync (
     end
   end
 
-  // Scan shift drives the reset straight from the pin.
-  assign rst_n_out = test_mode ? rst_n_in : second_stage;
+  // Scan shift drives the reset straight from the pin. The bypass is built
+  // of cells, because synthesis may add a consensus term that joins the pin
+  // to the output in functional mode too, which the crossing check reads as
+  // an unsynchronized reset path into every register.
+  logic pin_term;
+  logic stage_term;
+
+  AND2x2_ASAP7_75t_R u_pin_term (
+    .A (test_mode),
+    .B (rst_n_in),
+    .Y (pin_term)
+  );
+
+  NOR2x1_ASAP7_75t_R u_stage_term (
+    .A (test_mode),
+    .B (!second_stage),
+    .Y (stage_term)
+  );
+
+  OR2x2_ASAP7_75t_R u_bypass (
+    .A (pin_term),
+    .B (stage_term),
+    .Y (rst_n_out)
+  );
 
 endmodule
