@@ -8,7 +8,7 @@
 create      u_snoop_queue.sent_before_q
 disconnect  spare_g35_dff_0/CLK
 disconnect  spare_g35_dff_0/D
-connect     spare_g35_dff_0/CLK       clknet_leaf_176_clk
+connect     spare_g35_dff_0/CLK       clknet_leaf_38_clk
 connect     spare_g35_dff_0/D         @u_snoop_queue.link_snp_valid_q$_SDFF_PP0_/QN
 connect     spare_g35_dff_0/QN        u_snoop_queue.sent_before_q
 
@@ -26,39 +26,21 @@ connect     spare_g35_oai21_0/A1      u_snoop_queue.snoop_valid
 connect     spare_g35_oai21_0/A2      u_snoop_queue.sent_before_q
 connect     spare_g35_oai21_0/Y       u_snoop_queue.spacing_allow
 
-# Send: the head-not-valid term of the not-sent gate _0745_ (AO221, pin C)
-# also rises while spacing holds the head.
-create      u_snoop_queue.head_valid
-create      u_snoop_queue.send_blocked
-disconnect  spare_g35_inv_1/A
-connect     spare_g35_inv_1/A         @u_snoop_queue.head_valid_q$_SDFF_PP0_/QN
-connect     spare_g35_inv_1/Y         u_snoop_queue.head_valid
+# Send: in the RTL, the barrier wait is read only by the send condition, so
+# spacing joins it there. u_snoop_queue._0290_ is high while no barrier
+# holds the head, and its two loads, _0755_ and _0746_, take it gated by
+# the spacing allow instead.
+create      u_snoop_queue.send_wait
+create      u_snoop_queue.barrier_clear
 disconnect  spare_g35_nand2_0/A
 disconnect  spare_g35_nand2_0/B
-connect     spare_g35_nand2_0/A       u_snoop_queue.head_valid
+connect     spare_g35_nand2_0/A       u_snoop_queue._0290_
 connect     spare_g35_nand2_0/B       u_snoop_queue.spacing_allow
-connect     spare_g35_nand2_0/Y       u_snoop_queue.send_blocked
-disconnect  u_snoop_queue._0745_/C
-connect     u_snoop_queue._0745_/C    u_snoop_queue.send_blocked
-
-# Head held: synthesis built head-valid-and-not-sent a second time, as
-# _0296_ from the AO33 _0735_, for the head's next state and the queue's
-# read enable. Its new driver adds head valid while spacing holds the head.
-create      u_snoop_queue.head_held_base
-create      u_snoop_queue.head_spaced
-create      u_snoop_queue.head_held_n
-disconnect  u_snoop_queue._0735_/Y
-connect     u_snoop_queue._0735_/Y    u_snoop_queue.head_held_base
-disconnect  spare_g35_nor2_0/A
-disconnect  spare_g35_nor2_0/B
-connect     spare_g35_nor2_0/A        @u_snoop_queue.head_valid_q$_SDFF_PP0_/QN
-connect     spare_g35_nor2_0/B        u_snoop_queue.spacing_allow
-connect     spare_g35_nor2_0/Y        u_snoop_queue.head_spaced
-disconnect  spare_g35_nor2_1/A
-disconnect  spare_g35_nor2_1/B
-connect     spare_g35_nor2_1/A        u_snoop_queue.head_held_base
-connect     spare_g35_nor2_1/B        u_snoop_queue.head_spaced
-connect     spare_g35_nor2_1/Y        u_snoop_queue.head_held_n
-disconnect  spare_g35_inv_2/A
-connect     spare_g35_inv_2/A         u_snoop_queue.head_held_n
-connect     spare_g35_inv_2/Y         u_snoop_queue._0296_
+connect     spare_g35_nand2_0/Y       u_snoop_queue.send_wait
+disconnect  spare_g35_inv_1/A
+connect     spare_g35_inv_1/A         u_snoop_queue.send_wait
+connect     spare_g35_inv_1/Y         u_snoop_queue.barrier_clear
+disconnect  u_snoop_queue._0755_/A
+connect     u_snoop_queue._0755_/A    u_snoop_queue.barrier_clear
+disconnect  u_snoop_queue._0746_/A2
+connect     u_snoop_queue._0746_/A2   u_snoop_queue.barrier_clear
