@@ -15,7 +15,8 @@ fixed in the plan, unless the table gives the reason for no change.
 
 The faults are listed below. R1 to R13 were found in the architecture, S1 to
 S5 in the plan as first fixed, T1 in the testbench after release 1.0, and
-U1 to U4 in the plan of release 1.3 (spare cells and metal revision).
+U1 to U4 in the plan of release 1.3 (spare cells and metal revision), and
+V1 to V3 in the plan of release 1.4 (synthesis borders).
 
 ====  ==========================================  ======  ========================================  ==========================
 ID    Failing case                                Sev.    Fix, or reason for none                   Covered by
@@ -125,6 +126,18 @@ U4    Spare flops on the clock tree add sinks     medium  Spare flops have their
       at grid points that hold few registers,             A fix that uses one connects it to the    trial with a spare flop
       and a dont_touch flop stops the tree                nearest leaf and times it.
       builder.
+V1    Flat synthesis rebuilds about 4,000         high    Each unit is synthesized within its own   make unit-compare (CI and
+      register cones after any RTL change, so             ports, and a patched RTL's synthesis      make signoff), ECO trials
+      a metal fix is proved against logic of              takes the base's border timing.           configured and
+      another form, and the tracker's waiter                                                        snoop_spacing (equiv)
+      count stays undecided (run record 15).
+V2    The top's own logic is rebuilt with every   medium  The STATE source register moves into      make unit-compare (module
+      patch: a patch of bis_config changed one            bis_config, and the reset synchronizers   bis with no difference)
+      top cell to SLVT and the pin order of               get a border, so the top holds only the
+      two others.                                         output gating.
+V3    A fix anywhere in the tracker rebuilds its  medium  The three counts are a unit of their own  tests/cases/
+      40-input free, waiter and busy sums                 (bis_entry_count).                        tracker_probe.patch,
+      (1,507 cones differ after a probe patch).                                                    run record 17
 ====  ==========================================  ======  ========================================  ==========================
 
 2. Findings of the protocol models

@@ -400,7 +400,10 @@ the pin and rises on the second or third edge after the pin rises, and the
 flops that need a reset take it synchronously from there. Every ready, valid
 and credit output is ANDed with its domain's reset pin, so the ports stop in
 the same cycle as the pin falls, before any clock edge. In test mode the
-synchronizer is bypassed and the pin drives the internal reset.
+synchronizer is bypassed and the pin drives the internal reset. The bypass
+is built of three cells in the RTL (AND2, NOR2, OR2), which synthesis
+keeps, so that in functional mode no gate joins the pin to the internal
+reset; a freely built multiplexer once took a consensus term that did.
 
 After the main reset releases, a counter writes the zero word to addresses 0
 to 255 of all 16 SRAMs in parallel. The release takes at most 3 cycles and
@@ -878,8 +881,89 @@ A fix that uses a spare flip-flop connects its clock pin to a leaf net of
 its clock near the group. The ECO'd layout is signed off by
 ``signoff/bis_eco.toml``, with the locked limits and a ``[frozen]`` table
 that holds the base layers (every cell in its place), the pins, the outline
-and the layers that carry only the power grid (V7, M8, V8 and M9). The
-run records of run 15 give two trials.
+and the layers that carry only the power grid (V7, M8, V8 and M9).
+
+A list names a net either by its name or by a pin on it (``@INST/PIN``).
+Registers keep their RTL names through synthesis and layout, so a net that
+a register drives is named by the register's output pin, and such a line
+holds through a rebuild. Gates and nets that synthesis makes up inside a
+unit are named after the unit (``u_config._0398_``) and keep their names
+while the unit's RTL is unchanged (section 13.5). Names that repair or the
+clock tree make up (``clknet_leaf_0_ring_clk``) change with every layout.
+The stage prints how many of the list's base nets are of each kind.
+
+13.5 Synthesis borders
+----------------------
+
+A metal-only fix keeps the base's cells, while its equivalence check
+compares them with a fresh synthesis of the patched RTL. Synthesis of the
+whole block as one flat design rebuilt about 4,000 register cones in other
+forms after any change of the RTL text, and the proof of the tracker's
+40-input waiter count against its rebuilt form stayed undecided (run record
+15). The units are therefore synthesized within borders. Each unit below is
+built once, inside its own ports, and the synthesis of a patched RTL takes
+the base's timing at every border, so that an edit inside one unit leaves
+every other unit's cells as they were. The netlist is then written flat,
+with the names of a flat build, and the block is placed flat as before.
+
+=====================  =====================================================
+Border                 Reason
+=====================  =====================================================
+Each unit of 2.1       ``bis_ingress``, ``bis_release_walker``, ``bis_issue``,
+                       ``bis_tracker``, ``bis_replay_queue``, ``bis_dir_write``,
+                       ``bis_way_slice`` (one build for the eight ways),
+                       ``bis_decide``, ``bis_response``, ``bis_snoop_queue``,
+                       ``bis_ack_ingress``, ``bis_ring_node``, ``bis_config``
+``bis_reset_sync``     The two synchronizers, which stood in the top's logic
+``bis_entry_count``    The tracker's free, waiter and busy counts, each a
+                       sum over every entry
+=====================  =====================================================
+
+The top holds only the reset gating of the handshake outputs. Its other
+logic, the register that samples the STATE fields, moved into
+``bis_config``: with the register in the top, the top was rebuilt with
+every patch, and a patch of ``bis_config`` changed one of its cells to
+SLVT. The counts have their own unit because a patch elsewhere in the
+tracker rebuilds the whole tracker. A probe patch of the tracker's release
+status (``tests/cases/tracker_probe.patch``) rebuilt 1,507 of the
+tracker's 4,394 cones with the sums inside it, all 20 count registers and
+outputs among them; with the sums in ``bis_entry_count``, the unit's 118
+cells came out unchanged, and of the count registers only their reset
+gates in the tracker differ. Building each unit in place, with the timing
+of the whole design, was tried too: for the two functional trials of
+release 1.4 it rebuilt 21 and 23 modules besides the patched one.
+
+``scripts/unit_compare.py`` compares two synthesized netlists unit by unit.
+It hashes each cell and each register's input cone by structure within its
+unit, with ports, registers and the outputs of other units as leaves by
+name, and fails on any difference outside the units that a patch names.
+``make unit-compare`` synthesizes each trial's patched RTL and compares it
+with the base.
+
+The borders cost 5.4% more cells and 2.4% more standard-cell area than the
+flat synthesis of release 1.3, because no logic is shared or sized across
+a border. The table below gives the cost.
+Setup is at SS at placement, with the sign-off constraints, estimated wires
+and ideal clocks (``scripts/timing_paths.tcl``), so it reads higher than
+the routed figures. The SRAM classes rest on the typical-only SRAM views and
+are estimates.
+
+================================  ============  ============
+Figure                            1.3, flat     1.4, borders
+================================  ============  ============
+Cells synthesized                 38,633        40,737
+Standard-cell area synthesized    5,990.1 um2   6,132.7 um2
+Setup at placement, flop to flop  +209.7 ps     +206.0 ps
+Setup at placement, port          +144.5 ps     +210.1 ps
+Setup at placement, into SRAM     +388.0 ps     +366.3 ps
+Setup at placement, from SRAM     +351.8 ps     +385.2 ps
+Setup at placement, scan shift    +475.6 ps     +475.6 ps
+Setup at placement, way capture   +706.7 ps     +753.1 ps
+================================  ============  ============
+
+The one-cycle same-line check and the seven-cycle lookup path lie in the
+flop-to-flop and SRAM classes, which keep at least 206 ps at placement and
+close after routing (run record 17), so no border was moved.
 
 14. Verification
 ================

@@ -16,16 +16,18 @@ slice was reset since. The change lies in the ring domain of ``bis_config``
 (10 ns), beside spare group 34, and needs one flop and three gates.
 
 The RTL change is ``rtl.patch``. The change list ``changes.txt`` builds it
-from spare group 34 on the base of release 1.3 that ``make eco-metal`` reads
-as ``ECO_BASE``, and names that base's nets, so it must be built again by hand
-for any other base. The cells are given below.
+from spare group 34 of the release 1.4 base. Four of the nets it reads are
+named by synthesis inside ``bis_config`` (``u_config._0418_`` and the like),
+which hold while that unit's RTL is unchanged, and the clock leaf is named
+by the layout, so the list must be written again when ``bis_config`` or the
+clock tree changes. The cells are given below.
 
 =====================  ================  ==========================================
 Cell                   Master            Use
 =====================  ================  ==========================================
-``spare_g34_dff_0``    DFFHQNx1          the flag, on ``clknet_leaf_7_ring_clk``
+``spare_g34_dff_0``    DFFHQNx1          the flag, on ``clknet_leaf_1_ring_clk``
 ``spare_g34_aoi21_0``  AOI21x1           next state: set by a SCRATCH write,
                                          cleared in ring reset
 ``spare_g34_oai21_0``  OAI21x1           bit 8 of the read data at address 0x07
-``spare_g34_inv_0``    INVx2             into the address-0 term of ``_56672_``
+``spare_g34_inv_0``    INVx2             into the address-0 term of ``_0740_``
 =====================  ================  ==========================================

@@ -21,21 +21,31 @@ In the layout it is the B pin of the group's OAI21, which stays on the
 group's tie-low net ``spare_g35_low_1``. A later revision of the metal
 layers sets it by moving that pin to the group's tie-high.
 
-The RTL change is ``rtl.patch``. The change list ``changes.txt`` builds it
-from spare group 35 of the release 1.4 base. It names the two registers it
-reads by their pins (``@INST/PIN``), which keep the RTL's names, so only
-the cell ``u_snoop_queue._0745_`` and the clock leaf depend on the build.
-The cells are given below.
+The RTL change is ``rtl.patch``. In the RTL the barrier wait is read only
+by the send condition, so the change list joins the spacing wait to it: the
+net that is high while no barrier holds the head (``u_snoop_queue._0290_``)
+reaches its two loads through a NAND2 with the spacing allow and an
+inverter. Every copy of the send condition that synthesis built reads that
+net, so all of them see the wait. A first list gated only one copy, the
+not-sent gate, and lost snoops with the strap set (run record 17).
+
+The change list ``changes.txt`` builds the change from spare group 35 of
+the release 1.4 base. It names the register it reads by its pin
+(``@INST/PIN``), which keeps the RTL's name. The barrier net and its two
+loads are named by synthesis inside ``bis_snoop_queue`` and hold while that
+unit's RTL is unchanged, and the clock leaf is named by the layout. The
+cells are given below.
 
 =====================  ================  ==============================================
 Cell                   Master            Use
 =====================  ================  ==============================================
-``spare_g35_dff_0``    DFFHQNx1          ``sent_before_q``, on ``clknet_leaf_176_clk``
+``spare_g35_dff_0``    DFFHQNx1          ``sent_before_q``, on ``clknet_leaf_38_clk``
 ``spare_g35_inv_0``    INVx2             snoop valid from the valid register's QN
 ``spare_g35_oai21_0``  OAI21x1           spacing allow; B is the strap
-``spare_g35_inv_1``    INVx2             head valid from the head register's QN
-``spare_g35_nand2_0``  NAND2x1           send blocked, into pin C of ``_0745_``
+``spare_g35_nand2_0``  NAND2x1           send wait: barrier or spacing
+``spare_g35_inv_1``    INVx2             barrier clear, into ``_0755_`` and ``_0746_``
 =====================  ================  ==============================================
 
 The directed test ``tests/cases/snoop_spacing_tb.sv`` sets the strap by
-forcing it, on the patched RTL and on the ECO'd netlist.
+forcing it, on the patched RTL and on the ECO'd netlist (``make
+eco-directed``).
