@@ -126,6 +126,17 @@ sram_hold 1
 # worse in a flat timing of the chip than alone, and every SRAM path rests
 # on a typical-only view. Cells stay where they are and the tree is left
 # alone, so that the trimmed leads hold.
+
+# Slew and load on the extracted wires come first. test_mode is held by
+# case analysis, under which the timer prices no slew on its nets, while
+# sign-off checks them: on the first build of release 1.4, 174 um of
+# test_mode wire behind an INVx1 read 398 ps against the library's 320.
+# The repair therefore runs with the pin free.
+unset_case_analysis [get_ports test_mode]
+puts [format "FLOW eco_slew_before %6d" [sta::max_slew_violation_count]]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+puts [format "FLOW eco_slew_after  %6d" [sta::max_slew_violation_count]]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp -skip_placing_again
 hold_worst eco $eco_hold_margin
 unset_dont_use $hold_cells
