@@ -10,7 +10,7 @@ The block ``bis`` is handed to the home-agent integrator as a hard macro:
 its GDS, abstract, timing views, netlist, parasitics and constraints, and a
 clock report with the arrival at every SRAM clock pin. This note gives what
 the integrator needs beyond the interface specification. Figures come from
-the release build of release 1.3 and its sign-off run (section "Release 1.3" of
+the recording run of release 1.4 (section "Release 1.4" of
 the README names the commit). Figures that rest on the typical-only SRAM views are marked
 (est.).
 
@@ -56,8 +56,8 @@ the inputs), which the top must put on its own ports too.
 ==============  ==============  ==============  ==============  ==============
 Clock           SS early        SS late         FF early        FF late
 ==============  ==============  ==============  ==============  ==============
-``clk``         245.7 ps        287.4 ps        142.4 ps        164.2 ps
-``ring_clk``    129.5 ps        151.5 ps        83.2 ps         96.0 ps
+``clk``         238.9 ps        284.3 ps        141.0 ps        164.5 ps
+``ring_clk``    126.2 ps        147.9 ps        81.9 ps         94.7 ps
 ==============  ==============  ==============  ==============  ==============
 
 The timing models hold the 5% on-chip variation of the block in their setup
@@ -65,18 +65,19 @@ and hold checks, but not in their delay arcs (clock to output and the clock
 tree paths). The top must therefore derate the models' delays by
 ``set_timing_derate -early 0.95`` and ``-late 1.05``, which leaves the checks
 alone, and not with ``-cell_check``. With that derate the views give the port
-slacks of the flat layout within 2.3 ps at both corners, except two figures
-of the inputs, which the model reads worse than the flat layout: hold into
-the link inputs at SS by 7.8 ps and hold into the home-agent inputs at SS by
-3.4 ps (``make views-readback`` on release 1.3). The model
-is pessimistic there, since its writer's early delays are shorter than those
-of the flat timer. Every path through an SRAM rests on its
+slacks of the flat layout within 3.9 ps at both corners, except setup into
+the home-agent inputs at SS, which the model reads 7.6 ps worse than the
+flat layout (``make views-readback`` on release 1.4). The model reads the
+outputs up to 3.7 ps better than the flat layout at SS (hold of the
+home-agent outputs), so a top keeps that much margin on output hold. The
+inputs read pessimistic, since the model writer's early delays are shorter
+than those of the flat timer. Every path through an SRAM rests on its
 typical-only view with a 10% derate, so the views are estimates there.
 
 The kit has a single set of extraction rules, so the maximum and the minimum
 RC are one model. The two SPEF files give every net the same capacitance
-and differ in the resistance of 3 of 47,196 nets, by at most 0.045 ohm, on
-the layout of release 1.3. Each corner repeats its own file
+and differ in the resistance of 8 of 48,717 nets, by at most 0.089 ohm, on
+the layout of release 1.4. Each corner repeats its own file
 exactly, so the difference follows the libraries loaded with the extractor,
 not the rules. The clock report reads the SS file at both corners.
 
@@ -134,12 +135,12 @@ of the views (``make views-readback``).
 ==============  ==================  ==================  ==================  ==================
 Ports           Setup, SS           Hold, SS            Setup, FF           Hold, FF
 ==============  ==================  ==================  ==================  ==================
-``ha_*`` in     +124.4 ps           +34.1 ps            +355.9 ps           +12.0 ps
-``ha_*`` out    +401.2 ps           +90.0 ps            +512.4 ps           +42.0 ps
-``link_*`` in   +117.5 ps           +44.6 ps            +290.5 ps           +14.2 ps
-``link_*`` out  +248.3 ps           +107.3 ps           +380.3 ps           +52.3 ps
-Ring in         +4,393.3 ps         +127.9 ps           +4,656.4 ps         +63.7 ps
-Ring out        +4,618.5 ps         +193.4 ps           +4,786.8 ps         +99.8 ps
+``ha_*`` in     +162.5 ps           +21.8 ps            +338.0 ps           +9.6 ps
+``ha_*`` out    +383.3 ps           +125.4 ps           +506.2 ps           +59.5 ps
+``link_*`` in   +153.1 ps           +25.2 ps            +319.3 ps           +11.3 ps
+``link_*`` out  +283.8 ps           +112.2 ps           +406.6 ps           +57.1 ps
+Ring in         +4,512.4 ps         +139.4 ps           +4,703.4 ps         +76.9 ps
+Ring out        +4,670.1 ps         +179.5 ps           +4,810.2 ps         +96.7 ps
 ==============  ==================  ==================  ==================  ==================
 
 4. Clock
@@ -154,26 +155,26 @@ clock pin into ``bis_clock.txt`` at SS and FF. The figures are given below.
 =====================================  ===============  ===============
 Figure                                 SS               FF
 =====================================  ===============  ===============
-Mean flop arrival                      266.6 ps         153.4 ps
-Insertion delay (latest arrival)       288.6 ps         172.9 ps
-Earliest SRAM clock arrival            226.2 ps (est.)  128.4 ps (est.)
-Skew over flops and SRAM clock pins    62.4 ps          44.4 ps
-SRAM clock lead on the mean            31 to 41 ps      18 to 25 ps
+Mean flop arrival                      261.6 ps         152.8 ps
+Insertion delay (latest arrival)       283.7 ps         169.1 ps
+Earliest SRAM clock arrival            220.6 ps (est.)  127.8 ps (est.)
+Skew over flops and SRAM clock pins    63.1 ps          41.2 ps
+SRAM clock lead on the mean            32 to 41 ps      17 to 25 ps
 =====================================  ===============  ===============
 
 ``ring_clk`` has its own small tree from the west edge, with a mean flop
-arrival of 140.5 ps at SS and 89.6 ps at FF.
+arrival of 137.0 ps at SS and 88.3 ps at FF.
 
-Hold inside the block is met with at least 8.6 ps at FF in both modes, so a
+Hold inside the block is met with at least 7.6 ps at FF in both modes, so a
 flat timing of the chip, which reads a block's hold a few ps worse than the
 block alone (4 to 6 ps seen on this kit), keeps a margin. Release 1.1 had
-13.7 ps; releases 1.2 and 1.3 no longer pad endpoints past the repair's
+13.7 ps; releases 1.2 to 1.4 no longer pad endpoints past the repair's
 margin.
 
 5. Power
 ========
 
-Sign-off read 63.3 mW (est.) at SS on the sustained workload, 50.9 mW of it in
+Sign-off read 63.4 mW (est.) at SS on the sustained workload, 50.9 mW of it in
 the 18 SRAMs. The static drop inside the block is 0.99% on ``VDD`` and 0.96%
 on ``VSS`` (6.2 mV and 6.1 mV, worst at the snoop queue SRAM), fed over the
 block's M9 pins. The chip's own grid adds its drop to the block's, so the
@@ -222,6 +223,16 @@ Ring flits after the ring reset    flits at the release edge and the edge after 
 The link layer must leave reset no earlier than the block and send its
 snoop credits only after leaving reset (section 1.3).
 
+The ring release window of the interface specification is not met by the
+layout. ``make reset-window`` times the ``ring_rst_n`` window at SS from
+184.6 to 115.7 ps before a ``ring_clk`` edge on release 1.4 (183.7 to
+114.6 ps on release 1.3), against the stated 150 ps before to 50 ps after,
+with 30 ps of margin. Until the specification or the layout is corrected,
+a release of ``ring_rst_n`` must keep clear of 215 ps before to 50 ps
+after each ``ring_clk`` edge. The ``rst_n`` window (196.3 to 252.6 ps
+after a ``clk`` edge at SS, 112.7 to 145.0 ps at FF) lies inside its
+stated one.
+
 7. System rules
 ===============
 
@@ -255,8 +266,8 @@ Figure                          Value
 ==============================  =======================================================
 Groups                          56, each of 23 cells (plan, section 13.1)
 Spare cells                     1,288, of which 112 flip-flops (DFFHQNx1)
-Spare area                      159.2 um², 2.16% of the 7,376.0 um² of logic cells
-Furthest logic cell             32.1 um from the nearest group's centre (Manhattan)
+Spare area                      159.2 um², 2.12% of the 7,527.0 um² of logic cells
+Furthest logic cell             22.4 um from the nearest group's centre (Manhattan)
 Spare flip-flop clock           tied low, off the clock tree
 ==============================  =======================================================
 

@@ -569,8 +569,8 @@ of the clock tree gives the figures.
 Each SRAM input needs 50 ps of hold (est.). The SRAM clock pins are therefore
 driven ahead of the mean flop arrival at SS, which also gives the access path
 the same time. The lead is made of buffer delay, so it shrinks at FF, and hold
-into the SRAM inputs is budgeted there. The target is 37 ps at SS, inside a
-window of 40 +/- 10 ps, because the latest flops stand up to 26 ps after the
+into the SRAM inputs is budgeted there. The target is 35 ps at SS, inside a
+window of 40 +/- 10 ps, because the latest flops stand up to 30 ps after the
 mean once the tree is routed, and the sum of the two ends is the skew. The
 budget and the figures of the final layout (clock report, ``make
 clock-report``) are given below.
@@ -578,10 +578,10 @@ clock-report``) are given below.
 ==========================================  ==========  ==========  ==========  ==========
 Term                                        Budget SS   Budget FF   Layout SS   Layout FF
 ==========================================  ==========  ==========  ==========  ==========
-SRAM clock lead on the mean flop arrival    37 ps       20 ps       33 to 42    10 to 30
-Latest flop after the mean                  26 ps       15 ps       29.7        22.9
-Skew over flops and SRAM pins (cap 80 ps)   70 ps       40 ps       71.3        52.8
-Insertion delay (cap 350 ps)                300 ps      180 ps      297.8       178.5
+SRAM clock lead on the mean flop arrival    35 ps       20 ps       32 to 41    17 to 25
+Latest flop after the mean                  30 ps       15 ps       22.1        16.3
+Skew over flops and SRAM pins (cap 80 ps)   70 ps       40 ps       63.1        41.2
+Insertion delay (cap 350 ps)                300 ps      180 ps      283.7       169.1
 ==========================================  ==========  ==========  ==========  ==========
 
 The lead is set in three passes. It is trimmed by sizing the last SRAM clock
@@ -589,13 +589,14 @@ buffer and adding series buffers, once on the placement estimate and again on
 the first global routes, because the long root nets are priced differently
 before they are routed. Detailed routing then moves each group by up to 20 ps,
 so the ECO stage trims the groups once more on the extracted layout, within
-37 +/- 3 ps. In the same stage the latest leaves are sped up. A leaf behind a
+35 +/- 3 ps. In the same stage the latest leaves are sped up. A leaf behind a
 clock gate moves the gate's clock pin one level up the tree, and any other
 leaf has its driver sized up, until no leaf comes more than 26 ps after the
 mean. The last reroute moves both ends by a few ps, so the skew at SS lies
 near its budget: 69.1 ps on release 1.1 and 71.3 ps on release 1.2, 1.3 ps
-over the plan's 70 ps and 8.7 ps inside the specification's 80 ps (estimate,
-typical-only SRAM views). On release 1.2 the ECO's reroute left the latest
+over the plan's 70 ps and 8.7 ps inside the specification's 80 ps, and
+70.0 ps on the first layout of release 1.4 with a 37 ps lead. With the
+35 ps lead release 1.4 reads 63.1 ps (estimate, typical-only SRAM views). On release 1.2 the ECO's reroute left the latest
 flops (``u_way7.raw_q``) 29.7 ps after the mean and one SRAM group 41.7 ps
 ahead of it, each about 4 ps beyond its trim.
 

@@ -48,6 +48,13 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 15     metal ECO trial, REVISION 0x01          metal ECO   +103.5     0           +8.6      n/a        0      n/a
 15     metal ECO trial, CONFIGURED flag        metal ECO   +103.5     0           +8.6      n/a        0      n/a
 16     release 1.3, layout of run 15           final       +80.4      0           +9.8      6          0      7,535
+17     unit borders, first layout              final       +109.5     0           +12.1     5          0      7,633
+17     bypass cells, SRAM lead 35 ps           final       +75.8      0           +10.1     19         0      7,686
+17     slew repair in the ECO stage            final       +75.8      0           +10.1     19         0      7,686
+17     metal ECO trial, REVISION 0x01          metal ECO   +86.5      0           +7.6      n/a        0      n/a
+17     metal ECO trial, CONFIGURED flag        metal ECO   +86.5      0           +7.6      n/a        0      n/a
+17     metal ECO trial, snoop spacing          metal ECO   +86.5      0           +7.6      n/a        0      n/a
+18     release 1.4, layout of run 17           final       +75.8      0           +10.1     19         0      7,686
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -80,3 +87,13 @@ run 15 reconnect spare and tie cells of one routed base
 of release 1.3 without a change of cells, so their area is the base's.
 Their figures are sign-off's, setup at SS and hold at FF, and the router
 left no violation. Neither trial is released.
+
+Run 17 synthesized each unit within its own ports. Sign-off read +112.2 ps
+of setup and +9.0 ps of hold on the first layout, which failed the crossing
+check on the reset bypass, and +86.5 ps and +7.6 ps on the second, which
+failed the slew check on one test_mode wire. The third changed only the ECO
+stage's slew repair and is the layout of release 1.4. The trials of run 17
+reconnect spares of that layout without a change of cells, so their area is
+the base's, and their figures are sign-off's. None of them is released.
+Run 18 rebuilt that layout from the checkout of release 1.4, with the same
+DEF and GDS as the recording run.
