@@ -10,6 +10,9 @@
 # PATH_CLASSES adds the worst endpoint of each class, and for setup the hold
 # cells on each of those paths (in classes.txt.cells). PATH_HOLD_CELLS, in a
 # hold session, tells for each cell listed whether a hold check needs it.
+# PATH_BORDERS counts the endpoints below 0 and below PATH_NEAR ps by class
+# and by the units that their worst path passes, and gives the worst
+# PATH_COUNT paths unit by unit.
 # Exits 1 when the layout has no path of the kind asked for.
 
 source flow/settings.tcl
@@ -30,7 +33,8 @@ switch -- $corner {
 # held at 1, as in shift mode. A run-time copy of each sequential library
 # drops that condition on the gate's clock arcs, so the gated registers are
 # timed as the sign-off timing does.
-set lib_dir [file dirname $::env(PATH_REPORT)]
+set lib_dir [file rootname $::env(PATH_REPORT)]_libs
+file mkdir $lib_dir
 foreach lib $libs {
     if {![string match *SEQ* $lib]} {
         read_liberty $lib
@@ -55,6 +59,7 @@ read_def $::env(FLOW_DEF)
 # take the register nearest the mean arrival on the wires as read. A placed
 # layout (FLOW_SPEF=placement) is timed on estimated wires and ideal clocks.
 if {$::env(FLOW_SPEF) eq "placement"} {
+    source $platform_dir/setRC.tcl
     estimate_parasitics -placement
     set ::clock_tree_built 0
 } else {
@@ -200,6 +205,110 @@ if {[info exists ::env(PATH_CLASSES)]} {
             }
             set beyond [expr {max(0.0, min($delay, $slack - $::hold_margin))}]
             puts $report [format "%-13s  %5d  %11.1f  %10.1f  %13.1f  %s" $class [llength $names] $slack $delay $beyond $names]
+        }
+    }
+    close $report
+}
+
+# -----------------------------------------------------------------------------
+# Unit borders
+# -----------------------------------------------------------------------------
+
+# A cell's unit is the first part of its flat name, the tracker's counts
+# apart, with the eight way slices taken as one. Cells that the layout
+# added (repair, hold and clock buffers) belong to no unit.
+proc cell_unit {name} {
+    set parts [split $name .]
+    if {[llength $parts] == 1} {
+        return [expr {[regexp {^_\d+_$} $name] ? "bis" : ""}]
+    }
+    set unit [lindex $parts 0]
+    if {$unit eq "u_tracker" && [string match u_*_count [lindex $parts 1]]} {
+        set unit u_tracker.[lindex $parts 1]
+    }
+    regsub {^u_way\d+$} $unit {u_way*} unit
+    return $unit
+}
+
+# Units along a path, each with its cells and its delay
+proc path_stages {path} {
+    set stages {}
+    set unit ""
+    set cells 0
+    set delay 0.0
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin is_port]} {
+            set here port
+        } else {
+            set here [cell_unit [get_full_name [get_cells -of_objects $pin]]]
+        }
+        if {$previous ne "" && $here ne "" && $here ne $unit} {
+            if {$unit ne ""} { lappend stages [list $unit $cells $delay] }
+            set unit $here
+            set cells 0
+            set delay 0.0
+        } elseif {$previous eq "" && $here ne ""} {
+            set unit $here
+        }
+        if {$previous ne ""} {
+            set delay [expr {$delay + $arrival - $previous}]
+        }
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} { incr cells }
+        set previous $arrival
+    }
+    if {$unit ne ""} { lappend stages [list $unit $cells $delay] }
+    return $stages
+}
+
+if {[info exists ::env(PATH_BORDERS)]} {
+    set near $::env(PATH_NEAR)
+    set by_class {}
+    set by_border {}
+    set worst_rows {}
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                      -slack_max $near -sort_by_slack] {
+        set slack [get_property $path slack]
+        set class [path_class [get_property $path startpoint] [get_property $path endpoint]]
+        set stages [path_stages $path]
+        set units {}
+        foreach stage $stages { lappend units [lindex $stage 0] }
+        set border [join $units " > "]
+        foreach {table key} [list by_class $class by_border $border] {
+            if {![dict exists [set $table] $key]} { dict set $table $key {0 0 0.0} }
+            lassign [dict get [set $table] $key] below_zero below_near worst
+            if {$slack < 0.0} { incr below_zero }
+            incr below_near
+            if {$below_near == 1 || $slack < $worst} { set worst $slack }
+            dict set $table $key [list $below_zero $below_near $worst]
+        }
+        lappend worst_rows [list $slack $class [get_full_name [get_property $path startpoint]] \
+                                [get_full_name [get_property $path endpoint]] $stages]
+    }
+    set worst_rows [lrange [lsort -real -index 0 $worst_rows] 0 $count-1]
+
+    set report [open $::env(PATH_BORDERS) w]
+    puts $report [format "Endpoints below 0 and below %.0f ps, %s, mode %s, corner %s" $near $check $mode $corner]
+    foreach {table title} {by_class "By class" by_border "By units passed"} {
+        puts $report ""
+        puts $report $title
+        puts $report [format "%-60s  %7s  %7s  %8s" "" "< 0" "< $near" "worst"]
+        foreach key [lsort [dict keys [set $table]]] {
+            lassign [dict get [set $table] $key] below_zero below_near worst
+            puts $report [format "%-60s  %7d  %7d  %8.1f" $key $below_zero $below_near $worst]
+        }
+    }
+    puts $report ""
+    puts $report "Worst $count paths, unit by unit (cells, ps)"
+    set rank 0
+    foreach row $worst_rows {
+        lassign $row slack class start end stages
+        puts $report ""
+        puts $report [format "%2d  %8.1f  %-13s  %s -> %s" [incr rank] $slack $class $start $end]
+        foreach stage $stages {
+            puts $report [format "      %-40s  %4d  %7.1f" {*}$stage]
         }
     }
     close $report
