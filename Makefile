@@ -14,6 +14,11 @@ REPORTS         := $(FLOW)/reports
 
 SIGNOFF_CONFIG  ?= signoff/bis.toml
 
+# The layout's target period in ps, the faster grade's. Each grade's sign-off
+# configuration sets its own for the constraints.
+CLK_PERIOD_PS   ?= 1000.0
+export CLK_PERIOD_PS
+
 # Empty keeps the RTL default of the tracker size.
 TRACKER_ENTRIES ?=
 
@@ -31,6 +36,21 @@ HOLD_TCL        := flow/hold_report.tcl $(wildcard $(FLOW_HOOKS)/hold_repair.tcl
 .PHONY: synth floorplan place cts cts-repair grt route antenna fill final gds eco report check-floorplan \
         check-floorplan-faults equivalence early ci-flow image clean-flow clock-report layout-figures \
         check-scripts-faults image-routed
+
+# -----------------------------------------------------------------------------
+# Design file of the 1,000 MHz grade
+# -----------------------------------------------------------------------------
+
+# The project's design file with the main clock at the grade's period, for
+# the bench and the power workload of signoff/bis_1000.toml
+GRADE_DESIGN := build/grade_1000/design.json
+
+$(GRADE_DESIGN): design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  clock = next(c for c in d["clocks"] if c["port"] == "clk"); \
+	  clock["period_ns"] = clock["target_ns"] = 1.0; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -141,6 +161,10 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
 VIEWS         := $(FLOW)/views
 READBACK      := $(FLOW)/views_readback
 VIEW_SESSIONS := SS:func FF:func SS:shift
+# Main periods of the speed grades (ps), 1,000 and 900 MHz. The layout's own
+# grade writes the timing models, since the period changes none of them, and
+# every grade gets its functional SDC.
+VIEW_PERIODS  := 1000.0 1111.0
 VIEW_SCRIPTS  := scripts/views_readback.sh scripts/views_pins.tcl scripts/views_sdc.tcl scripts/views_flat.tcl \
                  scripts/views_top.tcl scripts/views_top.sdc scripts/views_slack.tcl
 
@@ -148,11 +172,18 @@ VIEW_SCRIPTS  := scripts/views_readback.sh scripts/views_pins.tcl scripts/views_
 views: $(VIEWS)/bis.gds
 
 # One corner a session, so that no view takes another corner's delays. SS
-# writes the LEF and both SDC files. The set is built aside and moved into
+# writes the LEF and the SDC files. The set is built aside and moved into
 # place whole. The kit has a single set of extraction rules, so the clock
 # report takes the SS extraction for both corners.
+#
+# The reference arrivals are measured in OpenROAD, whose session runs the
+# sign-off helper that picks the reference register. The router's stand-in
+# for it picked another register within 0.1 ps of the mean arrival, whose
+# early arrival at SS came 3.0 ps before the one that sign-off counts from.
 $(VIEWS)/bis.gds: $(FLOW)/6_final.gds $(FLOW)/6_final.def $(FLOW)/6_final.v flow/views.tcl flow/settings.tcl \
-                  $(SDC_FILES) scripts/clock_report.sh scripts/clock_report.tcl
+                  $(SDC_FILES) scripts/views_arrival.tcl scripts/clock_report.sh scripts/clock_report.tcl
+	[[ " $(VIEW_PERIODS) " == *" $(CLK_PERIOD_PS) "* ]] || \
+	  { echo "FAIL CLK_PERIOD_PS $(CLK_PERIOD_PS) is none of the grades $(VIEW_PERIODS)"; exit 1; }
 	rm -rf $(VIEWS) $(VIEWS).part && mkdir -p $(VIEWS).part
 	for view in $(VIEW_SESSIONS); do \
 	  log=$(VIEWS).part/$${view/:/_}.log; \
@@ -160,34 +191,56 @@ $(VIEWS)/bis.gds: $(FLOW)/6_final.gds $(FLOW)/6_final.def $(FLOW)/6_final.v flow
 	    $(PNR_RUN) flow/views.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	  ! grep -E '$(PNR_SDC_MISS)' $$log || exit 1; \
 	done
+	for period in $(filter-out $(CLK_PERIOD_PS),$(VIEW_PERIODS)); do \
+	  log=$(VIEWS).part/SS_func_$$period.log; \
+	  CLK_PERIOD_PS=$$period VIEW_SDC_ONLY=1 VIEW_CORNER=SS VIEW_MODE=func VIEW_DIR=$(VIEWS).part \
+	    FLOW_DB=$(FLOW)/6_final.odb $(PNR_RUN) flow/views.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  ! grep -E '$(PNR_SDC_MISS)' $$log || exit 1; \
+	done
+	for corner in SS FF; do \
+	  log=$(VIEWS).part/$${corner}_arrival.log; \
+	  FLOW_DEF=$(FLOW)/6_final.def VIEW_SPEF=$(VIEWS).part/bis_$$corner.spef VIEW_CORNER=$$corner \
+	    ARRIVAL_FILE=$(VIEWS).part/bis_$${corner}_arrival.txt \
+	    openroad -threads $(THREADS) -exit -no_init -no_splash scripts/views_arrival.tcl > $$log 2>&1 || \
+	    { tail -5 $$log; exit 1; }; \
+	  ! grep -E '$(PNR_SDC_MISS)' $$log || exit 1; \
+	done
 	scripts/clock_report.sh $(FLOW)/6_final.def $(VIEWS).part/bis_SS.spef $(VIEWS).part/bis_clock.txt
 	cp $(FLOW)/6_final.v $(VIEWS).part/bis.v
 	cp $(FLOW)/6_final.gds $(VIEWS).part/bis.gds
 	mv $(VIEWS).part $(VIEWS)
 
-# Pins, outline, SDC and port timing of the views, read as a top would.
+# Pins, outline, SDC and port timing of the views at every grade, read as a
+# top would.
 views-readback: $(READBACK)/readback.txt
 
 $(READBACK)/readback.txt: $(VIEWS)/bis.gds $(FLOW)/6_final.def $(VIEW_SCRIPTS)
 	mkdir -p $(READBACK)
-	SDC_MISS='$(PNR_SDC_MISS)' THREADS=$(THREADS) \
+	SDC_MISS='$(PNR_SDC_MISS)' THREADS=$(THREADS) VIEW_PERIODS='$(VIEW_PERIODS)' \
 	  scripts/views_readback.sh $(VIEWS) $(FLOW)/6_final.def $(READBACK) | tee $@.part
 	mv $@.part $@
 
 # The read-back must reject views whose abstract has a pin on the wrong
-# edge, and the pin check an outline off the frozen die.
+# edge or whose arrivals name another reference register than sign-off's,
+# the pin check an outline off the frozen die, and the SDC check the
+# functional SDC of another grade.
 views-readback-faults: $(VIEWS)/bis.gds $(FLOW)/6_final.def $(VIEW_SCRIPTS) tests/cases/views_lef_faults.tcl
 	rm -rf $(READBACK)/faults && mkdir -p $(READBACK)/faults/views
-	tclsh tests/cases/views_lef_faults.tcl $(VIEWS)/bis.lef $(READBACK)/faults
+	tclsh tests/cases/views_lef_faults.tcl $(VIEWS)/bis.lef $(VIEWS)/bis_SS_arrival.txt $(READBACK)/faults
 	for view in $(VIEWS)/*; do ln -s $$(realpath $$view) $(READBACK)/faults/views/; done
 	ln -sf $$(realpath $(READBACK)/faults/bis_pin_south.lef) $(READBACK)/faults/views/bis.lef
-	! SDC_MISS='$(PNR_SDC_MISS)' THREADS=$(THREADS) scripts/views_readback.sh $(READBACK)/faults/views \
-	  $(FLOW)/6_final.def $(READBACK)/faults/work > $(READBACK)/faults/pin_south.log 2>&1
-	grep -q "^FAIL pin ha_req_valid is on the south edge, not north" $(READBACK)/faults/pin_south.log
-	grep -q "^READBACK FAIL" $(READBACK)/faults/pin_south.log
+	ln -sf $$(realpath $(READBACK)/faults/bis_SS_arrival.txt) $(READBACK)/faults/views/bis_SS_arrival.txt
+	! SDC_MISS='$(PNR_SDC_MISS)' THREADS=$(THREADS) VIEW_PERIODS='$(VIEW_PERIODS)' scripts/views_readback.sh \
+	  $(READBACK)/faults/views $(FLOW)/6_final.def $(READBACK)/faults/work > $(READBACK)/faults/readback.log 2>&1
+	grep -q "^FAIL pin ha_req_valid is on the south edge, not north" $(READBACK)/faults/readback.log
+	grep -q "^FAIL SS arrivals name .* as reference register of clk, sign-off .*" $(READBACK)/faults/readback.log
+	grep -q "^READBACK FAIL" $(READBACK)/faults/readback.log
 	! VIEW_LEF=$(READBACK)/faults/bis_outline.lef openroad -exit -no_init -no_splash scripts/views_pins.tcl \
 	  > $(READBACK)/faults/outline.log 2>&1
 	grep -q "^FAIL outline .* is not the frozen die" $(READBACK)/faults/outline.log
+	! VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/bis_func_900.sdc VIEW_MODE=func CLK_PERIOD_PS=1000.0 \
+	  openroad -exit -no_init -no_splash scripts/views_sdc.tcl > $(READBACK)/faults/sdc_grade.log 2>&1
+	grep -q "^FAIL func_900 SDC gives clk a period of 1111.0 ps, not 1000.0" $(READBACK)/faults/sdc_grade.log
 
 # Excerpt for the run record. The build keeps a copy of the RTL that it
 # synthesized, which must equal that of BUILD_COMMIT.
@@ -210,15 +263,18 @@ clock-report: $(FLOW)/6_final.def
 	mkdir -p $(REPORTS)
 	scripts/clock_report.sh $< $(FLOW)/6_final.spef $(REPORTS)/clock_report.txt
 
-# Reset release windows at the pins, which the interface specification states
+# Reset release windows at the pins against the interface specification's
 .PHONY: reset-window
 reset-window: $(FLOW)/6_final.def
 	mkdir -p $(REPORTS)
+	status=0; \
 	for corner in SS FF; do \
 	  FLOW_DEF=$< FLOW_SPEF=$(FLOW)/6_final.spef WINDOW_CORNER=$$corner \
-	    openroad -exit -no_init -no_splash scripts/reset_window.tcl > $(REPORTS)/reset_window_$$corner.log 2>&1 || exit 1; \
-	done
-	grep -h '^WINDOW' $(REPORTS)/reset_window_SS.log $(REPORTS)/reset_window_FF.log | tee $(REPORTS)/reset_window.txt
+	    openroad -exit -no_init -no_splash scripts/reset_window.tcl > $(REPORTS)/reset_window_$$corner.log 2>&1 || status=1; \
+	  grep -q '^WINDOW' $(REPORTS)/reset_window_$$corner.log || status=1; \
+	done; \
+	grep -h '^\(WINDOW\|FAIL\)' $(REPORTS)/reset_window_SS.log $(REPORTS)/reset_window_FF.log | tee $(REPORTS)/reset_window.txt; \
+	exit $$status
 
 layout-figures: $(FLOW)/6_final.def
 	mkdir -p $(REPORTS)
@@ -250,6 +306,9 @@ check-scripts-faults: $(FLOW)/6_final.def
 	! FLOW_DEF=$(FLOW)/faults/spare_floating.def SPARE_RECORD=$(FLOW)/3_place_spares.txt \
 	  openroad -exit -no_init -no_splash scripts/spare_cells.tcl > $(REPORTS)/spare_floating_faults.log 2>&1
 	grep -q "FAIL spare input .* is floating" $(REPORTS)/spare_floating_faults.log
+	! FLOW_DEF=$(FLOW)/faults/reset_slow.def FLOW_SPEF=$(FLOW)/6_final.spef WINDOW_CORNER=SS \
+	  openroad -exit -no_init -no_splash scripts/reset_window.tcl > $(REPORTS)/reset_window_faults.log 2>&1
+	grep -q "^FAIL ring_rst_n window at SS" $(REPORTS)/reset_window_faults.log
 
 # -----------------------------------------------------------------------------
 # Placed timing, one report folder a mode
@@ -347,8 +406,9 @@ $(FLOW)/equivalence/pass: $(FLOW)/3_place.def
 # Early sign-off on the placed layout
 # -----------------------------------------------------------------------------
 
-early: $(FLOW)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $<
+early: $(FLOW)/3_place.def $(GRADE_DESIGN)
+	signoff run signoff/bis.toml --early $< -D flow=$(FLOW) --out build/signoff/early
+	signoff run signoff/bis_1000.toml --early $< -D flow=$(FLOW) --out build/signoff/early_1000
 
 # -----------------------------------------------------------------------------
 # Continuous integration: synthesis to placement, then its checks
@@ -435,7 +495,7 @@ readme-image: doc/images/bis_routed.png
 # SIGNOFF_FLAGS takes --release and --record for a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views clock-report layout-figures check-scripts-faults views-readback views-readback-faults
+signoff: gds views clock-report reset-window layout-figures check-scripts-faults views-readback views-readback-faults
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
 	$(MAKE) timing-paths
 	$(MAKE) bench-four-state

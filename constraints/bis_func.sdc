@@ -7,3 +7,4 @@
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/bis_main.sdc
+source constraints/bis_reset.sdc

@@ -10,7 +10,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk      -period 1111.0  [get_ports clk]
+# The speed grade sets the main period (CLK_PERIOD_PS): the sign-off
+# configuration of each grade, or the layout's target.
+set main_period $::env(CLK_PERIOD_PS)
+
+create_clock -name clk      -period $main_period [get_ports clk]
 create_clock -name ring_clk -period 10000.0 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 33.0 [all_clocks]
@@ -67,35 +71,16 @@ set_output_delay {*}$ring_edge -min 0.0    $ring_outputs
 set main_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set main_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-set_input_delay  {*}$main_edge -max 555.5 $main_test_inputs
-set_input_delay  {*}$main_edge -min 0.0   $main_test_inputs
-set_output_delay {*}$main_edge -max 555.5 $main_scan_outputs
-set_output_delay {*}$main_edge -min 0.0   $main_scan_outputs
+set test_delay [expr {$main_period / 2.0}]
+set_input_delay  {*}$main_edge -max $test_delay $main_test_inputs
+set_input_delay  {*}$main_edge -min 0.0         $main_test_inputs
+set_output_delay {*}$main_edge -max $test_delay $main_scan_outputs
+set_output_delay {*}$main_edge -min 0.0         $main_scan_outputs
 
 set_input_delay  {*}$ring_edge -max 5000.0 [get_ports {scan_in[8]}]
 set_input_delay  {*}$ring_edge -min 0.0    [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_edge -max 5000.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_edge -min 0.0    [get_ports {scan_out[8]}]
-
-# -----------------------------------------------------------------------------
-# Resets
-# -----------------------------------------------------------------------------
-
-set_input_delay {*}$main_edge 0.0 [get_ports rst_n]
-set_input_delay {*}$ring_edge 0.0 [get_ports ring_rst_n]
-
-# rst_n asserts asynchronously at the reset synchronizer and at the ready
-# gating. One main period bounds every path of the reset, so it takes no
-# share of the period at its pin.
-set_max_delay 1111.0 -ignore_clock_latency -from [get_ports rst_n]
-# An asynchronous assertion needs no hold check.
-set_false_path -hold -from [get_ports rst_n]
-
-# ring_rst_n gates ring_out_valid and clears the ring reset synchronizer.
-# One ring period bounds it.
-set_max_delay 10000.0 -ignore_clock_latency -from [get_ports ring_rst_n]
-# An asynchronous assertion needs no hold check.
-set_false_path -hold -from [get_ports ring_rst_n]
 
 # -----------------------------------------------------------------------------
 # Clock domain crossings
@@ -104,9 +89,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # clk and ring_clk are asynchronous and meet only at two-flop synchronizers
 # and request/acknowledge handshakes. The crossings from clk are bounded to
 # one main period, so that held data settles before its request is seen.
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $main_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The crossings from ring_clk get the same bound for the same reason.
-set_max_delay 1111.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $main_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Hold across an asynchronous crossing has no defined edge pair.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

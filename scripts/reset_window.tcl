@@ -5,7 +5,8 @@
 # Usage: FLOW_DEF=final.def FLOW_SPEF=final.spef WINDOW_CORNER=SS|FF
 #        openroad -exit reset_window.tcl
 # Prints, for each reset pin, the span around a rising edge of its clock at
-# the pins in which a release may or may not be taken at that edge.
+# the pins in which a release may or may not be taken at that edge, and
+# fails where that span, widened by the margin, leaves the stated window.
 
 source flow/settings.tcl
 
@@ -25,7 +26,7 @@ read_spef $::env(FLOW_SPEF)
 # Clocks at their pins and each reset launched at its own clock's edge, with
 # the sign-off derating. The block's constraints bound these pins by
 # max_delay alone, so they are not read here.
-create_clock -name clk -period 1111.0 [get_ports clk]
+create_clock -name clk -period $::env(CLK_PERIOD_PS) [get_ports clk]
 create_clock -name ring_clk -period 10000.0 [get_ports ring_clk]
 set_clock_groups -asynchronous -group clk -group ring_clk
 set_propagated_clock [all_clocks]
@@ -36,6 +37,11 @@ set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 
 set failures 0
 
+# Stated windows from the interface specification (resets), ps from the
+# edge at the clock pin, and the margin on each side
+set stated {rst_n {0.0 350.0} ring_rst_n {-150.0 50.0}}
+set margin 30.0
+
 # -----------------------------------------------------------------------------
 # Recovery and removal at the synchronizer flops
 # -----------------------------------------------------------------------------
@@ -43,7 +49,7 @@ set failures 0
 # Window around an edge E at the pins, from E + low to E + high. A release
 # before E + low is taken at E (recovery met), one after E + high is not
 # (removal met).
-foreach {port sync period} {rst_n u_reset_sync_main 1111.0 ring_rst_n u_reset_sync_ring 10000.0} {
+foreach {port sync period} [list rst_n u_reset_sync_main $::env(CLK_PERIOD_PS) ring_rst_n u_reset_sync_ring 10000.0] {
     set pins [get_pins -of_objects [get_cells "$sync.*"] -filter "direction == input"]
     set reset_pins {}
     foreach pin $pins {
@@ -78,8 +84,18 @@ foreach {port sync period} {rst_n u_reset_sync_main 1111.0 ring_rst_n u_reset_sy
     }
     set low [expr {$recovery_slack - $period}]
     set high [expr {-$removal_slack}]
-    puts [format "WINDOW %-3s %-11s recovery slack %8.1f ps  removal slack %7.1f ps  window %7.1f to %6.1f ps" \
-              $corner $port $recovery_slack $removal_slack $low $high]
+    lassign [dict get $stated $port] from to
+    set verdict PASS
+    if {$low - $margin < $from || $high + $margin > $to} {
+        set verdict FAIL
+        incr failures
+    }
+    puts [format "WINDOW %-3s %-11s recovery slack %8.1f ps  removal slack %7.1f ps  window %7.1f to %6.1f ps  stated %6.1f to %6.1f ps  %s" \
+              $corner $port $recovery_slack $removal_slack $low $high $from $to $verdict]
+    if {$verdict eq "FAIL"} {
+        puts [format "FAIL %s window at %s, %.1f to %.1f ps, with %.0f ps of margin is not inside %.1f to %.1f ps" \
+                  $port $corner $low $high $margin $from $to]
+    }
     report_checks -from [get_ports $port] -to $reset_pins -path_delay min_max -format full_clock_expanded
 }
 

@@ -5,10 +5,14 @@
 include = "signoff/bis.limits.toml"
 design  = "design.json"
 
+# The layout's build folder; a trial layout is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/bis.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/synth/bis.v"
+def   = "$flow/6_final.def"
+gds   = "$flow/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -17,6 +21,7 @@ gds   = "build/flow/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/bis_func.sdc"]
+vars = { CLK_PERIOD_PS = "1111.0" }   # 900 MHz grade
 
 [[mode]]
 name = "shift"

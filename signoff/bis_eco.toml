@@ -35,6 +35,7 @@ reason = "a metal-only ECO reconnects spare and tie cells of the routed base; ev
 [[mode]]
 name = "func"
 sdc  = ["constraints/bis_func.sdc"]
+vars = { CLK_PERIOD_PS = "1111.0" }   # 900 MHz grade
 
 [[mode]]
 name = "shift"
