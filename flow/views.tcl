@@ -50,40 +50,19 @@ read_sdc constraints/bis_$mode.sdc
 # Views
 # -----------------------------------------------------------------------------
 
+# A speed grade is named by its main clock in MHz. The period changes no
+# timing model, so the grades other than the layout's write their SDC alone.
+set grade    [expr {round(1.0e6 / $::env(CLK_PERIOD_PS))}]
+set sdc_name [dict get [list func bis_func_$grade.sdc shift bis_shift.sdc] $mode]
 if {$corner eq "SS"} {
-    write_sdc -map_hpins $view_dir/bis_$mode.sdc
+    write_sdc -map_hpins $view_dir/$sdc_name
 }
+if {[info exists ::env(VIEW_SDC_ONLY)] && $::env(VIEW_SDC_ONLY)} { exit }
+
 if {$mode eq "func"} {
     write_spef $view_dir/bis_$corner.spef
     write_timing_model -library_name bis_$corner $view_dir/bis_$corner.lib
 }
 if {$mode eq "func" && $corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/bis.lef
-}
-
-# -----------------------------------------------------------------------------
-# Port reference arrivals behind the sign-off drivers
-# -----------------------------------------------------------------------------
-
-# The port budgets count from the clock at a reference register near the
-# mean arrival, taken late in setup and early in hold analysis. A top places
-# the neighbours' clock edges there. The arrivals are measured with the port
-# drivers of the constraints back in place, as the block was signed off.
-if {$mode eq "func"} {
-    unset ::timing_view
-    source constraints/bis_env.sdc
-    set arrival [open $view_dir/bis_${corner}_arrival.txt w]
-    puts $arrival [format "%-10s %10s %10s %10s  %s" clock mean_ps early_ps late_ps reference]
-    foreach clock {clk ring_clk} {
-        set reference [lindex [at_mean_arrival $clock] end]
-        with_output_to_variable text [list report_arrival $reference]
-        set head "($clock ^) r "
-        set at [string first $head $text]
-        if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-            error "no rising arrival of $clock at [get_full_name $reference]"
-        }
-        puts $arrival [format "%-10s %10.1f %10.1f %10.1f  %s" $clock [mean_clock_arrival $clock] \
-            $early $late [get_full_name $reference]]
-    }
-    close $arrival
 }

@@ -3,7 +3,7 @@
 # =============================================================================
 #
 # Usage: FLOW_DEF=final.def VIEW_SPEF=corner.spef VIEW_CORNER=SS|FF
-#        SLACK_FILE=out.txt openroad -exit views_flat.tcl
+#        CLK_PERIOD_PS=1000.0 SLACK_FILE=out.txt openroad -exit views_flat.tcl
 
 source flow/settings.tcl
 source scripts/views_slack.tcl
@@ -24,6 +24,11 @@ read_def $::env(FLOW_DEF)
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/bis_func.sdc
+
+# The views' reference arrivals must name the registers picked here.
+foreach clock {clk ring_clk} {
+    puts "REFERENCE $corner $clock [get_full_name [lindex [at_mean_arrival $clock] end]]"
+}
 
 set slacks [port_slacks [all_registers -clock_pins]]
 set out [open $::env(SLACK_FILE) w]

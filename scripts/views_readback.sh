@@ -4,7 +4,8 @@
 # =============================================================================
 #
 # Usage: scripts/views_readback.sh VIEW_DIR FINAL.def WORK_DIR
-# SDC_MISS holds the timer's words for a constraint that matches nothing.
+# SDC_MISS holds the timer's words for a constraint that matches nothing,
+# VIEW_PERIODS the main periods of the speed grades in ps.
 set -uo pipefail
 
 view_dir=$1
@@ -12,6 +13,7 @@ def=$2
 work=$3
 threads=${THREADS:-4}
 sdc_miss=${SDC_MISS:?SDC_MISS must give the pattern of a constraint miss}
+periods=${VIEW_PERIODS:?VIEW_PERIODS must give the main period of each speed grade}
 mkdir -p "$work"
 status=0
 
@@ -27,12 +29,18 @@ session() {
     env "$@" openroad -threads "$threads" -exit -no_init -no_splash "$script" > "$work/$log.log" 2>&1
 }
 
+# A speed grade is named by its main clock in MHz.
+grade_of() {
+    awk -v period="$1" 'BEGIN { printf "%d\n", 1.0e6 / period + 0.5 }'
+}
+
 # -----------------------------------------------------------------------------
 # Views present
 # -----------------------------------------------------------------------------
 
-for view in bis.gds bis.lef bis.v bis_SS.lib bis_FF.lib bis_SS.spef bis_FF.spef \
-            bis_func.sdc bis_shift.sdc bis_clock.txt bis_SS_arrival.txt bis_FF_arrival.txt; do
+grade_sdc=$(for period in $periods; do echo "bis_func_$(grade_of "$period").sdc"; done)
+for view in bis.gds bis.lef bis.v bis_SS.lib bis_FF.lib bis_SS.spef bis_FF.spef $grade_sdc \
+            bis_shift.sdc bis_clock.txt bis_SS_arrival.txt bis_FF_arrival.txt; do
     [[ -s $view_dir/$view ]] || fail "view $view is missing or empty"
 done
 [[ -s $def ]] || fail "layout $def is missing or empty"
@@ -88,12 +96,20 @@ cmp -s "$view_dir/bis_SS.spef" "$view_dir/bis_FF.spef" \
 # Constraints on the netlist
 # -----------------------------------------------------------------------------
 
-for mode in func shift; do
-    session "sdc_$mode" scripts/views_sdc.tcl VIEW_DIR="$view_dir" VIEW_MODE="$mode" || status=1
-    grep -E '^(SDC|FAIL)' "$work/sdc_$mode.log"
-    grep -q "^SDC $mode ring" "$work/sdc_$mode.log" || fail "$mode SDC check ended early: $(tail -1 "$work/sdc_$mode.log")"
-    if grep -E "$sdc_miss" "$work/sdc_$mode.log" | head -3; then
-        fail "$mode SDC names objects that the netlist lacks"
+sdc_checks="shift:10000.0:bis_shift.sdc"
+for period in $periods; do
+    sdc_checks+=" func:$period:bis_func_$(grade_of "$period").sdc"
+done
+for check in $sdc_checks; do
+    IFS=: read -r mode period file <<< "$check"
+    label=${file#bis_}
+    label=${label%.sdc}
+    session "sdc_$label" scripts/views_sdc.tcl VIEW_DIR="$view_dir" VIEW_SDC="$view_dir/$file" VIEW_MODE="$mode" \
+        CLK_PERIOD_PS="$period" || status=1
+    grep -E '^(SDC|FAIL)' "$work/sdc_$label.log"
+    grep -q "^SDC $label ring" "$work/sdc_$label.log" || fail "$label SDC check ended early: $(tail -1 "$work/sdc_$label.log")"
+    if grep -E "$sdc_miss" "$work/sdc_$label.log" | head -3; then
+        fail "$label SDC names objects that the netlist lacks"
     fi
 done
 
@@ -101,22 +117,36 @@ done
 # Port timing through the Liberty views against the flat layout
 # -----------------------------------------------------------------------------
 
-# One corner a session, for the layout and for the top alike.
-for corner in SS FF; do
-    session "flat_$corner" scripts/views_flat.tcl FLOW_DEF="$def" VIEW_SPEF="$view_dir/bis_$corner.spef" \
-        VIEW_CORNER="$corner" SLACK_FILE="$work/flat_$corner.txt"
-    if [[ ! -s $work/flat_$corner.txt ]]; then
-        fail "flat timing at $corner ended early: $(tail -1 "$work/flat_$corner.log")"
-        continue
-    fi
-    session "top_$corner" scripts/views_top.tcl VIEW_DIR="$view_dir" VIEW_CORNER="$corner" \
-        FLAT_FILE="$work/flat_$corner.txt" WORK_DIR="$work" || status=1
-    grep -E '^PINS' "$work/top_$corner.log"
-    if [[ $corner == SS ]]; then
-        grep -E '^Corner' "$work/top_$corner.log"
-    fi
-    grep -E '^(SS |FF |DIFF|FAIL)' "$work/top_$corner.log"
-    grep -q '^Corner' "$work/top_$corner.log" || fail "top timing at $corner ended early: $(tail -1 "$work/top_$corner.log")"
+# One grade and corner a session, for the layout and for the top alike. The
+# flat session names the reference registers that sign-off counts the port
+# budgets from, and the views' arrivals must name the same.
+table_head="Grade|"
+for period in $periods; do
+    grade=$(grade_of "$period")
+    for corner in SS FF; do
+        run=${grade}_$corner
+        session "flat_$run" scripts/views_flat.tcl FLOW_DEF="$def" VIEW_SPEF="$view_dir/bis_$corner.spef" \
+            VIEW_CORNER="$corner" CLK_PERIOD_PS="$period" SLACK_FILE="$work/flat_$run.txt"
+        if [[ ! -s $work/flat_$run.txt ]]; then
+            fail "flat timing at $corner, $grade MHz ended early: $(tail -1 "$work/flat_$run.log")"
+            continue
+        fi
+        for clock in clk ring_clk; do
+            signoff_reference=$(awk -v corner="$corner" -v clock="$clock" \
+                '$1 == "REFERENCE" && $2 == corner && $3 == clock { print $4 }' "$work/flat_$run.log")
+            view_reference=$(awk -v clock="$clock" '$1 == clock { print $5 }' "$view_dir/bis_${corner}_arrival.txt")
+            if [[ -z $signoff_reference || $view_reference != "$signoff_reference" ]]; then
+                fail "$corner arrivals name ${view_reference:-no register} as reference register of $clock, sign-off ${signoff_reference:-none}"
+            fi
+        done
+
+        session "top_$run" scripts/views_top.tcl VIEW_DIR="$view_dir" VIEW_CORNER="$corner" CLK_PERIOD_PS="$period" \
+            FLAT_FILE="$work/flat_$run.txt" WORK_DIR="$work" || status=1
+        grep -E '^(PINS|CLOCK)' "$work/top_$run.log"
+        grep -E "^(${table_head}[0-9]+ +(SS|FF) |DIFF|FAIL)" "$work/top_$run.log"
+        table_head=""
+        grep -q '^Grade' "$work/top_$run.log" || fail "top timing at $corner, $grade MHz ended early: $(tail -1 "$work/top_$run.log")"
+    done
 done
 
 if (( status == 0 )); then

@@ -2,14 +2,17 @@
 # views_sdc.tcl    Hand-off SDC of bis read onto its netlist
 # =============================================================================
 #
-# Usage: VIEW_DIR=views VIEW_MODE=func|shift openroad -exit views_sdc.tcl
+# Usage: VIEW_DIR=views VIEW_SDC=views/bis_func_1000.sdc VIEW_MODE=func|shift
+#        CLK_PERIOD_PS=1000.0 openroad -exit views_sdc.tcl
 # Exits 1 on a missing clock, driver line or port budget.
 
 source flow/settings.tcl
 
 set view_dir $::env(VIEW_DIR)
 set mode     $::env(VIEW_MODE)
-set sdc_file $view_dir/bis_$mode.sdc
+set sdc_file $::env(VIEW_SDC)
+# func_1000 or shift, as the file is named
+set label    [regsub {^bis_} [file rootname [file tail $sdc_file]] {}]
 
 set failures 0
 proc fail {text} {
@@ -29,17 +32,21 @@ read_sdc $sdc_file
 # Clocks after the tree
 # -----------------------------------------------------------------------------
 
-set periods [dict get {func {clk 1111.0 ring_clk 10000.0} shift {clk 10000.0 ring_clk 10000.0}} $mode]
+# The functional main clock takes the grade's period.
+set periods [dict get [list func [list clk $::env(CLK_PERIOD_PS) ring_clk 10000.0] \
+                            shift {clk 10000.0 ring_clk 10000.0}] $mode]
 dict for {name period} $periods {
     set clock [get_clocks -quiet $name]
     if {![llength $clock]} {
-        fail "$mode SDC defines no clock $name"
+        fail "$label SDC defines no clock $name"
         continue
     }
     set read [get_property $clock period]
-    if {abs($read - $period) > 0.01} { fail "$mode SDC gives $name a period of $read ps, not $period" }
-    if {![get_property $clock is_propagated]} { fail "$mode SDC leaves $name ideal" }
-    puts [format "SDC %s clock %-8s %8.1f ps, propagated" $mode $name $read]
+    if {abs($read - $period) > 0.01} {
+        fail [format "%s SDC gives %s a period of %.1f ps, not %.1f" $label $name $read $period]
+    }
+    if {![get_property $clock is_propagated]} { fail "$label SDC leaves $name ideal" }
+    puts [format "SDC %s clock %-8s %8.1f ps, propagated" $label $name $read]
 }
 
 # -----------------------------------------------------------------------------
@@ -51,7 +58,7 @@ set text [string map {"\\\n" " "} [read $source]]
 close $source
 
 # A timing model counts a port's driving cell into every arc.
-if {[regexp -line {^\s*set_driving_cell} $text]} { fail "$mode SDC sets port drivers" }
+if {[regexp -line {^\s*set_driving_cell} $text]} { fail "$label SDC sets port drivers" }
 
 set budgets [dict get {
     func  {ha 445.0 link 555.0 ring 5000.0}
@@ -74,12 +81,12 @@ dict for {group patterns} $groups {
         set name [get_full_name $port]
         if {![dict exists $written $name max] || abs([dict get $written $name max] - $budget) > 0.01 ||
             ![dict exists $written $name min] || abs([dict get $written $name min]) > 0.01} {
-            fail "$mode SDC gives $name no budget of $budget ps"
+            fail "$label SDC gives $name no budget of $budget ps"
             incr wrong
         }
     }
-    puts [format "SDC %s %-4s %3d ports at %7.1f ps, %d off" $mode $group [llength $ports] $budget $wrong]
-    if {![llength $ports]} { fail "$mode SDC session has no $group ports" }
+    puts [format "SDC %s %-4s %3d ports at %7.1f ps, %d off" $label $group [llength $ports] $budget $wrong]
+    if {![llength $ports]} { fail "$label SDC session has no $group ports" }
 }
 
 if {$failures} { exit 1 }

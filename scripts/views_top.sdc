@@ -6,12 +6,15 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk      -period 1111.0  [get_ports clk]
-create_clock -name ring_clk -period 10000.0 [get_ports ring_clk]
+# The speed grade sets the main period (CLK_PERIOD_PS), as in the block.
+set main_period $::env(CLK_PERIOD_PS)
+
+create_clock -name clk      -period $main_period [get_ports clk]
+create_clock -name ring_clk -period 10000.0      [get_ports ring_clk]
 set_propagated_clock [get_clocks {clk ring_clk}]
 
 # The neighbours' registers, whose edges the port delays place.
-create_clock -name clk_neighbour      -period 1111.0
+create_clock -name clk_neighbour      -period $main_period
 create_clock -name ring_clk_neighbour -period 10000.0
 
 set_clock_uncertainty -setup 33.0 [all_clocks]

@@ -2,8 +2,8 @@
 # views_top.tcl    bis views timed inside a small top, one corner
 # =============================================================================
 #
-# Usage: VIEW_DIR=views VIEW_CORNER=SS|FF FLAT_FILE=flat.txt WORK_DIR=dir
-#        openroad -exit views_top.tcl
+# Usage: VIEW_DIR=views VIEW_CORNER=SS|FF CLK_PERIOD_PS=1000.0 FLAT_FILE=flat.txt
+#        WORK_DIR=dir openroad -exit views_top.tcl
 # Exits 1 on a missed budget, a port without a timed path or a read fault.
 
 source flow/settings.tcl
@@ -106,6 +106,13 @@ foreach clock {clk ring_clk} {
 }
 source scripts/views_top.sdc
 
+# A speed grade is named by its main clock in MHz.
+set grade [expr {round(1.0e6 / $::env(CLK_PERIOD_PS))}]
+foreach clock {clk ring_clk} {
+    puts [format "CLOCK %4d MHz %s %-8s %8.1f ps, reference early %6.1f late %6.1f ps" $grade $corner $clock \
+        [get_property [get_clocks $clock] period] [dict get $reference_early $clock] [dict get $reference_late $clock]]
+}
+
 # -----------------------------------------------------------------------------
 # Port slacks against the flat layout
 # -----------------------------------------------------------------------------
@@ -118,23 +125,26 @@ while {[gets $flat_file line] >= 0} {
 close $flat_file
 
 set slacks [port_slacks [get_pins {u_bis/clk u_bis/ring_clk}]]
-puts [format "%-6s %-5s %-3s %-6s %10s %10s %10s" Corner Group Dir Check Model Flat Diff]
+puts [format "%-5s %-6s %-5s %-3s %-6s %10s %10s %10s" Grade Corner Group Dir Check Model Flat Diff]
 dict for {key slack} $slacks {
     lassign $key group direction check
     set reference [expr {[dict exists $flat $key] ? [dict get $flat $key] : ""}]
     if {$slack eq "" || $reference eq ""} {
-        fail "$group $direction $check at $corner has no timed path (model '$slack', flat '$reference')"
+        fail "$group $direction $check at $corner, $grade MHz has no timed path (model '$slack', flat '$reference')"
         continue
     }
     set difference [expr {$slack - $reference}]
-    puts [format "%-6s %-5s %-3s %-6s %10.1f %10.1f %10.1f" $corner $group $direction $check $slack $reference $difference]
+    puts [format "%-5d %-6s %-5s %-3s %-6s %10.1f %10.1f %10.1f" $grade $corner $group $direction $check \
+        $slack $reference $difference]
     foreach {source value} [list model $slack flat $reference] {
         if {$value < 0} {
-            fail [format "%s %s %s at %s misses its budget by %.1f ps (%s)" $group $direction $check $corner [expr {-$value}] $source]
+            fail [format "%s %s %s at %s, %d MHz misses its budget by %.1f ps (%s)" $group $direction $check \
+                $corner $grade [expr {-$value}] $source]
         }
     }
     if {abs($difference) > $largest_difference} {
-        puts [format "DIFF %s %s %s at %s: model and flat part by %.1f ps" $group $direction $check $corner $difference]
+        puts [format "DIFF %s %s %s at %s, %d MHz: model and flat part by %.1f ps" $group $direction $check \
+            $corner $grade $difference]
     }
 }
 

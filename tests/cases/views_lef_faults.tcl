@@ -1,11 +1,11 @@
 # =============================================================================
-# views_lef_faults.tcl    bis abstracts with a moved pin and outline
+# views_lef_faults.tcl    bis views with a moved pin, outline or reference
 # =============================================================================
 #
-# Usage: tclsh views_lef_faults.tcl bis.lef FAULT_DIR
-# Writes one abstract a fault; the pin check must reject each.
+# Usage: tclsh views_lef_faults.tcl bis.lef bis_SS_arrival.txt FAULT_DIR
+# Writes one view a fault; the read-back must reject each.
 
-lassign $argv lef_file fault_dir
+lassign $argv lef_file arrival_file fault_dir
 file mkdir $fault_dir
 set source [open $lef_file]
 set text [read $source]
@@ -37,4 +37,22 @@ close $out
 regsub {SIZE [0-9.]+ BY [0-9.]+ ;} $text "SIZE $width BY [format %.3f [expr {$height + 1.08}]] ;" taller
 set out [open $fault_dir/bis_outline.lef w]
 puts -nonewline $out $taller
+close $out
+
+# The clk arrivals at SS under ring_clk's reference register
+set source [open $arrival_file]
+set lines [split [string trimright [read $source] \n] \n]
+close $source
+set references {}
+foreach line [lrange $lines 1 end] { dict set references [lindex $line 0] [lindex $line 4] }
+if {![dict exists $references clk] || ![dict exists $references ring_clk]} {
+    error "$arrival_file has no reference register of clk and ring_clk"
+}
+set out [open $fault_dir/bis_SS_arrival.txt w]
+foreach line $lines {
+    if {[lindex $line 0] eq "clk"} {
+        set line [string map [list [dict get $references clk] [dict get $references ring_clk]] $line]
+    }
+    puts $out $line
+}
 close $out
