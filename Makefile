@@ -27,7 +27,7 @@ RTL_FILES       := $(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f 2>/dev/nu
 SDC_FILES       := $(wildcard constraints/*.sdc)
 # Scripts that every stage reads, and those of floorplan and placement
 FLOW_COMMON     := flow/settings.tcl flow/load.tcl
-FLOORPLAN_TCL   := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/tapcell.tcl \
+FLOORPLAN_TCL   := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pins_frozen.txt flow/tapcell.tcl \
                    flow/pdn.tcl flow/scan_swap.tcl
 PLACE_TCL       := flow/place.tcl flow/way_regions.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 # Scripts of the stages that repair hold
