@@ -495,8 +495,11 @@ readme-image: doc/images/bis_routed.png
 # SIGNOFF_FLAGS takes --release and --record for a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: gds views clock-report reset-window layout-figures check-scripts-faults views-readback views-readback-faults
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
+# Both grades judge the one layout, each in a run of its own.
+signoff: gds views clock-report reset-window layout-figures check-scripts-faults views-readback views-readback-faults \
+         $(GRADE_DESIGN)
+	signoff run signoff/bis.toml $(SIGNOFF_FLAGS) -D flow=$(FLOW) --out build/signoff/full
+	signoff run signoff/bis_1000.toml $(SIGNOFF_FLAGS) -D flow=$(FLOW) --out build/signoff/full_1000
 	$(MAKE) timing-paths
 	$(MAKE) bench-four-state
 	$(MAKE) reset-four-state reset-four-state-netlist reset-four-state-final
