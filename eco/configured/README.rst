@@ -16,18 +16,21 @@ slice was reset since. The change lies in the ring domain of ``bis_config``
 (10 ns), beside spare group 34, and needs one flop and three gates.
 
 The RTL change is ``rtl.patch``. The change list ``changes.txt`` builds it
-from spare group 34 of the release 1.4 base. Four of the nets it reads are
-named by synthesis inside ``bis_config`` (``u_config._0418_`` and the like),
-which hold while that unit's RTL is unchanged, and the clock leaf is named
-by the layout, so the list must be written again when ``bis_config`` or the
-clock tree changes. The cells are given below.
+from spare group 34 of the 1,000 MHz base. Three of the nets it reads are
+named by synthesis inside ``bis_config`` (``u_config._0425_``,
+``_0215_`` and ``_0223_``), and they hold while that unit's RTL is
+unchanged. The reset net ``net3526`` is named by the layout, whose timing
+repair replaced the unit's reset inverter, and so is the clock leaf. The list
+must therefore be written again when ``bis_config``, its repair or the
+clock tree changes. No net that it reads is driven by a register, so none
+can be named by an RTL register's pin. The cells are given below.
 
 =====================  ================  ==========================================
 Cell                   Master            Use
 =====================  ================  ==========================================
-``spare_g34_dff_0``    DFFHQNx1          the flag, on ``clknet_leaf_1_ring_clk``
+``spare_g34_dff_0``    DFFHQNx1          the flag, on ``clknet_leaf_8_ring_clk``
 ``spare_g34_aoi21_0``  AOI21x1           next state: set by a SCRATCH write,
                                          cleared in ring reset
 ``spare_g34_oai21_0``  OAI21x1           bit 8 of the read data at address 0x07
-``spare_g34_inv_0``    INVx2             into the address-0 term of ``_0740_``
+``spare_g34_inv_0``    INVx2             into the address-0 term of ``_0757_``
 =====================  ================  ==========================================

@@ -22,28 +22,30 @@ group's tie-low net ``spare_g35_low_1``. A later revision of the metal
 layers sets it by moving that pin to the group's tie-high.
 
 The RTL change is ``rtl.patch``. In the RTL the barrier wait is read only
-by the send condition, so the change list joins the spacing wait to it: the
-net that is high while no barrier holds the head (``u_snoop_queue._0290_``)
-reaches its two loads through a NAND2 with the spacing allow and an
-inverter. Every copy of the send condition that synthesis built reads that
-net, so all of them see the wait. A first list gated only one copy, the
-not-sent gate, and lost snoops with the strap set (run record 17).
+by the send condition, so the change list joins the spacing wait to it. In
+the 1,000 MHz base the net that is high while a barrier holds the head
+(``u_snoop_queue._0288_``) has one load, pin B of the AO21
+``u_snoop_queue._0771_``, which forms the wait of every copy of the send
+condition. That pin now takes the wait from a NAND2 of the barrier's
+inverse and the spacing allow. A first list of release 1.4 gated only one
+copy, the not-sent gate, and lost snoops with the strap set (run record
+17).
 
 The change list ``changes.txt`` builds the change from spare group 35 of
-the release 1.4 base. It names the register it reads by its pin
-(``@INST/PIN``), which keeps the RTL's name. The barrier net and its two
-loads are named by synthesis inside ``bis_snoop_queue`` and hold while that
+the 1,000 MHz base. It names the register it reads by its pin
+(``@INST/PIN``), which keeps the RTL's name. The barrier net and its load
+are named by synthesis inside ``bis_snoop_queue`` and hold while that
 unit's RTL is unchanged, and the clock leaf is named by the layout. The
 cells are given below.
 
 =====================  ================  ==============================================
 Cell                   Master            Use
 =====================  ================  ==============================================
-``spare_g35_dff_0``    DFFHQNx1          ``sent_before_q``, on ``clknet_leaf_38_clk``
+``spare_g35_dff_0``    DFFHQNx1          ``sent_before_q``, on ``clknet_leaf_196_clk``
 ``spare_g35_inv_0``    INVx2             snoop valid from the valid register's QN
 ``spare_g35_oai21_0``  OAI21x1           spacing allow; B is the strap
-``spare_g35_nand2_0``  NAND2x1           send wait: barrier or spacing
-``spare_g35_inv_1``    INVx2             barrier clear, into ``_0755_`` and ``_0746_``
+``spare_g35_inv_1``    INVx2             barrier clear, from ``_0288_``
+``spare_g35_nand2_0``  NAND2x1           send wait: barrier or spacing, into ``_0771_``
 =====================  ================  ==============================================
 
 The directed test ``tests/cases/snoop_spacing_tb.sv`` sets the strap by

@@ -8,7 +8,7 @@
 create      u_snoop_queue.sent_before_q
 disconnect  spare_g35_dff_0/CLK
 disconnect  spare_g35_dff_0/D
-connect     spare_g35_dff_0/CLK       clknet_leaf_38_clk
+connect     spare_g35_dff_0/CLK       clknet_leaf_196_clk
 connect     spare_g35_dff_0/D         @u_snoop_queue.link_snp_valid_q$_SDFF_PP0_/QN
 connect     spare_g35_dff_0/QN        u_snoop_queue.sent_before_q
 
@@ -26,21 +26,18 @@ connect     spare_g35_oai21_0/A1      u_snoop_queue.snoop_valid
 connect     spare_g35_oai21_0/A2      u_snoop_queue.sent_before_q
 connect     spare_g35_oai21_0/Y       u_snoop_queue.spacing_allow
 
-# Send: in the RTL, the barrier wait is read only by the send condition, so
-# spacing joins it there. u_snoop_queue._0290_ is high while no barrier
-# holds the head, and its two loads, _0755_ and _0746_, take it gated by
-# the spacing allow instead.
-create      u_snoop_queue.send_wait
+# Send: u_snoop_queue._0288_ is high while a barrier holds the head, and its
+# one load, pin B of the AO21 u_snoop_queue._0771_, holds back every copy
+# of the send condition. That pin takes the barrier or the spacing wait.
 create      u_snoop_queue.barrier_clear
+create      u_snoop_queue.send_wait
+disconnect  spare_g35_inv_1/A
+connect     spare_g35_inv_1/A         u_snoop_queue._0288_
+connect     spare_g35_inv_1/Y         u_snoop_queue.barrier_clear
 disconnect  spare_g35_nand2_0/A
 disconnect  spare_g35_nand2_0/B
-connect     spare_g35_nand2_0/A       u_snoop_queue._0290_
+connect     spare_g35_nand2_0/A       u_snoop_queue.barrier_clear
 connect     spare_g35_nand2_0/B       u_snoop_queue.spacing_allow
 connect     spare_g35_nand2_0/Y       u_snoop_queue.send_wait
-disconnect  spare_g35_inv_1/A
-connect     spare_g35_inv_1/A         u_snoop_queue.send_wait
-connect     spare_g35_inv_1/Y         u_snoop_queue.barrier_clear
-disconnect  u_snoop_queue._0755_/A
-connect     u_snoop_queue._0755_/A    u_snoop_queue.barrier_clear
-disconnect  u_snoop_queue._0746_/A2
-connect     u_snoop_queue._0746_/A2   u_snoop_queue.barrier_clear
+disconnect  u_snoop_queue._0771_/B
+connect     u_snoop_queue._0771_/B    u_snoop_queue.send_wait
