@@ -22,9 +22,11 @@ set_input_delay -clock ring_clk -max [expr {10000.0 + $ring_release_early}] [get
 set_input_delay -clock ring_clk -min $ring_release_late [get_ports ring_rst_n]
 
 # rst_n also clears the ready and valid outputs without a clock edge. The
-# bound is one main period past the release's input delay, so the assertion
-# gets what a data path to the same output gets.
-set_max_delay [expr {2.0 * $main_period + $main_release_early}] -ignore_clock_latency \
+# functional constraints bound that path by one main period from the mean
+# clock arrival, which is 279 ps after the edge at SS, so the layout counts
+# it from 300 ps after the edge with the release's input delay on top.
+set main_assert_from 300.0
+set_max_delay [expr {2.0 * $main_period + $main_release_early - $main_assert_from}] -ignore_clock_latency \
     -from [get_ports rst_n] -to [all_outputs]
 # An asynchronous assertion at an output needs no hold check.
 set_false_path -hold -from [get_ports rst_n] -to [all_outputs]

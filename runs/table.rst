@@ -55,6 +55,10 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 17     metal ECO trial, CONFIGURED flag        metal ECO   +86.5      0           +7.6      n/a        0      n/a
 17     metal ECO trial, snoop spacing          metal ECO   +86.5      0           +7.6      n/a        0      n/a
 18     release 1.4, layout of run 17           final       +75.8      0           +10.1     19         0      7,686
+19     1.4 netlist, layout at 1000 ps          final       -2.1       n/a         -1.6      n/a        n/a    n/a
+19     synthesis at 1000 ps, reset windows     final       +16.8      n/a         +8.0      n/a        0      7,650
+19     pins at their 1.4 positions             final       -95.0      n/a         +0.2      n/a        n/a    n/a
+19     reset assertion bound as sign-off's     final       +59.2      n/a         +9.1      n/a        n/a    n/a
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -97,3 +101,8 @@ reconnect spares of that layout without a change of cells, so their area is
 the base's, and their figures are sign-off's. None of them is released.
 Run 18 rebuilt that layout from the checkout of release 1.4, with the same
 DEF and GDS as the recording run.
+
+Run 19 built the layout at 1000 ps and judged it at that period. Its
+figures are sign-off's slack at the 1,000 MHz grade, setup at SS and hold
+at FF, and the area is the cell area that sign-off read on the second
+layout. Only the second layout had a full sign-off run, which passed DRC.
