@@ -74,6 +74,17 @@ inputs read pessimistic, since the model writer's early delays are shorter
 than those of the flat timer. Every path through an SRAM rests on its
 typical-only view with a 10% derate, so the views are estimates there.
 
+After release 1.4, main writes a functional SDC for each speed grade
+(``bis_func_1000.sdc`` at 1000 ps and ``bis_func_900.sdc`` at 1111 ps)
+beside ``bis_shift.sdc``. One timing model per corner serves both grades,
+since the period changes none of its arcs. The reference arrivals are now
+measured at the register that sign-off picks. On the 1.4 layout the ``clk``
+arrivals then read 241.9 and 281.4 ps at SS and 141.1 and 164.4 ps at FF,
+and the models read output hold at most 0.7 ps better than the flat layout
+at SS and 0.4 ps at FF, at both grades. A top keeps 1 ps of margin on
+output hold, because the top's clock driver sees the model's clock pin as
+one lumped load, while the wire behind it is already in the model's arcs.
+
 The kit has a single set of extraction rules, so the maximum and the minimum
 RC are one model. The two SPEF files give every net the same capacitance
 and differ in the resistance of 8 of 48,717 nets, by at most 0.089 ohm, on
@@ -232,6 +243,11 @@ a release of ``ring_rst_n`` must keep clear of 215 ps before to 50 ps
 after each ``ring_clk`` edge. The ``rst_n`` window (196.3 to 252.6 ps
 after a ``clk`` edge at SS, 112.7 to 145.0 ps at FF) lies inside its
 stated one.
+
+The layout on main for release 1.5 holds both windows as recovery and
+removal at the synchronizers. There the ``ring_rst_n`` window reads 91.2 to
+27.2 ps before the edge at SS and 33.5 ps before to 3.3 ps after it at FF,
+inside the stated window with its margin (run record 19).
 
 7. System rules
 ===============
