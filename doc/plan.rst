@@ -655,6 +655,23 @@ P5 write to channel   clock to Q 80, 150 um of wire 150, setup 30               
 P3 has the least margin. The margins keep room for wire detours in a thin
 strip and for slow SRAM views, which may lengthen P1 and P2 (est.).
 
+At the 1,000 MHz grade the cycle is 1,000 ps, and the same terms leave
+950 ps after uncertainty and clock derate. Each path's margin then shrinks
+by 111 ps: P1 to 351 ps, P2 to 666 ps, P3 to 330 ps, P4 to 341 ps, P5 to
+519 and 677 ps. The layout at 1,000 ps (run record 19) reads the classes
+below at SS in sign-off, against 1.4 at 900 MHz. The flop-to-flop class
+holds P3 to P5, and its worst path on 1.4 ran from a way slice into the P4
+write data.
+
+=====================  ================  ==================  ==================
+Class                  1.4 at 1,111 ps   layout at 1,000 ps  layout at 1,111 ps
+=====================  ================  ==================  ==================
+flop to flop           +86.5 ps          +59.2 ps            +170.2 ps
+into SRAM (P1)         +136.5 ps         +77.3 ps (est.)     +188.3 ps (est.)
+from SRAM (P2)         +163.6 ps         +106.2 ps (est.)    +217.2 ps (est.)
+port                   +154.9 ps         +60.4 ps            +171 ps
+=====================  ================  ==================  ==================
+
 10.2 Ports
 ----------
 
