@@ -669,7 +669,7 @@ Class                  1.4 at 1,111 ps   layout at 1,000 ps  layout at 1,111 ps
 flop to flop           +86.5 ps          +59.2 ps            +170.2 ps
 into SRAM (P1)         +136.5 ps         +77.3 ps (est.)     +188.3 ps (est.)
 from SRAM (P2)         +163.6 ps         +106.2 ps (est.)    +217.2 ps (est.)
-port                   +154.9 ps         +60.4 ps            +171 ps
+port                   +154.9 ps         +60.4 ps            +171.4 ps
 =====================  ================  ==================  ==================
 
 10.2 Ports
