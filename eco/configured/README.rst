@@ -19,8 +19,10 @@ The RTL change is ``rtl.patch``. The change list ``changes.txt`` builds it
 from spare group 34 of the 1,000 MHz base. Three of the nets it reads are
 named by synthesis inside ``bis_config`` (``u_config._0425_``,
 ``_0215_`` and ``_0223_``), and they hold while that unit's RTL is
-unchanged. The reset net ``net3526`` is named by the layout, whose timing
-repair replaced the unit's reset inverter, and so is the clock leaf. The list
+unchanged. The reset net ``net995`` is named by the layout, whose timing
+repair replaced the unit's reset inverter, and so are the clock leaf and
+the NAND3 ``remap5751``, which the repair made from the unit's AND3
+``_0757_`` and its inverter. The list
 must therefore be written again when ``bis_config``, its repair or the
 clock tree changes. No net that it reads is driven by a register, so none
 can be named by an RTL register's pin. The cells are given below.
@@ -28,9 +30,9 @@ can be named by an RTL register's pin. The cells are given below.
 =====================  ================  ==========================================
 Cell                   Master            Use
 =====================  ================  ==========================================
-``spare_g34_dff_0``    DFFHQNx1          the flag, on ``clknet_leaf_8_ring_clk``
+``spare_g34_dff_0``    DFFHQNx1          the flag, on ``clknet_leaf_4_ring_clk``
 ``spare_g34_aoi21_0``  AOI21x1           next state: set by a SCRATCH write,
                                          cleared in ring reset
 ``spare_g34_oai21_0``  OAI21x1           bit 8 of the read data at address 0x07
-``spare_g34_inv_0``    INVx2             into the address-0 term of ``_0757_``
+``spare_g34_inv_0``    INVx2             into the address-0 term of ``remap5751``
 =====================  ================  ==========================================

@@ -24,10 +24,12 @@ layers sets it by moving that pin to the group's tie-high.
 The RTL change is ``rtl.patch``. In the RTL the barrier wait is read only
 by the send condition, so the change list joins the spacing wait to it. In
 the 1,000 MHz base the net that is high while a barrier holds the head
-(``u_snoop_queue._0288_``) has one load, pin B of the AO21
-``u_snoop_queue._0771_``, which forms the wait of every copy of the send
-condition. That pin now takes the wait from a NAND2 of the barrier's
-inverse and the spacing allow. A first list of release 1.4 gated only one
+(``u_snoop_queue._0284_``) has two loads: pin C of the OR3
+``u_snoop_queue._0732_``, whose output is the complement of the send that
+every register of the send reads, and pin A1 of the OA21
+``u_snoop_queue._0756_``, which keeps the head while it waits. Both pins now
+take the wait from a NAND2 of the barrier's inverse and the spacing allow.
+A first list of release 1.4 gated only one
 copy, the not-sent gate, and lost snoops with the strap set (run record
 17).
 
@@ -41,11 +43,11 @@ cells are given below.
 =====================  ================  ==============================================
 Cell                   Master            Use
 =====================  ================  ==============================================
-``spare_g35_dff_0``    DFFHQNx1          ``sent_before_q``, on ``clknet_leaf_196_clk``
+``spare_g35_dff_0``    DFFHQNx1          ``sent_before_q``, on ``clknet_leaf_124_clk``
 ``spare_g35_inv_0``    INVx2             snoop valid from the valid register's QN
 ``spare_g35_oai21_0``  OAI21x1           spacing allow; B is the strap
-``spare_g35_inv_1``    INVx2             barrier clear, from ``_0288_``
-``spare_g35_nand2_0``  NAND2x1           send wait: barrier or spacing, into ``_0771_``
+``spare_g35_inv_1``    INVx2             barrier clear, from ``_0284_``
+``spare_g35_nand2_0``  NAND2x1           send wait: barrier or spacing, into ``_0732_``, ``_0756_``
 =====================  ================  ==============================================
 
 The directed test ``tests/cases/snoop_spacing_tb.sv`` sets the strap by

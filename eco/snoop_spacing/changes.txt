@@ -8,7 +8,7 @@
 create      u_snoop_queue.sent_before_q
 disconnect  spare_g35_dff_0/CLK
 disconnect  spare_g35_dff_0/D
-connect     spare_g35_dff_0/CLK       clknet_leaf_196_clk
+connect     spare_g35_dff_0/CLK       clknet_leaf_124_clk
 connect     spare_g35_dff_0/D         @u_snoop_queue.link_snp_valid_q$_SDFF_PP0_/QN
 connect     spare_g35_dff_0/QN        u_snoop_queue.sent_before_q
 
@@ -26,18 +26,23 @@ connect     spare_g35_oai21_0/A1      u_snoop_queue.snoop_valid
 connect     spare_g35_oai21_0/A2      u_snoop_queue.sent_before_q
 connect     spare_g35_oai21_0/Y       u_snoop_queue.spacing_allow
 
-# Send: u_snoop_queue._0288_ is high while a barrier holds the head, and its
-# one load, pin B of the AO21 u_snoop_queue._0771_, holds back every copy
-# of the send condition. That pin takes the barrier or the spacing wait.
+# Send: u_snoop_queue._0284_ is high while a barrier holds the head. It has
+# two loads, and each holds back one form of the send condition: pin C of
+# the OR3 u_snoop_queue._0732_ gives the complement of the send, which every
+# register of the send reads, and pin A1 of the OA21 u_snoop_queue._0756_
+# keeps the head while it waits. Both pins take the barrier or the spacing
+# wait.
 create      u_snoop_queue.barrier_clear
 create      u_snoop_queue.send_wait
 disconnect  spare_g35_inv_1/A
-connect     spare_g35_inv_1/A         u_snoop_queue._0288_
+connect     spare_g35_inv_1/A         u_snoop_queue._0284_
 connect     spare_g35_inv_1/Y         u_snoop_queue.barrier_clear
 disconnect  spare_g35_nand2_0/A
 disconnect  spare_g35_nand2_0/B
 connect     spare_g35_nand2_0/A       u_snoop_queue.barrier_clear
 connect     spare_g35_nand2_0/B       u_snoop_queue.spacing_allow
 connect     spare_g35_nand2_0/Y       u_snoop_queue.send_wait
-disconnect  u_snoop_queue._0771_/B
-connect     u_snoop_queue._0771_/B    u_snoop_queue.send_wait
+disconnect  u_snoop_queue._0732_/C
+connect     u_snoop_queue._0732_/C    u_snoop_queue.send_wait
+disconnect  u_snoop_queue._0756_/A1
+connect     u_snoop_queue._0756_/A1   u_snoop_queue.send_wait
