@@ -542,7 +542,7 @@ ECO_DIR    = build/eco/$(ECO_TRIAL)
 ECO_PATCH ?= eco/$(ECO_TRIAL)/rtl.patch
 ECO_RUN    = ECO_THREADS=$(THREADS) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_SDC=constraints/bis_flow.sdc
 
-ifneq ($(filter eco-metal eco-equivalence unit-compare-trial,$(MAKECMDGOALS)),)
+ifneq ($(filter eco-metal eco-equivalence eco-paths unit-compare-trial,$(MAKECMDGOALS)),)
 ifeq ($(ECO_TRIAL),)
 $(error ECO_TRIAL must name a trial under eco/)
 endif
@@ -589,6 +589,26 @@ eco-metal-faults: $(ECO_BASE)/6_final.def flow/eco_metal.tcl
 	  ! $(ECO_RUN) ECO_CHANGES=tests/cases/$$name.txt FLOW_OUT=build/eco/faults/$$name FLOW_DB=$(ECO_BASE)/6_final.odb \
 	    $(PNR_RUN) flow/eco_metal.tcl > build/eco/faults/$$name.log 2>&1 || exit 1; \
 	  grep -E "FLW-0090.*$${fault#*:}" build/eco/faults/$$name.log || exit 1; \
+	done
+
+# The worst paths through a trial's changed pins, on the parasitics of its
+# sign-off run (ECO_SIGNOFF): setup at SS at each grade and hold at FF. A
+# metal fix of the part must hold at both grades. The tie swap of revision
+# changes no timed path.
+ECO_SIGNOFF               ?= build/signoff/eco_$(ECO_TRIAL)
+ECO_THROUGH_configured    := spare_g34_dff_0/D spare_g34_aoi21_0/A2 spare_g34_oai21_0/A1 remap5751/C
+ECO_THROUGH_snoop_spacing := spare_g35_dff_0/D spare_g35_inv_1/A u_snoop_queue._0732_/C u_snoop_queue._0756_/A1
+ECO_PATH_RUNS             := 1000.0:SS:setup 1111.0:SS:setup 1111.0:FF:hold
+
+.PHONY: eco-paths
+eco-paths: $(ECO_DIR)/eco.def
+	for run in $(ECO_PATH_RUNS); do \
+	  IFS=: read period corner check <<< "$$run"; \
+	  CLK_PERIOD_PS=$$period FLOW_DEF=$< FLOW_SPEF=$(ECO_SIGNOFF)/parasitics/$$corner.spef PATH_MODE=func \
+	    PATH_CORNER=$$corner PATH_CHECK=$$check PATH_COUNT=1 PATH_REPORT=$(ECO_DIR)/paths_$${check}_$$period.txt \
+	    PATH_THROUGH="$(ECO_THROUGH_$(ECO_TRIAL))" \
+	    openroad -exit -no_init -no_splash scripts/timing_paths.tcl > $(ECO_DIR)/paths_$${check}_$$period.log 2>&1 || exit 1; \
+	  echo "$$check at $$corner, $$period ps"; cat $(ECO_DIR)/paths_$${check}_$$period.txt.through; \
 	done
 
 # Every trial on the routed base, the stage's faults, and the directed

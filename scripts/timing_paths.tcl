@@ -12,7 +12,8 @@
 # hold session, tells for each cell listed whether a hold check needs it.
 # PATH_BORDERS counts the endpoints below 0 and below PATH_NEAR ps by class
 # and by the units that their worst path passes, and gives the worst
-# PATH_COUNT paths unit by unit.
+# PATH_COUNT paths unit by unit. PATH_THROUGH gives the worst path through
+# each pin that it lists (in out.txt.through).
 # Exits 1 when the layout has no path of the kind asked for.
 
 source flow/settings.tcl
@@ -125,6 +126,31 @@ dict for {class number} $tally {
     puts $report [format "%-13s %4d" $class $number]
 }
 close $report
+
+# With PATH_THROUGH (a list of pins), the worst path through each pin, for
+# the changed pins of a metal ECO. A pin that no path passes, such as one
+# behind a tie, is written so; a pin that the layout lacks stops the run.
+if {[info exists ::env(PATH_THROUGH)]} {
+    set report [open $::env(PATH_REPORT).through w]
+    puts $report [format "Worst %s path through each pin, mode %s, corner %s (ps)" $check $mode $corner]
+    puts $report ""
+    foreach name $::env(PATH_THROUGH) {
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] != 1} {
+            puts "FAIL no pin $name in the layout"
+            exit 1
+        }
+        set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+        if {[llength $paths] == 0} {
+            puts $report [format "%-44s  %8s  %s" $name "no path" ""]
+            continue
+        }
+        set path [lindex [lsort -real -index 0 [lmap p $paths {list [get_property $p slack] $p}]] 0 1]
+        puts $report [format "%-44s  %8.1f  %s -> %s" $name [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    close $report
+}
 
 # With PATH_CLASSES, the worst endpoint of each class over every endpoint
 if {[info exists ::env(PATH_CLASSES)]} {
