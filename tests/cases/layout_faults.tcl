@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 set fault_dir $::env(FAULT_DIR)
 file mkdir $fault_dir
 
-# The ring reset's buffers on delay cells, then restored
+# The ring reset's buffers and hold delay cells on the slowest delay cell,
+# then restored. The chain from the pin may start with a hold cell.
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set swapped {}
 set nets [list [[$block findBTerm ring_rst_n] getNet]]
@@ -21,16 +22,19 @@ while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        lappend swapped [list $inst [$inst getMaster]]
-        $inst swapMaster $delay_master
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![string match {BUF*} $master] && ![string match {HB*} $master]} continue
+        if {$master ne [$delay_master getName]} {
+            lappend swapped [list $inst [$inst getMaster]]
+            $inst swapMaster $delay_master
+        }
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
     }
 }
 if {[llength $swapped] == 0} {
-    error "no buffer on ring_rst_n in $::env(FLOW_DEF)"
+    error "no buffer or delay cell to slow on ring_rst_n in $::env(FLOW_DEF)"
 }
 write_def $fault_dir/reset_slow.def
 foreach pair $swapped {
