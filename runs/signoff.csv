@@ -2,16 +2,16 @@ name,figure,value
 bis,bench_lookup_rate_pct,100
 bis,bench_window_end_ns,4347.4
 bis,bench_window_start_ns,2070
-bis,cell_area_um2,7686.24
+bis,cell_area_um2,7702.96
 bis,core_area_um2,32842.1
 bis,die_area_um2,34816.6
 bis,excepted_endpoints,3342
 bis,exceptions,20
-bis,hold_slack_ns,0.007577
+bis,hold_slack_ns,0.009122
 bis,max_delays_ns,11.111
 bis,period_ns,1.111
-bis,power_mw,63.4072
-bis,setup_slack_ns,0.086521
-bis,synth_cells,40737
+bis,power_mw,63.4982
+bis,setup_slack_ns,0.170165
+bis,synth_cells,40204
 bis,timed_endpoints,44275
-bis,wire_length_um,509365
+bis,wire_length_um,506822
