@@ -226,8 +226,16 @@ if {[info exists ::env(PATH_CLASSES)]} {
                     exit 1
                 }
                 set delay [expr {$delay + min([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
-                set through [get_property [find_timing_paths -path_delay min -through [get_pins $name/Y]] slack]
+                # A cell on no hold-checked path, such as one behind a reset
+                # pin whose hold check is false, adds nothing to a hold check.
+                set paths [find_timing_paths -path_delay min -through [get_pins $name/Y]]
+                if {[llength $paths] == 0} continue
+                set through [get_property [lindex $paths 0] slack]
                 if {$slack eq {} || $through < $slack} { set slack $through }
+            }
+            if {$slack eq {}} {
+                puts $report [format "%-13s  %5d  %11s  %10.1f  %13.1f  %s" $class [llength $names] "no check" $delay $delay $names]
+                continue
             }
             set beyond [expr {max(0.0, min($delay, $slack - $::hold_margin))}]
             puts $report [format "%-13s  %5d  %11.1f  %10.1f  %13.1f  %s" $class [llength $names] $slack $delay $beyond $names]
