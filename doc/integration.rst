@@ -10,8 +10,9 @@ The block ``bis`` is handed to the home-agent integrator as a hard macro:
 its GDS, abstract, timing views, netlist, parasitics and constraints, and a
 clock report with the arrival at every SRAM clock pin. This note gives what
 the integrator needs beyond the interface specification. Figures come from
-the recording run of release 1.4 (section "Release 1.4" of
-the README names the commit). Figures that rest on the typical-only SRAM views are marked
+the recording and release runs of release 1.5 (section "Release 1.5" of
+the README names the commit), which sign one layout off at 900 MHz and at
+1,000 MHz. Figures that rest on the typical-only SRAM views are marked
 (est.).
 
 1. Views
@@ -35,7 +36,10 @@ File                     Content                                               C
 ``bis_FF.lib``           timing model, library ``bis_FF``                      FF, functional
 ``bis_SS.spef``          extracted parasitics, maximum RC                      SS
 ``bis_FF.spef``          extracted parasitics, minimum RC                      FF
-``bis_func.sdc``         constraints with propagated clocks                    SS, functional
+``bis_func_1000.sdc``    constraints with propagated clocks, ``clk`` at        SS, functional,
+                         1000 ps                                               1,000 MHz
+``bis_func_900.sdc``     constraints with propagated clocks, ``clk`` at        SS, functional,
+                         1111 ps                                               900 MHz
 ``bis_shift.sdc``        constraints with propagated clocks                    SS, scan shift
 ``bis_SS_arrival.txt``   clock arrival at the port reference registers         SS, functional
 ``bis_FF_arrival.txt``   clock arrival at the port reference registers         FF, functional
@@ -56,8 +60,8 @@ the inputs), which the top must put on its own ports too.
 ==============  ==============  ==============  ==============  ==============
 Clock           SS early        SS late         FF early        FF late
 ==============  ==============  ==============  ==============  ==============
-``clk``         238.9 ps        284.3 ps        141.0 ps        164.5 ps
-``ring_clk``    126.2 ps        147.9 ps        81.9 ps         94.7 ps
+``clk``         232.0 ps        275.4 ps        138.4 ps        160.8 ps
+``ring_clk``    131.5 ps        153.7 ps        88.0 ps         102.1 ps
 ==============  ==============  ==============  ==============  ==============
 
 The timing models hold the 5% on-chip variation of the block in their setup
@@ -65,30 +69,31 @@ and hold checks, but not in their delay arcs (clock to output and the clock
 tree paths). The top must therefore derate the models' delays by
 ``set_timing_derate -early 0.95`` and ``-late 1.05``, which leaves the checks
 alone, and not with ``-cell_check``. With that derate the views give the port
-slacks of the flat layout within 3.9 ps at both corners, except setup into
-the home-agent inputs at SS, which the model reads 7.6 ps worse than the
-flat layout (``make views-readback`` on release 1.4). The model reads the
-outputs up to 3.7 ps better than the flat layout at SS (hold of the
-home-agent outputs), so a top keeps that much margin on output hold. The
-inputs read pessimistic, since the model writer's early delays are shorter
-than those of the flat timer. Every path through an SRAM rests on its
+slacks of the flat layout within 1.0 ps at both corners and both grades
+(``make views-readback`` in the recording run of release 1.5), except two
+groups that the model reads worse than the flat layout: setup into the
+``link_*`` inputs by 10.3 ps at SS and 4.3 ps at FF, and hold into the ring
+inputs by 9.4 ps at SS. Both err on the safe side, since the model writer's
+early delays are shorter than those of the flat timer. The models read
+output hold at most 0.2 ps better than the flat layout at either corner,
+and a top keeps 1 ps of margin on output hold, because the top's clock
+driver sees the model's clock pin as one lumped load, while the wire behind
+it is already in the model's arcs. Every path through an SRAM rests on its
 typical-only view with a 10% derate, so the views are estimates there.
 
-After release 1.4, main writes a functional SDC for each speed grade
+The functional SDC comes in one file per speed grade
 (``bis_func_1000.sdc`` at 1000 ps and ``bis_func_900.sdc`` at 1111 ps)
 beside ``bis_shift.sdc``. One timing model per corner serves both grades,
-since the period changes none of its arcs. The reference arrivals are now
-measured at the register that sign-off picks. On the 1.4 layout the ``clk``
-arrivals then read 241.9 and 281.4 ps at SS and 141.1 and 164.4 ps at FF,
-and the models read output hold at most 0.7 ps better than the flat layout
-at SS and 0.4 ps at FF, at both grades. A top keeps 1 ps of margin on
-output hold, because the top's clock driver sees the model's clock pin as
-one lumped load, while the wire behind it is already in the model's arcs.
+since the period changes none of its arcs. The reference arrivals are
+measured at the register that sign-off picks. Release 1.4 wrote them with
+the router's stand-in for that choice, which picked another register, and
+its models read output hold up to 3.7 ps better than the flat layout at SS;
+1.5 removes that cause (run record 19).
 
 The kit has a single set of extraction rules, so the maximum and the minimum
 RC are one model. The two SPEF files give every net the same capacitance
-and differ in the resistance of 8 of 48,717 nets, by at most 0.089 ohm, on
-the layout of release 1.4. Each corner repeats its own file
+and differ in the resistance of 14 of 48,377 nets, by at most 3.5 ohm, on
+the layout of release 1.5. Each corner repeats its own file
 exactly, so the difference follows the libraries loaded with the extractor,
 not the rules. The clock report reads the SS file at both corners.
 
@@ -99,7 +104,9 @@ small top as described above and checks them against the flat layout.
 2. Outline and pins
 ===================
 
-The outline is frozen. Signal pins are placed on the edges and layers below,
+The outline is frozen, and from release 1.5 every signal pin stands where
+release 1.4 placed it (``flow/pins_frozen.txt``). Signal pins are placed on
+the edges and layers below,
 at a pitch of 0.096 um or more, and every layer from M1 to M9 is blocked over
 the die. The block's own supply mesh takes M8 and M9 over the whole outline,
 so no top-level wire or strap can cross the block. The top joins ``VDD`` and
@@ -135,24 +142,31 @@ Ports           Budget       Driver at the port          Load on the output
 ``link_*``      555 ps       ``BUFx2_ASAP7_75t_R``       10 fF on ``link_snp_*`` and
                                                          ``link_ack_credit``
 Ring            5,000 ps     ``BUFx2_ASAP7_75t_R``       5 fF
-Main scan       555.5 ps     ``BUFx2_ASAP7_75t_R``       5 fF
-``clk``         1,111 ps     ``BUFx4_ASAP7_75t_R``       n/a
+Main scan       half the     ``BUFx2_ASAP7_75t_R``       5 fF
+                period: 500
+                or 555.5 ps
+``clk``         1,000 or     ``BUFx4_ASAP7_75t_R``       n/a
+                1,111 ps
 ``ring_clk``    10,000 ps    ``BUFx4_ASAP7_75t_R``       n/a
 ==============  ===========  ==========================  ===========================
 
-The worst port slacks of the flat layout are given below, from the read-back
-of the views (``make views-readback``).
+The port budgets keep the same absolute times at both grades, since the
+neighbours' budgets do not change with this block's grade. The worst port
+slacks of the flat layout are given below for each grade, from the
+read-back of the views (``make views-readback`` in the recording run of
+release 1.5). Hold does not depend on the period.
 
-==============  ==================  ==================  ==================  ==================
-Ports           Setup, SS           Hold, SS            Setup, FF           Hold, FF
-==============  ==================  ==================  ==================  ==================
-``ha_*`` in     +162.5 ps           +21.8 ps            +338.0 ps           +9.6 ps
-``ha_*`` out    +383.3 ps           +125.4 ps           +506.2 ps           +59.5 ps
-``link_*`` in   +153.1 ps           +25.2 ps            +319.3 ps           +11.3 ps
-``link_*`` out  +283.8 ps           +112.2 ps           +406.6 ps           +57.1 ps
-Ring in         +4,512.4 ps         +139.4 ps           +4,703.4 ps         +76.9 ps
-Ring out        +4,670.1 ps         +179.5 ps           +4,810.2 ps         +96.7 ps
-==============  ==================  ==================  ==================  ==================
+==============  ==============  ==============  ==============  ==============  ==============  ==============
+Ports           Setup SS,       Setup FF,       Setup SS,       Setup FF,       Hold, SS        Hold, FF
+                1,000 MHz       1,000 MHz       900 MHz         900 MHz
+==============  ==============  ==============  ==============  ==============  ==============  ==============
+``ha_*`` in     +70.6 ps        +270.9 ps       +181.6 ps       +381.9 ps       +36.4 ps        +13.7 ps
+``ha_*`` out    +278.4 ps       +398.4 ps       +389.4 ps       +509.4 ps       +113.2 ps       +51.6 ps
+``link_*`` in   +56.6 ps        +215.2 ps       +167.6 ps       +326.2 ps       +35.5 ps        +19.0 ps
+``link_*`` out  +176.9 ps       +289.7 ps       +287.9 ps       +400.7 ps       +108.1 ps       +50.8 ps
+Ring in         +4,446.2 ps     +4,679.6 ps     +4,446.2 ps     +4,679.6 ps     +134.8 ps       +73.4 ps
+Ring out        +4,613.7 ps     +4,782.1 ps     +4,613.7 ps     +4,782.1 ps     +235.7 ps       +119.7 ps
+==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 4. Clock
 ========
@@ -166,41 +180,47 @@ clock pin into ``bis_clock.txt`` at SS and FF. The figures are given below.
 =====================================  ===============  ===============
 Figure                                 SS               FF
 =====================================  ===============  ===============
-Mean flop arrival                      261.6 ps         152.8 ps
-Insertion delay (latest arrival)       283.7 ps         169.1 ps
-Earliest SRAM clock arrival            220.6 ps (est.)  127.8 ps (est.)
-Skew over flops and SRAM clock pins    63.1 ps          41.2 ps
-SRAM clock lead on the mean            32 to 41 ps      17 to 25 ps
+Mean flop arrival                      253.7 ps         149.6 ps
+Insertion delay (latest arrival)       277.4 ps         172.1 ps
+Earliest SRAM clock arrival            215.0 ps (est.)  123.7 ps (est.)
+Skew over flops and SRAM clock pins    62.4 ps          48.4 ps
+SRAM clock lead on the mean            30 to 39 ps      14 to 26 ps
 =====================================  ===============  ===============
 
-``ring_clk`` has its own small tree from the west edge, with a mean flop
-arrival of 137.0 ps at SS and 88.3 ps at FF.
+The tree is the same at both grades. ``ring_clk`` has its own small tree
+from the west edge, with a mean flop arrival of 142.6 ps at SS and 95.1 ps
+at FF.
 
-Hold inside the block is met with at least 7.6 ps at FF in both modes, so a
+Hold inside the block is met with at least 9.1 ps at FF in both modes, so a
 flat timing of the chip, which reads a block's hold a few ps worse than the
 block alone (4 to 6 ps seen on this kit), keeps a margin. Release 1.1 had
-13.7 ps; releases 1.2 to 1.4 no longer pad endpoints past the repair's
+13.7 ps; releases 1.2 to 1.5 no longer pad endpoints past the repair's
 margin.
 
 5. Power
 ========
 
-Sign-off read 63.4 mW (est.) at SS on the sustained workload, 50.9 mW of it in
-the 18 SRAMs. The static drop inside the block is 0.99% on ``VDD`` and 0.96%
-on ``VSS`` (6.2 mV and 6.1 mV, worst at the snoop queue SRAM), fed over the
-block's M9 pins. The chip's own grid adds its drop to the block's, so the
-chip's share of the 2% limit is what remains above the block's 1%. The macros'
-power stands against the figures that the requirements take below.
+Sign-off read 63.5 mW (est.) at SS on the sustained workload at 900 MHz,
+50.9 mW of it in the 18 SRAMs, and 70.3 mW (est.) at 1,000 MHz, 56.3 mW of
+it in the SRAMs (recording runs of release 1.5). The static drop inside the
+block is 0.99% on ``VDD`` and 0.96% on ``VSS`` at 900 MHz (6.2 mV and
+6.1 mV), and 1.09% and 1.07% at 1,000 MHz (6.9 mV and 6.7 mV), worst at the
+snoop queue SRAM, fed over the block's M9 pins. The chip's own grid adds its
+drop to the block's, so the chip's share of the 2% limit is what remains
+above the block's figure at the grade in use. The macros' power stands
+against the figures that the requirements take below.
 
-=======================  ========  ====================  =======================
-Macro                    Count     Power each (est.)     Required figure
-=======================  ========  ====================  =======================
-fakeram_256x64           16        2.56 mW               2.5 mW at full rate
-fakeregfile_64x64        2         4.97 mW               1.5 mW at full rate
-=======================  ========  ====================  =======================
+=======================  ========  ============================  ===============================
+Macro                    Count     Power each (est.),            Required figure at full rate,
+                                   900 / 1,000 MHz               900 / 1,000 MHz
+=======================  ========  ============================  ===============================
+fakeram_256x64           16        2.55 / 2.82 mW                2.5 / 2.78 mW
+fakeregfile_64x64        2         4.97 / 5.51 mW                1.5 / 1.67 mW
+=======================  ========  ============================  ===============================
 
-The Liberty power of every macro is above the figure that the requirements
-take, so no power was added to them.
+The Liberty power of every macro, 2.69 pJ a cycle on each clock pin and
+0.13 mW of leakage, is above the figure that the requirements take at
+both grades, so no power was added to them.
 
 6. Resets and bring-up
 ======================
@@ -234,20 +254,26 @@ Ring flits after the ring reset    flits at the release edge and the edge after 
 The link layer must leave reset no earlier than the block and send its
 snoop credits only after leaving reset (section 1.3).
 
-The ring release window of the interface specification is not met by the
-layout. ``make reset-window`` times the ``ring_rst_n`` window at SS from
-184.6 to 115.7 ps before a ``ring_clk`` edge on release 1.4 (183.7 to
-114.6 ps on release 1.3), against the stated 150 ps before to 50 ps after,
-with 30 ps of margin. Until the specification or the layout is corrected,
-a release of ``ring_rst_n`` must keep clear of 215 ps before to 50 ps
-after each ``ring_clk`` edge. The ``rst_n`` window (196.3 to 252.6 ps
-after a ``clk`` edge at SS, 112.7 to 145.0 ps at FF) lies inside its
-stated one.
+Release 1.5 meets both release windows of the interface specification at
+SS and FF with the 30 ps margin. ``make reset-window`` on the release
+layout reads the windows below, in ps from the clock edge at the pin (a
+negative figure lies before the edge).
 
-The layout on main for release 1.5 holds both windows as recovery and
-removal at the synchronizers. There the ``ring_rst_n`` window reads 91.2 to
-27.2 ps before the edge at SS and 33.5 ps before to 3.3 ps after it at FF,
-inside the stated window with its margin (run record 19).
+==============  ======  ==================  ==================
+Reset           Corner  Window              Stated
+==============  ======  ==================  ==================
+``rst_n``       SS      +174.8 to +235.6    0 to +350
+``rst_n``       FF      +106.2 to +139.3    0 to +350
+``ring_rst_n``  SS      -91.2 to -27.2      -150 to +50
+``ring_rst_n``  FF      -33.5 to +3.3       -150 to +50
+==============  ======  ==================  ==================
+
+Releases 1.3 and 1.4 did not meet the ring window: their layouts read 183.7
+to 114.6 ps and 184.6 to 115.7 ps before the edge at SS, because the ring
+reset synchronizer sat far from the pin behind a chain of slew buffers. An
+integrator of 1.4 or earlier keeps a release of ``ring_rst_n`` clear of
+215 ps before to 50 ps after each ``ring_clk`` edge on those releases. On
+1.5 the stated window holds as written, so no wider window is needed.
 
 7. System rules
 ===============
@@ -282,8 +308,8 @@ Figure                          Value
 ==============================  =======================================================
 Groups                          56, each of 23 cells (plan, section 13.1)
 Spare cells                     1,288, of which 112 flip-flops (DFFHQNx1)
-Spare area                      159.2 um², 2.12% of the 7,527.0 um² of logic cells
-Furthest logic cell             22.4 um from the nearest group's centre (Manhattan)
+Spare area                      159.2 um², 2.11% of the 7,543.8 um² of logic cells
+Furthest logic cell             22.6 um from the nearest group's centre (Manhattan)
 Spare flip-flop clock           tied low, off the clock tree
 ==============================  =======================================================
 

@@ -573,15 +573,16 @@ into the SRAM inputs is budgeted there. The target is 35 ps at SS, inside a
 window of 40 +/- 10 ps, because the latest flops stand up to 30 ps after the
 mean once the tree is routed, and the sum of the two ends is the skew. The
 budget and the figures of the final layout (clock report, ``make
-clock-report``) are given below.
+clock-report``, release 1.5, estimates where an SRAM pin enters) are given
+below.
 
 ==========================================  ==========  ==========  ==========  ==========
 Term                                        Budget SS   Budget FF   Layout SS   Layout FF
 ==========================================  ==========  ==========  ==========  ==========
-SRAM clock lead on the mean flop arrival    35 ps       20 ps       32 to 41    17 to 25
-Latest flop after the mean                  30 ps       15 ps       22.1        16.3
-Skew over flops and SRAM pins (cap 80 ps)   70 ps       40 ps       63.1        41.2
-Insertion delay (cap 350 ps)                300 ps      180 ps      283.7       169.1
+SRAM clock lead on the mean flop arrival    35 ps       20 ps       30 to 39    14 to 26
+Latest flop after the mean                  30 ps       15 ps       23.7        22.5
+Skew over flops and SRAM pins (cap 80 ps)   70 ps       40 ps       62.4        48.4
+Insertion delay (cap 350 ps)                300 ps      180 ps      277.4       172.1
 ==========================================  ==========  ==========  ==========  ==========
 
 The lead is set in three passes. It is trimmed by sizing the last SRAM clock
@@ -596,7 +597,12 @@ mean. The last reroute moves both ends by a few ps, so the skew at SS lies
 near its budget: 69.1 ps on release 1.1 and 71.3 ps on release 1.2, 1.3 ps
 over the plan's 70 ps and 8.7 ps inside the specification's 80 ps, and
 70.0 ps on the first layout of release 1.4 with a 37 ps lead. With the
-35 ps lead release 1.4 reads 63.1 ps (estimate, typical-only SRAM views). On release 1.2 the ECO's reroute left the latest
+35 ps lead release 1.4 reads 63.1 ps and release 1.5 62.4 ps (estimates,
+typical-only SRAM views). At FF release 1.5 reads 48.4 ps, 8.4 ps over the
+budget of that corner and inside the 70 ps of the plan: its latest flops
+(``u_decide.write_data_q``) come 22.5 ps after the mean at FF, against
+16.3 ps on release 1.4. On
+release 1.2 the ECO's reroute left the latest
 flops (``u_way7.raw_q``) 29.7 ps after the mean and one SRAM group 41.7 ps
 ahead of it, each about 4 ps beyond its trim.
 
@@ -658,13 +664,14 @@ strip and for slow SRAM views, which may lengthen P1 and P2 (est.).
 At the 1,000 MHz grade the cycle is 1,000 ps, and the same terms leave
 950 ps after uncertainty and clock derate. Each path's margin then shrinks
 by 111 ps: P1 to 351 ps, P2 to 666 ps, P3 to 330 ps, P4 to 341 ps, P5 to
-519 and 677 ps. The layout at 1,000 ps (run record 19) reads the classes
-below at SS in sign-off, against 1.4 at 900 MHz. The flop-to-flop class
+519 and 677 ps. Release 1.5, whose layout is built at 1,000 ps (run
+records 19 and 20), reads the classes below at SS on its sign-off
+parasitics, against 1.4 at 900 MHz. The flop-to-flop class
 holds P3 to P5, and its worst path on 1.4 ran from a way slice into the P4
 write data.
 
 =====================  ================  ==================  ==================
-Class                  1.4 at 1,111 ps   layout at 1,000 ps  layout at 1,111 ps
+Class                  1.4 at 1,111 ps   1.5 at 1,000 ps     1.5 at 1,111 ps
 =====================  ================  ==================  ==================
 flop to flop           +86.5 ps          +59.2 ps            +170.2 ps
 into SRAM (P1)         +136.5 ps         +77.3 ps (est.)     +188.3 ps (est.)
@@ -723,6 +730,21 @@ before the receiver sees the flipped request. The asynchronous assertion from
 gates is not timed against the clock, because the pin is asynchronous. The
 release is timed as an ordinary path from the synchronizer's second flop.
 
+From release 1.5 the layout's constraints also hold each reset pin's
+release window of the interface specification (0 to 350 ps after a ``clk``
+edge for ``rst_n``, 150 ps before to 50 ps after a ``ring_clk`` edge for
+``ring_rst_n``, each with 30 ps of margin) as recovery and removal at its
+synchronizer (``constraints/bis_reset_window.sdc``). The input delays count
+from the clock edge at the pin. The setup uncertainty of 33 ps gives the
+margin at the window's start; at its end the hold uncertainty gives 8 ps,
+and the removal check is set 22 ps inside the window for the rest. The
+same file bounds the assertion from ``rst_n`` to the outputs from 300 ps
+after the edge, past the mean clock arrival from which the sign-off
+constraints count it. The sign-off constraints keep the bounds above, and
+``make reset-window`` judges both windows on the routed layout at SS and FF.
+Release 1.4 missed the ring window at SS, because its synchronizer sat
+195 um from the pin behind eleven slew buffers (run record 19).
+
 10.4 Hold repair
 ----------------
 
@@ -746,7 +768,10 @@ block's hold worse than the block alone.
 Run record 13 gives the cause, the attempts and the figures. On release
 1.2 the hold cells are 3,106 cells and 3.06% of the standard-cell area
 (5,823 and 5.05% on release 1.1), and the worst setup slack at SS is
-+129.2 ps (+72.9 ps) (estimates, typical-only SRAM views).
++129.2 ps (+72.9 ps) (estimates, typical-only SRAM views). On release 1.5
+they are 3,011 cells and 2.84% of the logic cells' area, with the worst
+hold at FF +9.1 ps (into an SRAM, est.) and the worst setup at SS +59.2 ps
+at 1,000 MHz and +170.2 ps at 900 MHz.
 
 11. Power and IR drop
 =====================
@@ -773,7 +798,11 @@ static IR run. The first grid, with M5 and M6 straps every 10.8 um, read 5.8%
 in the router's own estimate, so M5 and M6 were widened and set at 5.4 um and
 M7 at 10.8 um. Sign-off of the routed block then read 63.5 mW on the
 workload and a static drop of 0.99% on VDD and 0.96% on VSS (est., since the
-SRAM power comes from their typical views).
+SRAM power comes from their typical views). At the 1,000 MHz grade each
+SRAM draws 2.82 mW (256x64) and 5.51 mW (64x64) by its Liberty, above the
+2.78 and 1.67 mW that the specification takes at full rate at that clock,
+and sign-off of release 1.5 read 70.3 mW on the workload and 1.09% on VDD
+and 1.07% on VSS (est.).
 
 12. Scan and test
 =================
@@ -1055,4 +1084,8 @@ area, scan shift through every chain and the four-state reset check.
 The SLVT share and the utilization are measured by the project's scripts as
 well. The block is one flat level with no hardened partition, so no flat
 timing across a hierarchy is needed, and the sign-off command's own timing of
-the flat layout is the block's timing.
+the flat layout is the block's timing. From release 1.5 one layout is
+signed off twice, each run with its own configuration: ``signoff/bis.toml``
+at 900 MHz and ``signoff/bis_1000.toml`` at 1,000 MHz, whose locked limits
+differ only in the main period. ``make reset-window`` judges both reset
+release windows at SS and FF on the routed layout.

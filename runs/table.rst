@@ -59,6 +59,10 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 19     synthesis at 1000 ps, reset windows     final       +16.8      n/a         +8.0      n/a        0      7,650
 19     pins at their 1.4 positions             final       -95.0      n/a         +0.2      n/a        n/a    n/a
 19     reset assertion bound as sign-off's     final       +59.2      n/a         +9.1      n/a        n/a    n/a
+20     release 1.5, layout a5 of run 19        final       +59.2      0           +9.1      7          0      7,703
+20     metal ECO trial, REVISION 0x01          metal ECO   +170.2     0           +9.1      n/a        0      n/a
+20     metal ECO trial, CONFIGURED flag        metal ECO   +170.2     0           +9.1      n/a        0      n/a
+20     metal ECO trial, snoop spacing          metal ECO   +170.2     0           +9.1      n/a        0      n/a
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -106,3 +110,10 @@ Run 19 built the layout at 1000 ps and judged it at that period. Its
 figures are sign-off's slack at the 1,000 MHz grade, setup at SS and hold
 at FF, and the area is the cell area that sign-off read on the second
 layout. Only the second layout had a full sign-off run, which passed DRC.
+
+Run 20 is release 1.5, the layout ``a5`` of run 19 rebuilt from clean
+checkouts with the same DEF and GDS. Its figures are sign-off's at the
+1,000 MHz grade, and the area is the cell area that sign-off read. The
+trials of run 20 reconnect spares of that layout without a change of
+cells, so their area is the base's; their figures are the slack check of
+``signoff/bis_eco.toml``, which judges the 900 MHz grade.
