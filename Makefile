@@ -177,7 +177,7 @@ views: $(VIEWS)/bis.gds
 # report takes the SS extraction for both corners.
 #
 # The reference arrivals are measured in OpenROAD, whose session runs the
-# sign-off helper that picks the reference register. The router's stand-in
+# sign-off procedure that picks the reference register. The router's stand-in
 # for it picked another register within 0.1 ps of the mean arrival, whose
 # early arrival at SS came 3.0 ps before the one that sign-off counts from.
 $(VIEWS)/bis.gds: $(FLOW)/6_final.gds $(FLOW)/6_final.def $(FLOW)/6_final.v flow/views.tcl flow/settings.tcl \
@@ -357,6 +357,26 @@ timing-paths: $(FLOW)/6_final.def
 	    openroad -exit -no_init -no_splash scripts/timing_paths.tcl > $(REPORTS)/paths/$${check}_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  grep -E '^(PATHS|FAIL)' $(REPORTS)/paths/$${check}_$${mode}_$$corner.log; \
 	done
+
+# Setup endpoints at SS below 0 and below +30 ps by class and by the units
+# that their worst path passes, and the 20 worst paths unit by unit, at the
+# period of CLK_PERIOD_PS. BORDERS_SPEF=placement times a placed layout on
+# estimated wires. BORDERS_LAYOUT names the layout in the record's header.
+BORDERS_DEF    ?= $(FLOW)/6_final.def
+BORDERS_SPEF   ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+BORDERS_LAYOUT ?= the layout of commit $(BUILD_COMMIT)
+BORDERS_RECORD ?= $(REPORTS)/paths/borders.txt
+
+.PHONY: borders-record
+borders-record:
+	mkdir -p $(REPORTS)/paths/borders
+	FLOW_DEF=$(BORDERS_DEF) FLOW_SPEF=$(BORDERS_SPEF) PATH_MODE=func PATH_CORNER=SS PATH_CHECK=setup \
+	  PATH_COUNT=20 PATH_NEAR=30 PATH_REPORT=$(REPORTS)/paths/borders/setup.txt \
+	  PATH_BORDERS=$(REPORTS)/paths/borders/borders.txt \
+	  openroad -exit -no_init -no_splash scripts/timing_paths.tcl > $(REPORTS)/paths/borders/setup.log 2>&1 || \
+	  { tail -5 $(REPORTS)/paths/borders/setup.log; exit 1; }
+	{ echo "Written by make borders-record at a $(CLK_PERIOD_PS) ps period from $(BORDERS_LAYOUT)."; \
+	  echo; cat $(REPORTS)/paths/borders/borders.txt; } > $(BORDERS_RECORD)
 
 # Excerpt for the run record: the five worst setup endpoints and the twenty
 # worst hold endpoints of each mode, with their classes

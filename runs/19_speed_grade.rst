@@ -55,6 +55,21 @@ edge (section 4). The paths therefore asked for sizing by the layout and a
 synthesis aimed at 1000 ps, and none for a change of logic structure or
 border. No RTL was changed.
 
+``make borders-record`` writes the same counts with the 20 worst paths unit
+by unit, whether or not they lie below +30 ps. Its excerpts are
+``runs/19_paths_1000_routed_14.txt`` for the routed 1.4 layout and
+``runs/19_paths_1000_placed_14.txt`` for the 1.4 netlist placed at 1000 ps.
+The folder of ``a1`` was not kept, so the placed excerpt comes from the 1.4
+netlist placed again by the flow of release 1.5, with its frozen pins and
+without the reset windows in the functional constraints. It has no endpoint
+below +30 ps. Its worst paths are ``ha_rsp_ready`` into the response
+buffer's head (+46.3 ps, 11 cells in ``u_response``), the tracker's
+``pending_q`` into the response buffer (+52.1 ps, 26 cells in
+``u_tracker``) and a way's ``valid_q`` into ``write_data_q`` (+56.4 ps).
+The worst way-to-decide path thus reads +56.4 ps on the placement's
+estimate and -24.5 ps once routed. The estimate holds neither the routed
+wire load across the border nor the slew of the way slice's small drivers.
+
 3. Layouts
 ==========
 

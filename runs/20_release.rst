@@ -62,8 +62,8 @@ Step   Commit       Run                                                  Result
 - Step 5 is the release run: a fresh clone of ``0569416``, which adds only
   that fix, into an empty build folder, with an empty home, on 8 threads.
   It ran ``make signoff SIGNOFF_FLAGS=--release`` in 59 minutes without an
-  error. The commits after ``0569416`` change only the documents and the
-  records.
+  error. The commits after ``0569416`` change only the documents, the
+  records and the report of ``make borders-record``.
 
 2. Sign-off
 ===========
@@ -192,9 +192,14 @@ Run record 19 gives the paths and the five layouts in full. In short:
   positions; ``a5`` bounds the main reset's assertion at the outputs as
   sign-off counts it. No RTL, unit border or pipeline stage changed; the
   same-line check stays one cycle and the lookup seven.
-- The three attempts that the issue allows were not needed for a miss:
-  ``a5``, the fourth layout, met 1,000 MHz with +59.2 ps, over the +20 ps
-  aimed for.
+- No layout had to be recorded as a miss of 1,000 MHz: ``a5``, the fourth
+  layout, met it with +59.2 ps, over the +20 ps aimed for.
+- ``make borders-record`` gives the endpoints below 0 and below +30 ps at
+  1000 ps by class and by the units passed, and the 20 worst paths unit by
+  unit. ``runs/19_paths_1000_placed_14.txt`` holds the 1.4 netlist placed
+  at 1000 ps, ``runs/19_paths_1000_routed_14.txt`` the routed 1.4 layout
+  and ``runs/20_paths_1000_routed_15.txt`` the release layout of 1.5, on
+  which no endpoint lies below +30 ps.
 
 6. Reset release windows
 ========================

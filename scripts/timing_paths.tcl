@@ -318,8 +318,15 @@ if {[info exists ::env(PATH_BORDERS)]} {
             if {$below_near == 1 || $slack < $worst} { set worst $slack }
             dict set $table $key [list $below_zero $below_near $worst]
         }
-        lappend worst_rows [list $slack $class [get_full_name [get_property $path startpoint]] \
-                                [get_full_name [get_property $path endpoint]] $stages]
+    }
+
+    # The worst paths are listed whether or not they lie below PATH_NEAR.
+    foreach path [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
+                      -sort_by_slack] {
+        lappend worst_rows [list [get_property $path slack] \
+                                [path_class [get_property $path startpoint] [get_property $path endpoint]] \
+                                [get_full_name [get_property $path startpoint]] \
+                                [get_full_name [get_property $path endpoint]] [path_stages $path]]
     }
     set worst_rows [lrange [lsort -real -index 0 $worst_rows] 0 $count-1]
 
@@ -329,6 +336,7 @@ if {[info exists ::env(PATH_BORDERS)]} {
         puts $report ""
         puts $report $title
         puts $report [format "%-60s  %7s  %7s  %8s" "" "< 0" "< $near" "worst"]
+        if {[dict size [set $table]] == 0} { puts $report "none" }
         foreach key [lsort [dict keys [set $table]]] {
             lassign [dict get [set $table] $key] below_zero below_near worst
             puts $report [format "%-60s  %7d  %7d  %8.1f" $key $below_zero $below_near $worst]

@@ -29,7 +29,7 @@ read_sdc constraints/bis_func.sdc
 # -----------------------------------------------------------------------------
 
 # The port budgets count from the clock at the reference register that the
-# sign-off helper picks, taken late in setup and early in hold analysis. A
+# sign-off procedure picks, taken late in setup and early in hold analysis. A
 # top places the neighbours' clock edges there.
 set lines {}
 foreach clock {clk ring_clk} {
