@@ -9,6 +9,10 @@ SHELL           := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW            ?= build/flow
+# Revision 0's layout folder, and revision 1's ECO and layout folder
+REV0_FLOW       := build/flow
+REV1_ECO        := build/eco/rev1
+REV1_FLOW       := build/rev1
 SYNTH_DIR       := $(FLOW)/synth
 REPORTS         := $(FLOW)/reports
 
@@ -51,6 +55,22 @@ $(GRADE_DESIGN): design.json
 	  clock = next(c for c in d["clocks"] if c["port"] == "clk"); \
 	  clock["period_ns"] = clock["target_ns"] = 1.0; \
 	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+
+# The fakeram views ship no layout, so their cells stay empty in the GDS.
+GDS_ALLOW_EMPTY := fake.*
+GDS_LEFS         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS        = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# Revision 1 takes its layout from the metal ECO, so its layout folder has
+# no flow stages.
+ifneq ($(FLOW),$(REV1_FLOW))
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -139,20 +159,25 @@ eco: $(FLOW)/6_2_eco.def
 $(FLOW)/6_final.def: $(FLOW)/6_2_eco.def flow/final.tcl
 	$(call pnr_stage,$(TREE_RUN),$(FLOW)/6_2_eco.odb,flow/final.tcl,$(FLOW)/6_final.log)
 
-# The fakeram views ship no layout, so their cells stay empty in the GDS.
-GDS_ALLOW_EMPTY := fake.*
-GDS_LEFS         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-GDS_CELLS        = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
-                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
-
 $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ bis "$(GDS_LEFS)" "$(GDS_CELLS)" '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(FLOW)/6_final_gds.log
+
+else
+
+# The ECO's results under the names of a routed layout, so that the
+# layout's checks and views serve both revisions
+$(FLOW)/6_final.def: $(REV1_ECO)/eco.gds
+	rm -rf $(FLOW) && mkdir -p $(FLOW)
+	cp -r $(REV1_ECO)/synth $(SYNTH_DIR)
+	for ext in odb v spef gds; do cp $(REV1_ECO)/eco.$$ext $(FLOW)/6_final.$$ext; done
+	cp $(REV0_FLOW)/3_place_spares.txt $(FLOW)/
+	cp $(REV1_ECO)/eco.def $@
+
+$(FLOW)/6_final.gds $(FLOW)/6_final.v $(FLOW)/6_final.spef $(SYNTH_DIR)/bis.v: $(FLOW)/6_final.def
+	test -s $@
+
+endif
+
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -276,13 +301,17 @@ reset-window: $(FLOW)/6_final.def
 	grep -h '^\(WINDOW\|FAIL\)' $(REPORTS)/reset_window_SS.log $(REPORTS)/reset_window_FF.log | tee $(REPORTS)/reset_window.txt; \
 	exit $$status
 
+# Revision 1's change list puts some spares to use.
+REV1_SPARES := $(sort $(shell awk '$$1 == "connect" && $$2 ~ /^spare_/ {sub("/.*", "", $$2); print $$2}' eco/rev1/changes.txt))
+SPARE_USED   = $(if $(filter $(REV1_FLOW),$(FLOW)),$(REV1_SPARES))
+
 layout-figures: $(FLOW)/6_final.def
 	mkdir -p $(REPORTS)
 	for script in hold_buffers vt_share utilization; do \
 	  FLOW_DEF=$< openroad -exit -no_init -no_splash scripts/$$script.tcl 2>&1 | tee $(REPORTS)/$$script.log || exit 1; \
 	done
-	FLOW_DEF=$< SPARE_RECORD=$(FLOW)/3_place_spares.txt openroad -exit -no_init -no_splash scripts/spare_cells.tcl \
-	  2>&1 | tee $(REPORTS)/spare_cells.log
+	SPARE_USED="$(SPARE_USED)" FLOW_DEF=$< SPARE_RECORD=$(FLOW)/3_place_spares.txt \
+	  openroad -exit -no_init -no_splash scripts/spare_cells.tcl 2>&1 | tee $(REPORTS)/spare_cells.log
 
 # Each measurement must reject a layout that breaks its limit.
 check-scripts-faults: $(FLOW)/6_final.def
@@ -526,6 +555,48 @@ signoff: gds views clock-report reset-window layout-figures check-scripts-faults
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
 	$(MAKE) unit-compare unit-compare-faults
 	$(MAKE) eco-trials
+	$(MAKE) rev1
+	signoff run signoff/bis_rev1.toml $(SIGNOFF_FLAGS) -D base=$(FLOW) --out $(REV1_SIGNOFF)
+	signoff run signoff/bis_rev1_1000.toml $(SIGNOFF_FLAGS) -D base=$(FLOW) --out $(REV1_SIGNOFF)_1000
+	$(MAKE) rev1-checks
+
+# -----------------------------------------------------------------------------
+# Revision 1
+# -----------------------------------------------------------------------------
+
+# Revision 1 is the metal ECO eco/rev1 on revision 0's routed layout. Its
+# layout folder gets the views and the layout's own checks, as revision 0's.
+REV1_SIGNOFF := build/signoff/rev1
+REV1_LAYOUT  := views views-readback clock-report reset-window layout-figures reset-four-state-final
+
+.PHONY: rev1 rev1-checks
+rev1:
+	$(MAKE) eco-metal ECO_TRIAL=rev1
+	$(MAKE) FLOW=$(REV1_FLOW) $(REV1_LAYOUT)
+
+# Changed paths on the sign-off parasitics, the scan shift of the final
+# netlist, the unit comparison of the patched RTL, the views against
+# revision 0's, and the masks that changed
+rev1-checks: rev1
+	$(MAKE) eco-paths ECO_TRIAL=rev1 ECO_SIGNOFF=$(REV1_SIGNOFF)
+	SIM_NETLIST="$(SIM_NETLIST)" scripts/scan_shift.sh $(REV1_FLOW)/6_final.v
+	$(MAKE) unit-compare-trial ECO_TRIAL=rev1
+	$(MAKE) views-compare views-compare-faults rev1-masks
+
+.PHONY: views-compare views-compare-faults rev1-masks
+views-compare:
+	mkdir -p $(REV1_FLOW)/reports
+	python3 scripts/views_compare.py $(REV0_FLOW)/views $(REV1_FLOW)/views | tee $(REV1_FLOW)/reports/views_compare.txt
+
+views-compare-faults:
+	tests/cases/views_compare_faults.sh $(REV0_FLOW)/views $(REV1_FLOW)/views
+
+# Shapes by layer and the area added and removed on each, against
+# revision 0's GDS. Sign-off's frozen check holds the unchanged masks.
+rev1-masks:
+	mkdir -p $(REV1_FLOW)/reports
+	$(PYTHON_EXE) scripts/mask_compare.py $(REV0_FLOW)/6_final.gds $(REV1_FLOW)/6_final.gds \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyp | tee $(REV1_FLOW)/reports/masks.txt
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -571,20 +642,46 @@ endif
 .PHONY: eco-metal eco-metal-faults
 eco-metal: $(ECO_DIR)/synth/bis.v $(ECO_DIR)/eco.gds
 
-$(ECO_DIR)/synth/bis.v: $(ECO_PATCH) $(ECO_BASE)/synth/borders.txt rtl/files.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/synth && mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/synth
+# A change that the bench must see brings a bench patch too, which goes onto
+# a copy of the bench. Its design files name the copies, at each grade.
+ECO_TB_PATCH = $(wildcard eco/$(ECO_TRIAL)/tb.patch)
+
+$(ECO_DIR)/synth/bis.v: $(ECO_PATCH) $(ECO_TB_PATCH) $(ECO_BASE)/synth/borders.txt rtl/files.f $(RTL_FILES) \
+                        $(wildcard tb/*.sv) design.json $(SDC_FILES) tools/synth.tcl
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/synth && mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/synth
 	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	cp tb/*.sv $(ECO_DIR)/tb/
 	patch -p1 -d $(ECO_DIR) < $<
+	$(if $(ECO_TB_PATCH),patch -p1 -d $(ECO_DIR) < $(ECO_TB_PATCH))
 	for f in $(RTL_FILES); do echo $(ECO_DIR)/rtl/$$(basename $$f); done > $(ECO_DIR)/rtl/files.f
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [sys.argv[1] + "/" + f.split("/")[-1] for f in d["files"]]; \
-	  json.dump(d, open(sys.argv[1] + "/../design.json", "w"), indent=2)' $(ECO_DIR)/rtl
+	  d["files"] = [sys.argv[1] + "/rtl/" + f.split("/")[-1] for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[1] + "/tb/" + f.split("/")[-1] for f in d["bench"]["files"]]; \
+	  d["model"] = sys.argv[1] + "/tb/" + d["model"].split("/")[-1]; \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2); \
+	  clock = next(c for c in d["clocks"] if c["port"] == "clk"); \
+	  clock["period_ns"] = clock["target_ns"] = 1.0; \
+	  json.dump(d, open(sys.argv[1] + "/design_1000.json", "w"), indent=2)' $(ECO_DIR)
 	SYNTH_BORDERS=$(ECO_BASE)/synth/borders.txt $(SYNTH_RUN) $(ECO_DIR)/synth $(ECO_DIR)/rtl/files.f $(THREADS) $(TRACKER_ENTRIES) 2>&1 | tee $(ECO_DIR)/synth/synth.log
 	! grep -E '$(SYNTH_SDC_MISS)' $(ECO_DIR)/synth/synth.log
 
-$(ECO_DIR)/eco.def: $(ECO_BASE)/6_final.def eco/$(ECO_TRIAL)/changes.txt flow/eco_metal.tcl $(FLOW_COMMON)
-	mkdir -p $(ECO_DIR)
+# A release's ECO holds every mask above its top layer. The first session
+# routes the touched nets alone, the splice puts their wires into the edited
+# DEF, and a second session reads that for the results.
+ECO_TOP_LAYER_rev1 := M4
+ECO_TOP_LAYER       = $(ECO_TOP_LAYER_$(ECO_TRIAL))
+ECO_SCRIPTS        := flow/eco_metal.tcl flow/eco_edit.tcl flow/eco_splice.py
+
+$(ECO_DIR)/eco.def: $(ECO_BASE)/6_final.def eco/$(ECO_TRIAL)/changes.txt $(ECO_SCRIPTS) $(FLOW_COMMON)
+	rm -f $(ECO_DIR)/eco_*.def && mkdir -p $(ECO_DIR)
+ifeq ($(ECO_TOP_LAYER),)
 	$(call pnr_stage,$(ECO_RUN) ECO_CHANGES=eco/$(ECO_TRIAL)/changes.txt FLOW_OUT=$(ECO_DIR),$(ECO_BASE)/6_final.odb,flow/eco_metal.tcl,$(ECO_DIR)/eco.log)
+else
+	$(call pnr_stage,$(ECO_RUN) ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_CHANGES=eco/$(ECO_TRIAL)/changes.txt FLOW_OUT=$(ECO_DIR),$(ECO_BASE)/6_final.odb,flow/eco_metal.tcl,$(ECO_DIR)/eco_route.log)
+	python3 flow/eco_splice.py $(ECO_BASE)/6_final.def $(ECO_DIR)/eco_edit.def $(ECO_DIR)/eco_route.def \
+	  $(ECO_DIR)/eco_touched_nets.txt $(ECO_DIR)/eco_spliced.def
+	$(call pnr_stage,$(ECO_RUN) ECO_SPLICED=$(ECO_DIR)/eco_spliced.def ECO_CHANGES=eco/$(ECO_TRIAL)/changes.txt FLOW_OUT=$(ECO_DIR),$(ECO_BASE)/6_final.odb,flow/eco_metal.tcl,$(ECO_DIR)/eco.log)
+endif
 
 $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ bis "$(GDS_LEFS)" "$(GDS_CELLS)" '$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(ECO_DIR)/eco_gds.log
@@ -613,10 +710,11 @@ eco-metal-faults: $(ECO_BASE)/6_final.def flow/eco_metal.tcl
 
 # The worst paths through a trial's changed pins, on the parasitics of its
 # sign-off run (ECO_SIGNOFF): setup at SS at each grade and hold at FF. A
-# metal fix of the part must hold at both grades. The tie swap of revision
+# metal fix of the part must hold at both grades. The tie swap of revision 1
 # changes no timed path.
 ECO_SIGNOFF               ?= build/signoff/eco_$(ECO_TRIAL)
-ECO_THROUGH_configured    := spare_g34_dff_0/D spare_g34_aoi21_0/A2 spare_g34_oai21_0/A1 remap5751/C
+ECO_THROUGH_rev1          := spare_g34_dff_0/D spare_g34_aoi21_0/A2 spare_g34_aoi21_0/B spare_g34_inv_1/A \
+                             spare_g34_oai21_0/A1 spare_g34_oai21_0/B remap5751/C
 ECO_THROUGH_snoop_spacing := spare_g35_dff_0/D spare_g35_inv_1/A u_snoop_queue._0732_/C u_snoop_queue._0756_/A1
 ECO_PATH_RUNS             := 1000.0:SS:setup 1111.0:SS:setup 1111.0:FF:hold
 
@@ -652,9 +750,8 @@ eco-directed:
 # must come out of the patched RTL's synthesis with the base's cells. The
 # tracker probe is no trial: it shows that a patch of the tracker leaves
 # the counts' unit as it was.
-ECO_TRIALS              := revision configured snoop_spacing
-ECO_UNITS_revision      := bis_config
-ECO_UNITS_configured    := bis_config
+ECO_TRIALS              := snoop_spacing
+ECO_UNITS_rev1          := bis_config
 ECO_UNITS_snoop_spacing := bis_snoop_queue
 ECO_UNITS_tracker_probe := bis_tracker
 UNIT_COMPARE_LIBS      := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* $(PLATFORM_DIR)/lib/NLDM/fake*.lib
@@ -671,8 +768,8 @@ unit-compare-trial: $(ECO_DIR)/synth/bis.v
 # The comparison must fail where a trial names the wrong unit, and on a
 # netlist cut short.
 unit-compare-faults:
-	$(MAKE) unit-compare-trial ECO_TRIAL=configured
-	! python3 scripts/unit_compare.py $(ECO_BASE)/synth/bis_units.v build/eco/configured/synth/bis_units.v \
+	$(MAKE) unit-compare-trial ECO_TRIAL=rev1
+	! python3 scripts/unit_compare.py $(ECO_BASE)/synth/bis_units.v build/eco/rev1/synth/bis_units.v \
 	  "$(UNIT_COMPARE_LIBS)" --patched bis_tracker > build/eco/unit_compare_wrong.log
 	grep -q "^FAIL 1 modules outside the patched ones differ" build/eco/unit_compare_wrong.log
 	head -c 2000000 $(ECO_BASE)/synth/bis_units.v > build/eco/unit_compare_cut.v

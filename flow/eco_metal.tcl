@@ -5,7 +5,26 @@
 source flow/settings.tcl
 # The router runs on the thread count of the make call.
 if {[info exists ::env(ECO_THREADS)]} { set threads $::env(ECO_THREADS) }
-source flow/load.tcl
+
+# A change routed under held masks comes back as a spliced DEF, which a
+# second session reads in place of the base database.
+set spliced [info exists ::env(ECO_SPLICED)]
+if {$spliced} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+    define_corners slow fast
+    foreach lib $slow_libs { read_liberty -corner slow $lib }
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
+    read_def $::env(ECO_SPLICED)
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use_cells
+    set_thread_count $threads
+    flow_hook post_load
+} else {
+    source flow/load.tcl
+}
 
 set out_dir $::env(FLOW_OUT)
 set block   [ord::get_db_block]
@@ -119,10 +138,6 @@ puts "ECO base nets [dict get $origins rtl] of the RTL, [dict get $origins flow]
 
 # A spare flop that joins a clock tree loads a leaf net, so each clock net
 # of the list is measured before and after the change.
-set base_spef [file rootname $::env(FLOW_DB)].spef
-read_spef -corner slow $base_spef
-read_spef -corner fast $base_spef
-
 # Leaf load, sink arrivals and skew
 proc clock_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
@@ -156,143 +171,21 @@ proc leaf_figures {label} {
         }
     }
 }
-leaf_figures before
 
-# -----------------------------------------------------------------------------
-# Base cells
-# -----------------------------------------------------------------------------
-
-# Every cell, fill included, must keep its master, place and orientation.
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+# The first session makes the edits and routes them. A spliced DEF brings
+# the names of what the first session touched.
+if {$spliced} {
+    source $out_dir/eco_touched.tcl
+    set touched_nets {}
+    foreach name $touched_net_names { dict set touched_nets $name [$block findNet $name] }
+    set touched_pins {}
+    foreach name $touched_pin_names { dict set touched_pins $name [eco_iterm $name] }
+    set touched_cells {}
+    foreach name $touched_cell_names { dict set touched_cells $name 1 }
+    flow_hook post_route
+} else {
+    source flow/eco_edit.tcl
 }
-set base_cells {}
-foreach inst [$block getInsts] {
-    dict set base_cells [$inst getName] [cell_state $inst]
-}
-
-# -----------------------------------------------------------------------------
-# Connection changes
-# -----------------------------------------------------------------------------
-
-# Spares, their tie nets and the revision ties are dont_touch, which bars
-# any new connection. The mark is lifted for each change and set again.
-proc with_touch {objects body} {
-    set marks {}
-    foreach object $objects {
-        lappend marks [$object isDoNotTouch]
-        $object setDoNotTouch 0
-    }
-    uplevel 1 $body
-    foreach object $objects mark $marks {
-        $object setDoNotTouch $mark
-    }
-}
-
-global_route -start_incremental
-
-# Edits in the order of the list
-set touched_nets  {}
-set touched_cells {}
-set touched_pins  {}
-foreach change $changes {
-    lassign $change verb first second
-    switch -- $verb {
-        create {
-            if {[$block findNet $first] ne "NULL"} { eco_fail "net $first exists already" }
-            set net [odb::dbNet_create $block $first]
-            dict set touched_nets [$net getName] $net
-        }
-        disconnect {
-            set iterm [eco_iterm $first]
-            set net [$iterm getNet]
-            if {$net eq "NULL"} { eco_fail "$first is not connected" }
-            with_touch [list [$iterm getInst] $net] { $iterm disconnect }
-            dict set touched_nets [$net getName] $net
-            dict set touched_cells [[$iterm getInst] getName] 1
-            dict set touched_pins [iterm_name $iterm] $iterm
-        }
-        connect {
-            set iterm [eco_iterm $first]
-            set net [eco_net $second]
-            if {[$iterm getNet] ne "NULL"} {
-                eco_fail "$first is on [[$iterm getNet] getName]; disconnect it first"
-            }
-            if {[$iterm isOutputSignal] && [net_driver $net] ne ""} {
-                eco_fail "$second has a driver already, so $first cannot drive it"
-            }
-            with_touch [list [$iterm getInst] $net] { $iterm connect $net }
-            dict set touched_nets [$net getName] $net
-            dict set touched_cells [[$iterm getInst] getName] 1
-            dict set touched_pins [iterm_name $iterm] $iterm
-        }
-    }
-}
-
-# A net that the changes left without pins goes, as an open output's net.
-set removed_nets {}
-dict for {name net} $touched_nets {
-    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} continue
-    lappend removed_nets $name
-    $net setDoNotTouch 0
-    odb::dbNet_destroy $net
-    dict unset touched_nets $name
-}
-dict for {name net} $touched_nets {
-    if {[net_driver $net] eq ""} { eco_fail "net $name is left without a driver" }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { eco_fail "net $name is left without a load" }
-}
-
-# -----------------------------------------------------------------------------
-# Reroute
-# -----------------------------------------------------------------------------
-
-# Touched nets lose their wires
-dict for {name net} $touched_nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-set route_start [clock milliseconds]
-global_route -end_incremental
-
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched. The nets and pins that its message names lose their
-# wires too, and the route is run again, twice at most.
-set extra_nets {}
-for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer} message]} break
-    set stuck {}
-    if {$attempt < 2 && [string match "*DRT-1231*" $message]} {
-        foreach word [regexp -all -inline {[^\s'",;()]+} $message] {
-            set net [$block findNet $word]
-            set slash [string last / $word]
-            if {$net eq "NULL" && $slash > 0} {
-                set inst [$block findInst [string range $word 0 $slash-1]]
-                if {$inst ne "NULL"} {
-                    set iterm [$inst findITerm [string range $word $slash+1 end]]
-                    if {$iterm ne "NULL"} { set net [$iterm getNet] }
-                }
-            }
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { lappend stuck $net }
-        }
-    }
-    if {![llength $stuck]} { error $message }
-    foreach net $stuck {
-        lappend extra_nets [$net getName]
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set route_seconds [expr {([clock milliseconds] - $route_start) / 1000.0}]
-flow_hook post_route
-
-# Cells against the base
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $base_cells $name]} { eco_fail "cell $name was added" }
-    if {[dict get $base_cells $name] ne [cell_state $inst]} { eco_fail "cell $name was changed or moved" }
-    dict unset base_cells $name
-}
-if {[dict size $base_cells]} { eco_fail "cells removed: [dict keys $base_cells]" }
-
 # -----------------------------------------------------------------------------
 # Results
 # -----------------------------------------------------------------------------

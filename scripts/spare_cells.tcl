@@ -49,6 +49,16 @@ if {[dict size $record] == 0} {
     fail "no spares in $::env(SPARE_RECORD)"
 }
 
+# Spares that a metal ECO has put to use (SPARE_USED) are logic now, so
+# their ties and open outputs are not checked. Each must be a recorded spare.
+set used {}
+if {[info exists ::env(SPARE_USED)]} {
+    foreach name $::env(SPARE_USED) {
+        if {![dict exists $record $name]} { fail "used spare $name is not in $::env(SPARE_RECORD)" }
+        dict set used $name 1
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
@@ -156,6 +166,7 @@ foreach net [$block getNets] {
 
 foreach group [lsort [dict keys $groups]] {
     foreach inst [dict get $groups $group] {
+        if {[dict exists $used [$inst getName]]} continue
         set tie_low [expr {[[$inst getMaster] getType] eq "CORE_TIELOW"}]
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -283,7 +294,7 @@ foreach group [dict keys $groups] {
     }
 }
 
-puts [format "SPARE record %d layout %d" [dict size $record] [dict size $layout_spares]]
+puts [format "SPARE record %d layout %d used %d" [dict size $record] [dict size $layout_spares] [dict size $used]]
 # The spares are fixed, so each must still stand at its recorded origin.
 dict for {name placement} $layout_spares {
     if {![dict exists $record $name]} {

@@ -10,7 +10,7 @@ design  = "build/eco/$trial/design.json"
 name    = "bis-$trial"
 
 [vars]
-trial = "revision"
+trial = "snoop_spacing"
 base  = "build/eco_base"
 
 [files]
