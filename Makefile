@@ -554,8 +554,8 @@ signoff: gds views clock-report reset-window layout-figures check-scripts-faults
 	$(MAKE) reset-four-state reset-four-state-netlist reset-four-state-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
 	$(MAKE) unit-compare unit-compare-faults
-	$(MAKE) eco-trials
 	$(MAKE) rev1
+	$(MAKE) eco-trials
 	signoff run signoff/bis_rev1.toml $(SIGNOFF_FLAGS) -D base=$(FLOW) --out $(REV1_SIGNOFF)
 	signoff run signoff/bis_rev1_1000.toml $(SIGNOFF_FLAGS) -D base=$(FLOW) --out $(REV1_SIGNOFF)_1000
 	$(MAKE) rev1-checks
@@ -696,17 +696,24 @@ $(ECO_DIR)/equivalence/pass: $(ECO_DIR)/eco.def $(ECO_DIR)/synth/bis.v tools/equ
 	RTL_LIST=$(ECO_DIR)/rtl/files.f $(EQUIVALENCE_RUN) $(ECO_DIR)/equivalence $(ECO_BASE)/synth $(ECO_DIR)/eco.odb $(TRACKER_ENTRIES)
 	touch $@
 
-# The stage must refuse a change list that needs a new cell, and one that
-# gives a net a second driver.
-ECO_FAULTS := eco_new_cell:no.instance.for eco_second_driver:has.a.driver.already
+# The stage must refuse a change list that needs a new cell, one that gives
+# a net a second driver, and under held masks one that reroutes a net with
+# wires above the top layer. The splice must refuse an edited DEF whose cells
+# differ from the base's.
+ECO_FAULTS := eco_new_cell:no.instance.for eco_second_driver:has.a.driver.already \
+              eco_held_layer:above.M4,.which.is.held
 
-eco-metal-faults: $(ECO_BASE)/6_final.def flow/eco_metal.tcl
+eco-metal-faults: $(ECO_BASE)/6_final.def $(ECO_SCRIPTS) $(REV1_ECO)/eco.def
 	for fault in $(ECO_FAULTS); do \
 	  name=$${fault%%:*}; mkdir -p build/eco/faults/$$name; \
-	  ! $(ECO_RUN) ECO_CHANGES=tests/cases/$$name.txt FLOW_OUT=build/eco/faults/$$name FLOW_DB=$(ECO_BASE)/6_final.odb \
-	    $(PNR_RUN) flow/eco_metal.tcl > build/eco/faults/$$name.log 2>&1 || exit 1; \
+	  ! $(ECO_RUN) ECO_TOP_LAYER=M4 ECO_CHANGES=tests/cases/$$name.txt FLOW_OUT=build/eco/faults/$$name \
+	    FLOW_DB=$(ECO_BASE)/6_final.odb $(PNR_RUN) flow/eco_metal.tcl > build/eco/faults/$$name.log 2>&1 || exit 1; \
 	  grep -E "FLW-0090.*$${fault#*:}" build/eco/faults/$$name.log || exit 1; \
 	done
+	sed -e '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 1\1 /' $(REV1_ECO)/eco_edit.def > build/eco/faults/moved_cell.def
+	! python3 flow/eco_splice.py $(ECO_BASE)/6_final.def build/eco/faults/moved_cell.def $(REV1_ECO)/eco_route.def \
+	  $(REV1_ECO)/eco_touched_nets.txt build/eco/faults/spliced.def > build/eco/faults/splice.log 2>&1
+	grep -q "^FAIL the edited DEF's COMPONENTS differ from the base's" build/eco/faults/splice.log
 
 # The worst paths through a trial's changed pins, on the parasitics of its
 # sign-off run (ECO_SIGNOFF): setup at SS at each grade and hold at FF. A
