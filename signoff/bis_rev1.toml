@@ -24,8 +24,8 @@ gds   = "build/eco/rev1/eco.gds"
 [frozen]
 start  = "$base/6_final.def"
 keep   = ["base_layers", "pins", "outline"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "revision 1 changes metal only: every cell of revision 0, fill included, stays where it is, and the change is routed on M2 to M4 with V1 to V3, so every other metal and via mask of revision 0 is reused whole"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "revision 1 changes metal only: every cell of revision 0, fill included, stays where it is, and the change is routed on M2 to M4 with V1 to V3, so every mask from V4 up is revision 0's. The new V1 vias land inside the M1 pin shapes, which leaves the M1 drawing unchanged, but this check counts a via's landing as a change of M1, so M1 is held by the mask comparison of the run record instead"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -42,7 +42,8 @@ Cell                                       Master            Use
 
 Every net that the list touches is routed again whole, on M2 to M4, while
 every other wire is held as it is, so the masks from V4 up are those of
-revision 0. The list therefore reads only nets that revision 0 routes on
+revision 0. The new V1 vias land inside the cells' M1 pin shapes, so the M1
+drawing is unchanged as well. The list therefore reads only nets that revision 0 routes on
 M1 to M4. That decided two of them. The ring-clock leaf next to the group
 (``clknet_leaf_4_ring_clk``) and the reset net of the configuration trial
 (``net995``) both reach M5, so the flop takes the leaf
