@@ -10,9 +10,9 @@ The block ``bis`` is handed to the home-agent integrator as a hard macro:
 its GDS, abstract, timing views, netlist, parasitics and constraints, and a
 clock report with the arrival at every SRAM clock pin. This note gives what
 the integrator needs beyond the interface specification. Figures come from
-the recording and release runs of release 1.5 (section "Release 1.5" of
-the README names the commit), which sign one layout off at 900 MHz and at
-1,000 MHz. Figures that rest on the typical-only SRAM views are marked
+the recording and release runs of release 1.5 (the release history,
+section Release 1.5, names the commit), which sign one layout off at
+900 MHz and at 1,000 MHz, and section 10 gives revision 1 of release 1.6. Figures that rest on the typical-only SRAM views are marked
 (est.).
 
 1. Views
@@ -327,3 +327,73 @@ the timing of every path into or out of an SRAM, the SRAM clock arrivals and
 leads, the skew over flops and SRAM pins, the macro power and with it the
 total power and the static drop. The views' timing at those pins is an
 estimate too.
+
+10. Revision 1
+==============
+
+Revision 1 changes only the metal layers of release 1.5, which is revision 0.
+It adds the flag CONFIGURED in bit 8 of REVISION, built from spare cells in
+the ``ring_clk`` domain, and raises the metal revision in bits 7:0 to 0x01 by
+moving one tie (interface specification, section 6.3). The hand-off views of
+the two revisions were compared by ``make views-compare`` on the views of
+the build of commit COMMIT, and every figure in this section comes from that
+run. The abstract, the constraints and the clock figures were compared
+rather than assumed equal. The result for each view is given below.
+
+=====================  =============================================================
+View                   Revision 1 against revision 0
+=====================  =============================================================
+Outline                equal, die 366.336 x 95.04 um at the origin
+Pins                   all 334 equal in name, direction, use, layer and each of
+                       their 400 shapes
+Blockages              equal on every layer
+Timing models          the same 612 arcs and 332 pins at SS and FF, with equal pin
+                       capacitances and area (the models give no leakage)
+SDC files              equal except for the register named by ``-reference_pin``,
+                       which changes in 658 lines of each file. Every delay, clock
+                       and exception is unchanged.
+Clock report           equal at SS and FF (``clk`` insertion, skew and every SRAM
+                       clock arrival)
+Arrivals at FF         equal
+Arrivals at SS         ``clk`` early 233.4 ps and late 274.0 ps (232.0 and 275.4 ps
+                       on revision 0), ``ring_clk`` late 153.8 ps (153.7 ps)
+=====================  =============================================================
+
+The mean arrivals are 253.7 ps for ``clk`` and 142.6 ps for ``ring_clk`` in
+both revisions. At SS, sign-off picks another register nearest the mean as
+the reference of each clock, so the arrivals that the port budgets count
+from move by up to 1.4 ps.
+
+Of the 612 arcs, 340 moved at SS and 311 at FF, most of them by 0.01 ps,
+the step in which the tables are written. The 46 arcs at each corner that
+moved by 0.1 ps or more all belong to the ``ring_clk`` domain, which holds
+the new flag and contains no SRAM. The changes are given below by group of arcs. Each figure is the
+largest change of any table value of an arc, revision 1 less revision 0, so
+a positive figure is a later output or a larger check.
+
+==========================================  =========================  =========================
+Arcs                                        SS                         FF
+==========================================  =========================  =========================
+``ring_clk`` minimum period                 +44.79 ps, to 633.50 ps    +23.35 ps, to 387.03 ps
+``ring_clk`` to ``ring_out_*``              -1.02 to +1.07 ps          -1.47 to +0.87 ps
+``ring_in_*`` setup                         -0.40 to +0.79 ps          -0.39 to +1.25 ps
+``ring_in_*`` hold                          -0.58 to +0.04 ps          -0.33 to +0.09 ps
+``ring_clk`` insertion delay                -0.08 to +0.01 ps          -0.26 to +0.01 ps
+``ring_clk`` minimum pulse width            -0.07 ps                   -0.26 ps
+Other ``ring_clk`` and ``ring_rst_n`` arcs  -0.01 to +0.01 ps          -0.01 to +0.01 ps
+``clk`` and ``rst_n`` arcs (est.)           -0.08 to +0.06 ps          -0.06 to +0.06 ps
+==========================================  =========================  =========================
+
+The ``clk`` row is an estimate, because ``rst_n`` reaches the SRAM enables
+through logic and the minimum period of ``clk`` covers the paths into and out
+of the SRAMs (section 9). No ``ring_clk`` arc passes through an SRAM. The
+minimum period of ``ring_clk`` stays far below its period of 10,000 ps.
+
+Revision 1 therefore drops into a top built for revision 0. The floorplan,
+the pin connections and the top's routing stay as they are, and no port
+budget changes. The integrator re-times the top with the timing models,
+SPEF and netlist of revision 1, replaces the block's SDC files with those of
+revision 1, and derives the port delays at SS as in section 1 from the
+arrivals of revision 1. The ring ports had at least 73 ps of slack on
+revision 0 (section 3), far more than the changes above. The GDS of
+revision 1 replaces that of revision 0 in the chip's DRC and LVS.

@@ -488,12 +488,9 @@ Address  Name             Type  Reset    Description
 0x06     STATE            RO    0x0000   bit 15 initialization done, bits 13:8 snoop
                                          credits (saturating at 63), bits 5:0 busy
                                          tracker entries
-0x07     REVISION         RO    0x0000   bits 7:0 metal revision, bits 15:8 zero
+0x07     REVISION         RO    below    bits 7:0 metal revision, bit 8 CONFIGURED, bits 15:9
+                                         zero (section 6.3)
 =======  ===============  ====  =======  =====================================================
-
-REVISION reads 0 in the base layers. Each of its bits is wired to one of a
-tie-low and tie-high pair that stand side by side, so that a later revision
-of the metal layers alone can set it. It has no reset and takes no write.
 
 The main reset clears the sources of UNCORR_LOG, CORRECTED, PROTOCOL_ERRORS
 and STATE. A status register follows its source within 32 ``clk`` cycles
@@ -522,3 +519,57 @@ for each corrected word, so one lookup can add up to 8), and the corrected
 word is written back. Two inverted bits in one word make it
 uncorrectable: the way is then never a hit, a victim or overwritten until the
 next main reset, and every lookup to its set is answered UNCORRECTABLE.
+
+6.3 Revision register
+---------------------
+
+REVISION gives the metal revision of the part and, from revision 1 on, the
+flag CONFIGURED. Revision 0 is release 1.5 of the block, and revision 1
+changes only its metal layers. The fields are given below for each revision.
+
+=======  ==========  ==========  ====================================================
+Bits     Name        Revision 0  Revision 1
+=======  ==========  ==========  ====================================================
+7:0      metal       0x00        0x01
+8        CONFIGURED  0           1 after a write to SCRATCH, 0 after the ring reset
+15:9     zero        0           0
+=======  ==========  ==========  ====================================================
+
+Each bit of the metal revision is wired to one of a tie-low and tie-high pair
+that stand side by side, so that a revision of the metal layers alone can
+change it. A write to REVISION is ignored and changes neither field.
+
+CONFIGURED is set by every write to SCRATCH that SCRATCH takes, whatever the
+data, zero included. It is set at the same ``ring_clk`` edge as SCRATCH
+takes the data, the second edge after the write's header is sampled, so a
+read that follows the write on the ring, even back to back, returns 1. A
+write to any other address leaves it unchanged. The ring reset clears it
+together with SCRATCH and INJECT. The main reset has no effect on it, as on
+the other configuration registers (section 1.1), and REVISION can be read
+during a main reset.
+
+When a write to SCRATCH and the ring reset meet in one ``ring_clk`` cycle,
+the reset wins. If ``ring_rst_n`` falls before the edge at which the write
+would take effect, that edge finds the ring domain in reset and the write is
+lost, for SCRATCH and CONFIGURED alike. If it falls after that edge, the
+reset clears both. CONFIGURED and SCRATCH read 0 after the reset in either
+case. A write whose header is sampled while ``ring_rst_n`` is low, or at the
+release edge or the edge after it, is lost (section 4.8) and leaves
+CONFIGURED at 0. A write that a release inside a window may handle or lose
+(section 1.2) sets CONFIGURED exactly when SCRATCH takes its data. A main
+reset changes none of this when it meets a write, a ring reset or both. The
+write sets CONFIGURED as it would without the main reset, and after a ring
+reset CONFIGURED is 0.
+
+Firmware writes SCRATCH last when it sets a slice up, and reads REVISION
+later. A 0 in bit 8 means that the ring domain has been reset since, which
+also cleared SCRATCH and INJECT, so the slice must be set up again. A main
+reset alone keeps CONFIGURED, SCRATCH and INJECT. Firmware must read the
+metal revision first, because revision 0 reads 0 in bit 8 at all times,
+which would look like a ring reset.
+
+For an integrator of revision 0 nothing changes at the ports, on the ring or
+in the other registers. Only the value read from REVISION changes, from
+0x0000 on revision 0 to 0x0001 after the ring reset and 0x0101 after a write
+to SCRATCH on revision 1. Software that compares the whole register with
+0x0000 must compare bits 7:0 instead.
