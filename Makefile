@@ -335,6 +335,9 @@ check-scripts-faults: $(FLOW)/6_final.def
 	! FLOW_DEF=$(FLOW)/faults/spare_floating.def SPARE_RECORD=$(FLOW)/3_place_spares.txt \
 	  openroad -exit -no_init -no_splash scripts/spare_cells.tcl > $(REPORTS)/spare_floating_faults.log 2>&1
 	grep -q "FAIL spare input .* is floating" $(REPORTS)/spare_floating_faults.log
+	! SPARE_USED=spare_g99_inv_0 FLOW_DEF=$< SPARE_RECORD=$(FLOW)/3_place_spares.txt \
+	  openroad -exit -no_init -no_splash scripts/spare_cells.tcl > $(REPORTS)/spare_used_faults.log 2>&1
+	grep -q "FAIL used spare spare_g99_inv_0 is not in" $(REPORTS)/spare_used_faults.log
 	! FLOW_DEF=$(FLOW)/faults/reset_slow.def FLOW_SPEF=$(FLOW)/6_final.spef WINDOW_CORNER=SS \
 	  openroad -exit -no_init -no_splash scripts/reset_window.tcl > $(REPORTS)/reset_window_faults.log 2>&1
 	grep -q "^FAIL ring_rst_n window at SS" $(REPORTS)/reset_window_faults.log

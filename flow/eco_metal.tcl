@@ -10,21 +10,9 @@ if {[info exists ::env(ECO_THREADS)]} { set threads $::env(ECO_THREADS) }
 # second session reads in place of the base database.
 set spliced [info exists ::env(ECO_SPLICED)]
 if {$spliced} {
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-    define_corners slow fast
-    foreach lib $slow_libs { read_liberty -corner slow $lib }
-    foreach lib $fast_libs { read_liberty -corner fast $lib }
-    read_def $::env(ECO_SPLICED)
-    set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC)
-    source $platform_dir/setRC.tcl
-    set_dont_use $dont_use_cells
-    set_thread_count $threads
-    flow_hook post_load
-} else {
-    source flow/load.tcl
+    set ::env(FLOW_READ_DEF) $::env(ECO_SPLICED)
 }
+source flow/load.tcl
 
 set out_dir $::env(FLOW_OUT)
 set block   [ord::get_db_block]

@@ -17,6 +17,8 @@ if {[info exists ::env(FLOW_CORNERS)]} {
 if {[info exists ::env(FLOW_NETLIST)]} {
     read_verilog $::env(FLOW_NETLIST)
     link_design bis
+} elseif {[info exists ::env(FLOW_READ_DEF)]} {
+    read_def $::env(FLOW_READ_DEF)
 } else {
     read_db $::env(FLOW_DB)
 }

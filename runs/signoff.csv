@@ -31,3 +31,35 @@ bis_1000,setup_slack_ns,0.059165
 bis_1000,synth_cells,40204
 bis_1000,timed_endpoints,44275
 bis_1000,wire_length_um,506822
+bis_rev1,bench_lookup_rate_pct,100
+bis_rev1,bench_window_end_ns,4347.4
+bis_rev1,bench_window_start_ns,2070
+bis_rev1,cell_area_um2,7702.96
+bis_rev1,core_area_um2,32842.1
+bis_rev1,die_area_um2,34816.6
+bis_rev1,excepted_endpoints,3344
+bis_rev1,exceptions,20
+bis_rev1,hold_slack_ns,0.009122
+bis_rev1,max_delays_ns,11.111
+bis_rev1,period_ns,1.111
+bis_rev1,power_mw,63.4985
+bis_rev1,setup_slack_ns,0.170165
+bis_rev1,synth_cells,40212
+bis_rev1,timed_endpoints,44277
+bis_rev1,wire_length_um,506886
+bis_rev1_1000,bench_lookup_rate_pct,100
+bis_rev1_1000,bench_window_end_ns,3934.5
+bis_rev1_1000,bench_window_start_ns,1886.5
+bis_rev1_1000,cell_area_um2,7702.96
+bis_rev1_1000,core_area_um2,32842.1
+bis_rev1_1000,die_area_um2,34816.6
+bis_rev1_1000,excepted_endpoints,3344
+bis_rev1_1000,exceptions,20
+bis_rev1_1000,hold_slack_ns,0.009122
+bis_rev1_1000,max_delays_ns,11
+bis_rev1_1000,period_ns,1
+bis_rev1_1000,power_mw,70.2718
+bis_rev1_1000,setup_slack_ns,0.059165
+bis_rev1_1000,synth_cells,40212
+bis_rev1_1000,timed_endpoints,44277
+bis_rev1_1000,wire_length_um,506886
