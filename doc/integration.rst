@@ -336,7 +336,7 @@ It adds the flag CONFIGURED in bit 8 of REVISION, built from spare cells in
 the ``ring_clk`` domain, and raises the metal revision in bits 7:0 to 0x01 by
 moving one tie (interface specification, section 6.3). The hand-off views of
 the two revisions were compared by ``make views-compare`` on the views of
-the build of commit COMMIT, and every figure in this section comes from that
+the build of commit ``97cf600``, and every figure in this section comes from that
 run. The abstract, the constraints and the clock figures were compared
 rather than assumed equal. The result for each view is given below.
 

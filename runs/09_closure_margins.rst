@@ -77,19 +77,19 @@ builder may hang a gate on a leaf net and build three levels behind it.
 Four attempts led there. Each is given below with its skew at SS, measured by
 ``scripts/clock_report.sh`` on the flow's extraction.
 
-======  =========================================================  =========
-Run     Change                                                     Skew, SS
-======  =========================================================  =========
-1       Lead trimmed to 38 +/- 3 ps in the ECO. The ECO rerouted   75.3 ps
+======  ==========================================================  =========
+Run     Change                                                      Skew, SS
+======  ==========================================================  =========
+1       Lead trimmed to 38 +/- 3 ps in the ECO. The ECO rerouted    75.3 ps
         every net of each changed cell, clock nets of the flops
         that got hold buffers too, and the latest flop moved 6 ps.
-2       Only the changed nets rerouted. That layout, with the      68.3 ps
+2       Only the changed nets rerouted. That layout, with the       68.3 ps
         scan-output gates, gave a nine-level tree with 345 ps of
         latency before routing and 314 ps of insertion.
-3       Tree built with a 40 ps slew aim: six to seven levels,     79.7 ps
+3       Tree built with a 40 ps slew aim: six to seven levels,      79.7 ps
         but the latest leaves were 38 ps after the mean.
-4       Late leaves sped up to 26 ps after the mean, lead 37 ps.   69.1 ps
-======  =========================================================  =========
+4       Late leaves sped up to 26 ps after the mean, lead 37 ps.    69.1 ps
+======  ==========================================================  =========
 
 A tighter pair (22 ps and 36 ps) read 76.0 ps, because the trim stalled at
 29 ps and the last reroute moved the leaves further. The result of run 4

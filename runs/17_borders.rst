@@ -169,4 +169,4 @@ testbench. No setting was swept. The release window of ``ring_rst_n`` in
 the interface specification (150 ps before to 50 ps after an edge) is not
 met by this layout nor by release 1.3's: ``make reset-window`` reads 184.6
 to 115.7 ps before the edge at SS (183.7 to 114.6 ps on 1.3). It was found
-in this run, is not in ``make signoff``, and stays open (README).
+in this run, is not in ``make signoff``, and stays open (README of release 1.4).

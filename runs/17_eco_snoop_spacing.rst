@@ -162,7 +162,7 @@ it.
    SIGNOFF PARTIAL bis-snoop_spacing (not signed off): 7 passed
 
 8. Whole sign-off of the ECO'd layout
-====================================
+=====================================
 
 Every check of ``signoff/bis_eco.toml`` ran on the ECO'd layout of the
 release base (DEF ``d434abef102e...``)::

@@ -215,7 +215,7 @@ pin, with the 30 ps margin:
    WINDOW FF  ring_rst_n  window   -33.5 to    3.3 ps  stated -150.0 to   50.0 ps  PASS
 
 Cause, fix and the 1.4 figures are in run record 19, section 4, and the
-README's section "Release 1.5".
+release history, section Release 1.5.
 
 7. Not run or open
 ==================

@@ -63,6 +63,10 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 20     metal ECO trial, REVISION 0x01          metal ECO   +170.2     0           +9.1      n/a        0      n/a
 20     metal ECO trial, CONFIGURED flag        metal ECO   +170.2     0           +9.1      n/a        0      n/a
 20     metal ECO trial, snoop spacing          metal ECO   +170.2     0           +9.1      n/a        0      n/a
+21     trial route, masks V1 to M7 changed     metal ECO   +170.2     0           +9.1      n/a        0      n/a
+21     revision 1, held masks, 900 MHz         metal ECO   +170.2     0           +9.1      n/a        0      7,703
+21     revision 1, held masks, 1,000 MHz       metal ECO   +59.2      0           +9.1      n/a        0      7,703
+21     release 1.6, revisions 0 and 1          final       +59.2      0           +9.1      7          0      7,703
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -117,3 +121,10 @@ checkouts with the same DEF and GDS. Its figures are sign-off's at the
 trials of run 20 reconnect spares of that layout without a change of
 cells, so their area is the base's; their figures are the slack check of
 ``signoff/bis_eco.toml``, which judges the 900 MHz grade.
+
+Run 21 is release 1.6. Its first row is the trial ``configured`` of run 20,
+routed as the trials were, whose mask comparison decided the held route;
+its figures are those of run 20. Revision 1 reconnects spares of the
+release 1.5 layout without a change of cells, so its area is the base's,
+and its figures are sign-off's at each grade. The release row gives the
+1,000 MHz grade, as for release 1.5.
