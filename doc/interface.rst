@@ -488,8 +488,8 @@ Address  Name             Type  Reset    Description
 0x06     STATE            RO    0x0000   bit 15 initialization done, bits 13:8 snoop
                                          credits (saturating at 63), bits 5:0 busy
                                          tracker entries
-0x07     REVISION         RO    below    bits 7:0 metal revision, bit 8 CONFIGURED, bits 15:9
-                                         zero (section 6.3)
+0x07     REVISION         RO    below    bits 7:0 metal revision, bit 8 CONFIGURED, bits 11:9
+                                         zero, bits 15:12 part (section 6.3)
 =======  ===============  ====  =======  =====================================================
 
 The main reset clears the sources of UNCORR_LOG, CORRECTED, PROTOCOL_ERRORS
@@ -523,17 +523,27 @@ next main reset, and every lookup to its set is answered UNCORRECTABLE.
 6.3 Revision register
 ---------------------
 
-REVISION gives the metal revision of the part and, from revision 1 on, the
-flag CONFIGURED. Revision 0 is release 1.5 of the block, and revision 1
-changes only its metal layers. The fields are given below for each revision.
+REVISION tells firmware which part and which metal revision it runs on, and
+whether the flag CONFIGURED is implemented. Two parts carry the block. The
+strip (part 0) is the 4:1 outline. Its revision 0 is release 1.5, and its
+revision 1 changes only the metal layers. The 2:1 derivative (part 1) is a
+new full-mask part in a 264.00 x 132.00 um outline with the function of the
+strip's revision 1, and its own metal revisions count from 0. The fields are
+given below for each part and revision.
 
-=======  ==========  ==========  ====================================================
-Bits     Name        Revision 0  Revision 1
-=======  ==========  ==========  ====================================================
-7:0      metal       0x00        0x01
-8        CONFIGURED  0           1 after a write to SCRATCH, 0 after the ring reset
-15:9     zero        0           0
-=======  ==========  ==========  ====================================================
+=======  ==========  ==============  ==============  ==============
+Bits     Name        Strip, rev. 0   Strip, rev. 1   2:1, rev. 0
+=======  ==========  ==============  ==============  ==============
+7:0      metal       0x00            0x01            0x00
+8        CONFIGURED  0               flag            flag
+11:9     zero        0               0               0
+15:12    part        0x0             0x0             0x1
+=======  ==========  ==============  ==============  ==============
+
+Here "flag" reads 1 after a write to SCRATCH and 0 after the ring reset. The
+part field is fixed in each part's RTL. Bit 8 is implemented exactly when
+the part field is not zero or the metal revision is not zero, so every metal
+revision of the derivative implements it.
 
 Each bit of the metal revision is wired to one of a tie-low and tie-high pair
 that stand side by side, so that a revision of the metal layers alone can
@@ -565,11 +575,20 @@ Firmware writes SCRATCH last when it sets a slice up, and reads REVISION
 later. A 0 in bit 8 means that the ring domain has been reset since, which
 also cleared SCRATCH and INJECT, so the slice must be set up again. A main
 reset alone keeps CONFIGURED, SCRATCH and INJECT. Firmware must read the
-metal revision first, because revision 0 reads 0 in bit 8 at all times,
-which would look like a ring reset.
+part and the metal revision first, because the strip's revision 0 reads 0 in
+bit 8 at all times, which would look like a ring reset.
 
 For an integrator of revision 0 nothing changes at the ports, on the ring or
 in the other registers. Only the value read from REVISION changes, from
 0x0000 on revision 0 to 0x0001 after the ring reset and 0x0101 after a write
 to SCRATCH on revision 1. Software that compares the whole register with
 0x0000 must compare bits 7:0 instead.
+
+On the derivative, REVISION reads 0x1000 after the ring reset and 0x1100
+after a write to SCRATCH. Firmware written for the strip's revision 1 reads
+bits 7:0 as 0x00 and takes the part for the strip's revision 0, so it does
+not trust bit 8 and sets the slice up again after every main reset, as it
+would on revision 0. This is safe but slower. Firmware that knows the part
+field uses bit 8 whenever bits 15:12 or bits 7:0 are not zero. Nothing else
+at the ports, on the ring or in the other registers differs between the
+derivative and the strip's revision 1.
