@@ -13,6 +13,16 @@ FLOW            ?= build/flow
 REV0_FLOW       := build/flow
 REV1_ECO        := build/eco/rev1
 REV1_FLOW       := build/rev1
+# The 2:1 derivative: its layout folder, and the patched copy of the RTL and
+# bench that it is built and judged from
+PART_FLOW       := build/2to1
+PART_SOURCE     := $(PART_FLOW)/source
+PART_PATCH      := parts/2to1/rtl.patch
+PART_TB_PATCH   := parts/2to1/tb.patch
+ifeq ($(FLOW),$(PART_FLOW))
+export FLOW_OUTLINE := 2to1
+SYNTH_PATCH     := $(PART_PATCH)
+endif
 SYNTH_DIR       := $(FLOW)/synth
 REPORTS         := $(FLOW)/reports
 
@@ -31,7 +41,8 @@ RTL_FILES       := $(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f 2>/dev/nu
 SDC_FILES       := $(wildcard constraints/*.sdc)
 # Scripts that every stage reads, and those of floorplan and placement
 FLOW_COMMON     := flow/settings.tcl flow/load.tcl
-FLOORPLAN_TCL   := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pins_frozen.txt flow/tapcell.tcl \
+FLOORPLAN_TCL   := flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pins_frozen.txt flow/pins_2to1.txt \
+                   flow/tapcell.tcl \
                    flow/pdn.tcl flow/scan_swap.tcl
 PLACE_TCL       := flow/place.tcl flow/way_regions.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 # Scripts of the stages that repair hold
@@ -40,6 +51,36 @@ HOLD_TCL        := flow/hold_report.tcl $(wildcard $(FLOW_HOOKS)/hold_repair.tcl
 .PHONY: synth floorplan place cts cts-repair grt route antenna fill final gds eco report check-floorplan \
         check-floorplan-faults equivalence early ci-flow image clean-flow clock-report layout-figures \
         check-scripts-faults image-routed
+
+# -----------------------------------------------------------------------------
+# Design files
+# -----------------------------------------------------------------------------
+
+# Design files of a patched copy of the RTL and bench in folder $(1), at the
+# 900 and the 1,000 MHz grade
+define design_copy
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/rtl/" + f.split("/")[-1] for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[1] + "/tb/" + f.split("/")[-1] for f in d["bench"]["files"]]; \
+	  d["model"] = sys.argv[1] + "/tb/" + d["model"].split("/")[-1]; \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2); \
+	  clock = next(c for c in d["clocks"] if c["port"] == "clk"); \
+	  clock["period_ns"] = clock["target_ns"] = 1.0; \
+	  json.dump(d, open(sys.argv[1] + "/design_1000.json", "w"), indent=2)' $(1)
+endef
+
+# The derivative's RTL and bench: copies of rtl/ and tb/ with its patches
+.PHONY: part-source
+part-source: $(PART_SOURCE)/design.json
+
+$(PART_SOURCE)/design.json: $(PART_PATCH) $(PART_TB_PATCH) rtl/files.f $(RTL_FILES) $(wildcard tb/*.sv) design.json
+	rm -rf $(PART_SOURCE) && mkdir -p $(PART_SOURCE)/rtl $(PART_SOURCE)/tb
+	cp $(RTL_FILES) $(PART_SOURCE)/rtl/
+	cp tb/*.sv $(PART_SOURCE)/tb/
+	patch -p1 -d $(PART_SOURCE) < $(PART_PATCH)
+	patch -p1 -d $(PART_SOURCE) < $(PART_TB_PATCH)
+	for f in $(RTL_FILES); do echo $(PART_SOURCE)/rtl/$$(basename $$f); done > $(PART_SOURCE)/rtl/files.f
+	$(call design_copy,$(PART_SOURCE))
 
 # -----------------------------------------------------------------------------
 # Design file of the 1,000 MHz grade
@@ -80,9 +121,10 @@ synth: $(SYNTH_DIR)/bis.v
 
 # Synthesis and the equivalence reference read one copy of the RTL, taken
 # at the start, so that edits during a run cannot part them.
-$(SYNTH_DIR)/bis.v: rtl/files.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(SYNTH_DIR)/bis.v: rtl/files.f $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_PATCH)
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(if $(SYNTH_PATCH),patch -p1 -d $(SYNTH_DIR) < $(SYNTH_PATCH))
 	for f in $(RTL_FILES); do echo $(SYNTH_DIR)/rtl/$$(basename $$f); done > $(SYNTH_DIR)/rtl/files.f
 	$(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_DIR)/rtl/files.f $(THREADS) $(TRACKER_ENTRIES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	! grep -E '$(SYNTH_SDC_MISS)' $(SYNTH_DIR)/synth.log
@@ -151,7 +193,7 @@ $(FLOW)/6_1_fill.def: $(FLOW)/5_3_antenna.def flow/fill.tcl
 	$(call pnr_stage,$(TREE_RUN),$(FLOW)/5_3_antenna.odb,flow/fill.tcl,$(FLOW)/6_1_fill.log)
 
 # The ECO stage runs on every build and changes nothing on a clean layout.
-$(FLOW)/6_2_eco.def: $(FLOW)/6_1_fill.def flow/eco.tcl $(HOLD_TCL)
+$(FLOW)/6_2_eco.def: $(FLOW)/6_1_fill.def flow/eco.tcl flow/clock_trim.tcl flow/sram_lead.tcl $(HOLD_TCL)
 	$(call pnr_stage,$(TREE_RUN),$(FLOW)/6_1_fill.odb,flow/eco.tcl,$(FLOW)/6_2_eco.log)
 
 eco: $(FLOW)/6_2_eco.def
@@ -562,6 +604,10 @@ signoff: gds views clock-report reset-window layout-figures check-scripts-faults
 	signoff run signoff/bis_rev1.toml $(SIGNOFF_FLAGS) -D base=$(FLOW) --out $(REV1_SIGNOFF)
 	signoff run signoff/bis_rev1_1000.toml $(SIGNOFF_FLAGS) -D base=$(FLOW) --out $(REV1_SIGNOFF)_1000
 	$(MAKE) rev1-checks
+	$(MAKE) part
+	signoff run signoff/bis_2to1.toml $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF)
+	signoff run signoff/bis_2to1_1000.toml $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF)_1000
+	$(MAKE) part-checks
 
 # -----------------------------------------------------------------------------
 # Revision 1
@@ -602,6 +648,63 @@ rev1-masks:
 	  $(PLATFORM_DIR)/KLayout/asap7.lyp | tee $(REV1_FLOW)/reports/masks.txt
 
 # -----------------------------------------------------------------------------
+# The 2:1 derivative
+# -----------------------------------------------------------------------------
+
+# The derivative is laid out in its own folder from its patched RTL, and gets
+# the strip's views, floorplan check and layout scripts. Its simulations
+# read its own copy of the RTL and bench.
+PART_SIGNOFF   := build/signoff/2to1
+PART_LAYOUT    := gds views views-readback clock-report reset-window layout-figures check-floorplan
+PART_SIMCHECKS := $(PART_FLOW)/simchecks
+PART_LYP        = $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+.PHONY: part part-checks part-sim part-trial part-arrangements
+part: $(PART_SOURCE)/design.json
+	$(MAKE) FLOW=$(PART_FLOW) $(PART_LAYOUT)
+
+# Worst paths by class at both grades on the sign-off parasitics, the
+# four-state runs, the scan shift and the metal revision trial
+part-checks: part
+	$(MAKE) FLOW=$(PART_FLOW) timing-paths SIGNOFF_OUT=$(PART_SIGNOFF) CLK_PERIOD_PS=1111.0 \
+	  REPORTS=$(PART_FLOW)/reports/grade_900
+	$(MAKE) FLOW=$(PART_FLOW) timing-paths SIGNOFF_OUT=$(PART_SIGNOFF)_1000 CLK_PERIOD_PS=1000.0 \
+	  REPORTS=$(PART_FLOW)/reports/grade_1000
+	$(MAKE) part-sim
+	$(MAKE) part-trial
+
+part-sim: $(PART_SOURCE)/design.json
+	DESIGN_FILE=$(PART_SOURCE)/design.json SIM_RTL="$(SIM_RTL)" \
+	  scripts/bench_four_state.sh $(PART_SIMCHECKS)/bench_four_state
+	SIMCHECKS=$(PART_SIMCHECKS) SIM_RTL="$(SIM_RTL)" SIM_NETLIST="$(SIM_NETLIST)" scripts/reset_four_state.sh \
+	  rtl=$(PART_SOURCE)/rtl/files.f netlist=$(PART_FLOW)/synth/bis.v netlist=$(PART_FLOW)/6_final.v
+	SIMCHECKS=$(PART_SIMCHECKS) SIM_NETLIST="$(SIM_NETLIST)" scripts/scan_shift.sh $(PART_FLOW)/6_final.v
+
+# The derivative's next metal revision, raised by the tie pair of bit 0 on
+# its routed layout with the masks from V4 up held, as a trial. Its checks
+# are those of the strip's trials, and its masks are compared with the base's.
+part-trial:
+	$(MAKE) eco-metal ECO_TRIAL=2to1_rev1 ECO_BASE=$(PART_FLOW)
+	signoff run signoff/bis_2to1_eco.toml --only frozen,equiv,drc,lvs,routing,slack,rtl \
+	  --out build/signoff/eco_2to1_rev1
+	$(PYTHON_EXE) scripts/mask_compare.py $(PART_FLOW)/6_final.gds build/eco/2to1_rev1/eco.gds $(PART_LYP) | \
+	  tee build/eco/2to1_rev1/masks.txt
+
+# The other arrangement judged, two bands of four way pairs with the
+# pipeline between the rows, goes to global route beside the chosen one,
+# and both get their figures at the layout's period.
+PART_ROWS_FLOW := build/2to1_rows
+PART_ROWS_GRID := 10.26 17.28 89.1
+
+part-arrangements: $(PART_SOURCE)/design.json
+	FLOW_OUTLINE=2to1 FLOW_SRAM_GRID="$(PART_ROWS_GRID)" $(MAKE) FLOW=$(PART_ROWS_FLOW) SYNTH_PATCH=$(PART_PATCH) grt
+	$(MAKE) FLOW=$(PART_FLOW) grt
+	mkdir -p $(PART_FLOW)/reports
+	FLOW_OUTLINE=2to1 scripts/arrangement_figures.sh $(PART_FLOW) $(PART_FLOW)/reports/arrangement_blocks.txt
+	FLOW_OUTLINE=2to1 FLOW_SRAM_GRID="$(PART_ROWS_GRID)" \
+	  scripts/arrangement_figures.sh $(PART_ROWS_FLOW) $(PART_FLOW)/reports/arrangement_rows.txt
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -634,6 +737,12 @@ ECO_TRIAL ?=
 ECO_BASE  ?= $(FLOW)
 ECO_DIR    = build/eco/$(ECO_TRIAL)
 ECO_PATCH ?= eco/$(ECO_TRIAL)/rtl.patch
+# A trial on the derivative goes onto its patched copy of the RTL and bench.
+ECO_PART_2to1_rev1 := $(PART_PATCH) $(PART_TB_PATCH)
+ECO_PART            = $(ECO_PART_$(ECO_TRIAL))
+ifneq ($(ECO_PART),)
+export FLOW_OUTLINE := 2to1
+endif
 ECO_RUN    = ECO_THREADS=$(THREADS) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_SDC=constraints/bis_flow.sdc
 
 ifneq ($(filter eco-metal eco-equivalence eco-paths unit-compare-trial,$(MAKECMDGOALS)),)
@@ -649,29 +758,24 @@ eco-metal: $(ECO_DIR)/synth/bis.v $(ECO_DIR)/eco.gds
 # a copy of the bench. Its design files name the copies, at each grade.
 ECO_TB_PATCH = $(wildcard eco/$(ECO_TRIAL)/tb.patch)
 
-$(ECO_DIR)/synth/bis.v: $(ECO_PATCH) $(ECO_TB_PATCH) $(ECO_BASE)/synth/borders.txt rtl/files.f $(RTL_FILES) \
-                        $(wildcard tb/*.sv) design.json $(SDC_FILES) tools/synth.tcl
+$(ECO_DIR)/synth/bis.v: $(ECO_PATCH) $(ECO_TB_PATCH) $(ECO_PART) $(ECO_BASE)/synth/borders.txt rtl/files.f \
+                        $(RTL_FILES) $(wildcard tb/*.sv) design.json $(SDC_FILES) tools/synth.tcl
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/synth && mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/synth
 	cp $(RTL_FILES) $(ECO_DIR)/rtl/
 	cp tb/*.sv $(ECO_DIR)/tb/
+	for part_patch in $(ECO_PART); do patch -p1 -d $(ECO_DIR) < $$part_patch || exit 1; done
 	patch -p1 -d $(ECO_DIR) < $<
 	$(if $(ECO_TB_PATCH),patch -p1 -d $(ECO_DIR) < $(ECO_TB_PATCH))
 	for f in $(RTL_FILES); do echo $(ECO_DIR)/rtl/$$(basename $$f); done > $(ECO_DIR)/rtl/files.f
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [sys.argv[1] + "/rtl/" + f.split("/")[-1] for f in d["files"]]; \
-	  d["bench"]["files"] = [sys.argv[1] + "/tb/" + f.split("/")[-1] for f in d["bench"]["files"]]; \
-	  d["model"] = sys.argv[1] + "/tb/" + d["model"].split("/")[-1]; \
-	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2); \
-	  clock = next(c for c in d["clocks"] if c["port"] == "clk"); \
-	  clock["period_ns"] = clock["target_ns"] = 1.0; \
-	  json.dump(d, open(sys.argv[1] + "/design_1000.json", "w"), indent=2)' $(ECO_DIR)
+	$(call design_copy,$(ECO_DIR))
 	SYNTH_BORDERS=$(ECO_BASE)/synth/borders.txt $(SYNTH_RUN) $(ECO_DIR)/synth $(ECO_DIR)/rtl/files.f $(THREADS) $(TRACKER_ENTRIES) 2>&1 | tee $(ECO_DIR)/synth/synth.log
 	! grep -E '$(SYNTH_SDC_MISS)' $(ECO_DIR)/synth/synth.log
 
 # A release's ECO holds every mask above its top layer. The first session
 # routes the touched nets alone, the splice puts their wires into the edited
 # DEF, and a second session reads that for the results.
-ECO_TOP_LAYER_rev1 := M4
+ECO_TOP_LAYER_rev1      := M4
+ECO_TOP_LAYER_2to1_rev1 := M4
 ECO_TOP_LAYER       = $(ECO_TOP_LAYER_$(ECO_TRIAL))
 ECO_SCRIPTS        := flow/eco_metal.tcl flow/eco_edit.tcl flow/eco_splice.py
 

@@ -68,7 +68,6 @@ puts [format "FLOW tree_points      %10d" [llength $tree_points]]
 # One driver a pair and a queue SRAM
 # -----------------------------------------------------------------------------
 
-set band_top [expr {double([[[$block findInst u_dir_b0_w0.u_macro] getBBox] yMax]) / $dbu}]
 dict for {group pins} $sram_groups {
     lassign [lindex $pins 0] inst_name pin_name
     lassign [centre [[[$block findInst $inst_name] findITerm $pin_name] getBBox]] pin_x pin_y
@@ -76,7 +75,7 @@ dict for {group pins} $sram_groups {
         set left  [[[$block findInst u_dir_b0_w$way.u_macro] getBBox] xMax]
         set right [[[$block findInst u_dir_b1_w$way.u_macro] getBBox] xMin]
         set x [expr {double($left + $right) / 2 / $dbu}]
-        set y [expr {$band_top - 0.81}]
+        set y [expr {double([[[$block findInst u_dir_b0_w$way.u_macro] getBBox] yMax]) / $dbu - 0.81}]
     } else {
         set x [expr {$pin_x < double([[$block getCoreArea] xMax]) / 2 / $dbu ? $pin_x + 1.0 : $pin_x - 1.5}]
         set y $pin_y

@@ -8,7 +8,8 @@
 # after the mean flop arrival at SS. That end of the spread, with the SRAM
 # lead at the other end, sets the skew. A late leaf behind a gate moves the
 # gate's clock pin one level up the tree. Any other late leaf has its driver
-# sized up. Steps go on until every leaf lies within the limit.
+# sized up, or for one already at the largest size its own driver. Steps go
+# on until every leaf lies within the limit.
 
 proc leaf_time {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin]]
@@ -46,46 +47,71 @@ proc leaf_gate {inst} {
 }
 
 proc gate_up {gate} {
-    set pin [$gate findITerm CLK]
-    set net [$pin getNet]
-    if {[llength [$net getBTerms]]} { return 0 }
-    set driver [tree_driver $net]
-    if {$driver eq "" || [[$driver getMaster] getName] ni [concat $::clock_tree_cells $::clock_root_cell]} { return 0 }
-    set upper [[$driver findITerm A] getNet]
-    set held [list [$net isDoNotTouch] [$upper isDoNotTouch]]
+    pin_up [$gate findITerm CLK]
+}
+
+# Moves a clock input pin to a net, with both nets' dont_touch held.
+proc pin_move {pin net} {
+    set old [$pin getNet]
+    set held [list [$old isDoNotTouch] [$net isDoNotTouch]]
+    $old setDoNotTouch 0
     $net setDoNotTouch 0
-    $upper setDoNotTouch 0
     $pin disconnect
-    $pin connect $upper
-    $net setDoNotTouch [lindex $held 0]
-    $upper setDoNotTouch [lindex $held 1]
-    return 1
+    $pin connect $net
+    $old setDoNotTouch [lindex $held 0]
+    $net setDoNotTouch [lindex $held 1]
+}
+
+# Each step below returns the script that takes it back, or "" when it
+# cannot be made. pin_up moves a clock input pin from its net to the net
+# that feeds that net's driver.
+proc pin_up {pin} {
+    set net [$pin getNet]
+    if {[llength [$net getBTerms]]} { return "" }
+    set driver [tree_driver $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni [concat $::clock_tree_cells $::clock_root_cell]} { return "" }
+    pin_move $pin [[$driver findITerm A] getNet]
+    return [list pin_move $pin $net]
 }
 
 proc clock_upsize {inst} {
+    if {$inst eq ""} { return "" }
     set sizes $::clock_tree_cells
-    set size [lsearch $sizes [[$inst getMaster] getName]]
-    if {$size < 0 || $size == [llength $sizes] - 1} { return 0 }
+    set master [$inst getMaster]
+    set size [lsearch $sizes [$master getName]]
+    if {$size < 0 || $size == [llength $sizes] - 1} { return "" }
     $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
-    return 1
+    return [list $inst swapMaster $master]
 }
 
+# A leaf already at the largest size has its own driver sized up, and
+# failing that hangs one level up. A step that leaves the latest leaf no
+# earlier is taken back, and the trim ends there.
 proc clock_trim {flop_mean limit steps} {
     set moved 0
-    set first [expr {[lindex [leaf_arrivals] 0 1] - $flop_mean}]
+    set leaves [leaf_arrivals]
+    set first [expr {[lindex $leaves 0 1] - $flop_mean}]
     for {set step 0} {$step < $steps} {incr step} {
-        lassign [lindex [leaf_arrivals] 0] leaf time
+        lassign [lindex $leaves 0] leaf time
         if {$time - $flop_mean <= $limit} break
         set gate [leaf_gate $leaf]
         if {$gate ne ""} {
-            set done [gate_up $gate]
+            set undo [gate_up $gate]
         } else {
-            set done [clock_upsize $leaf]
+            set undo [clock_upsize $leaf]
+            if {$undo eq ""} { set undo [clock_upsize [tree_driver [[$leaf findITerm A] getNet]]] }
+            if {$undo eq ""} { set undo [pin_up [$leaf findITerm A]] }
         }
-        if {!$done} break
+        if {$undo eq ""} break
+        set leaves [leaf_arrivals]
+        if {[lindex $leaves 0 1] >= $time} {
+            eval $undo
+            set leaves [leaf_arrivals]
+            break
+        }
         incr moved
     }
-    set last [expr {[lindex [leaf_arrivals] 0 1] - $flop_mean}]
+    set last [expr {[lindex $leaves 0 1] - $flop_mean}]
     puts [format "FLOW clock_trim_steps %10d latest leaf %.1f to %.1f ps after the mean" $moved $first $last]
     return $moved
 }

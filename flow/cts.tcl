@@ -38,7 +38,7 @@ puts [format "FLOW sram_clock_pins  %10d" [llength $sram_clock_pins]]
 # only within one tree, so each clock is built whole from its port.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $clock_root_cell -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+    -max_slew $clock_max_slew {*}$clock_cluster_args
 flow_hook post_cts
 source flow/scan_reorder.tcl
 

@@ -34,12 +34,19 @@ if {[llength $core_size] == 2} {
     lassign $core_size core_width core_height
 }
 
-# The SRAM band and the north band set a lower bound on the outline.
+# The SRAM band and the north band set a lower bound on the outline. The
+# strip's band holds the eight way pairs in one row, and the derivative's
+# two rows of four.
 set dir_master  [[ord::get_db] findMaster $dir_sram_master]
 set sram_width  [expr {double([$dir_master getWidth]) / $dbu}]
 set pair_width  [expr {2 * $sram_width + $way_channel_width}]
-set band_length [expr {8 * $pair_width + $spine_width}]
-set min_height  [expr {$south_band_height + $sram_band_height + $north_band_min}]
+if {$sram_arrangement eq "band"} {
+    set band_length [expr {8 * $pair_width + $spine_width}]
+    set min_height  [expr {$south_band_height + $sram_band_height + $north_band_min}]
+} else {
+    set band_length [expr {4 * $pair_width + $spine_width}]
+    set min_height  [expr {$south_band_height + 2 * $sram_band_height + $row_gap + $north_band_min}]
+}
 if {$core_width < $band_length + 2 * $macro_halo} {
     utl::warn FLW 1 "core width [format %.2f $core_width] um is below the SRAM band, widened"
     set core_width [snap [expr {$band_length + 2 * $macro_halo + 0.432}] 0.432]
@@ -54,12 +61,27 @@ puts [format "FLOW macro_area_um2  %10.1f" $macro_area]
 puts [format "FLOW core_um         %10.2f x %.2f" $core_width $core_height]
 puts [format "FLOW utilization     %10.3f" [expr {($cell_area + $macro_area) / $core_width / $core_height}]]
 
-set core_lx $core_margin
-set core_ly $core_margin
+# A fixed die holds the core at its centre, on the site and row grid.
+if {[llength $die_size] == 2} {
+    lassign $die_size die_width die_height
+    set core_lx [snap [expr {($die_width - $core_width) / 2}] 0.054]
+    set core_ly [snap [expr {($die_height - $core_height) / 2}] 0.27]
+} else {
+    set core_lx $core_margin
+    set core_ly $core_margin
+}
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
+if {[llength $die_size] != 2} {
+    set die_width  [expr {$core_ux + $core_margin}]
+    set die_height [expr {$core_uy + $core_margin}]
+}
+if {$core_lx < $core_margin || $core_ly < $core_margin ||
+    $die_width - $core_ux < $core_margin - 1e-6 || $die_height - $core_uy < $core_margin - 1e-6} {
+    utl::error FLW 4 "the core leaves less than $core_margin um to the die"
+}
 initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
+    -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform_dir/openRoad/make_tracks.tcl
 

@@ -50,21 +50,67 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQ* ICG*
 
 set site_name          asap7sc7p5t
 set core_utilization   0.54
-set core_aspect        4.0
 set core_margin        2.16
-# Empty sizes the core from the netlist; {width height} in um freezes it.
-# The outline was frozen with the RTL of release 1.0.
-set core_size          {362.016 90.72}
 
-set south_band_height  12.96
 set sram_band_height   42.0
-set north_band_min     30.0
 set way_channel_width  7.56
-set spine_width        10.26
-
 set dir_sram_master    fakeram_256x64
 set queue_sram_master  fakeregfile_64x64
-set queue_sram_offset  54.0
+
+# Each part has its own outline and SRAM arrangement. The strip is the 4:1
+# part, the default, and 2to1 is the derivative in the 264 x 132 um slot.
+set outline [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "strip"}]
+switch $outline {
+    strip {
+        set core_aspect        4.0
+        # Empty sizes the core from the netlist; {width height} in um freezes
+        # it. The outline was frozen with the RTL of release 1.0.
+        set core_size          {362.016 90.72}
+        set die_size           {}
+        set sram_arrangement   band
+        set south_band_height  12.96
+        set north_band_min     30.0
+        set spine_width        10.26
+        set queue_sram_offset  54.0
+        set pins_file          flow/pins_frozen.txt
+        set limits_file        signoff/bis.limits.toml
+        set clock_cluster_args {}
+    }
+    2to1 {
+        set core_aspect        2.0
+        # The slot fixes the die. The core is centred in it, with its width
+        # cut to 54% starting utilization and every row of the height used.
+        set core_size          {258.66 127.44}
+        set die_size           {264.0 132.0}
+        # Two rows of four way pairs, ways 0 to 3 in the west block and 4 to
+        # 7 in the east, with the pipeline in the column between them. The
+        # rows stand 20 M4 tracks apart, because abutted SRAMs put their M4
+        # supply and pin shapes closer than the spacing rule allows. The
+        # arrangement trial sets the spine, the row gap and the queue offset
+        # of the other arrangement judged, two bands with the pipeline
+        # between the rows, through FLOW_SRAM_GRID.
+        set sram_arrangement   grid
+        set south_band_height  12.96
+        set north_band_min     12.0
+        set spine_width        81.0
+        set row_gap            0.96
+        set queue_sram_offset  44.0
+        if {[info exists ::env(FLOW_SRAM_GRID)]} {
+            lassign $::env(FLOW_SRAM_GRID) spine_width row_gap queue_sram_offset
+        }
+        set pins_file          flow/pins_2to1.txt
+        set limits_file        signoff/bis_2to1.limits.toml
+        set clock_cluster_args {-sink_clustering_enable -sink_clustering_max_diameter 30}
+        if {[info exists ::env(FLOW_CLOCK_CLUSTER)]} { set clock_cluster_args $::env(FLOW_CLOCK_CLUSTER) }
+    }
+    default {
+        error "unknown outline $outline"
+    }
+}
+# An empty FLOW_PINS_FILE places the pins by sides, to plan them.
+if {[info exists ::env(FLOW_PINS_FILE)]} {
+    set pins_file $::env(FLOW_PINS_FILE)
+}
 
 set macro_halo         0.54
 set tap_master         TAPCELL_ASAP7_75t_L
@@ -138,6 +184,7 @@ set spare_group {
 # SRAM band. A group's cells fill rows of this width about its centre.
 set spare_pitch         24.0
 set spare_rows_north    2
+set spare_rows_band     [expr {$sram_arrangement eq "band" ? 1 : 2}]
 set spare_group_width   4.32
 set spare_max_distance  40.0
 set spare_area_pct      {1.5 3.0}

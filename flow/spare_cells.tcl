@@ -155,17 +155,61 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitc
     lappend centres [list $x $y]
 }
 
-# One group in each gap of the SRAM band wide enough to hold it: the way
-# channels, the spine and both ends.
-set edges [list [$core xMin]]
+# Groups in each gap of the SRAM band wide enough to hold one: the way
+# channels, the spine and both ends. A gap wider than two pitches gets
+# columns at most a pitch apart, spread evenly across it. The band's height
+# holds spare_rows_band rows of them, and each gap between two rows of SRAMs
+# a row along the band.
+set spans {}
 foreach box [lsort -integer -index 0 [lmap box $band {list [$box xMin] [$box xMax]}]] {
-    lappend edges {*}$box
+    lassign $box lx ux
+    if {[llength $spans] && $lx <= [lindex $spans end 1]} {
+        lset spans end 1 [expr {max($ux, [lindex $spans end 1])}]
+    } else {
+        lappend spans [list $lx $ux]
+    }
 }
+set edges [list [$core xMin]]
+foreach span $spans { lappend edges {*}$span }
 lappend edges [$core xMax]
 set width [expr {round($spare_group_width * $dbu)}]
+set band_rows {}
+for {set row 0} {$row < $spare_rows_band} {incr row} {
+    lappend band_rows [expr {$band_ly + (2 * $row + 1) * ($band_uy - $band_ly) / (2 * $spare_rows_band)}]
+}
 foreach {lx ux} $edges {
-    if {$ux - $lx >= $width + 2 * $halo} {
-        lappend centres [list [expr {($lx + $ux) / 2}] [expr {($band_ly + $band_uy) / 2}]]
+    if {$ux - $lx < $width + 2 * $halo} continue
+    if {$ux - $lx < 2 * $pitch} {
+        set xs [list [expr {($lx + $ux) / 2}]]
+    } else {
+        set columns [expr {int(ceil(double($ux - $lx) / $pitch))}]
+        set xs {}
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend xs [expr {$lx + (2 * $column + 1) * ($ux - $lx) / (2 * $columns)}]
+        }
+    }
+    foreach x $xs {
+        foreach y $band_rows { lappend centres [list $x $y] }
+    }
+}
+
+set levels {}
+foreach box [lsort -integer -index 0 [lmap box $band {list [$box yMin] [$box yMax]}]] {
+    lassign $box ly uy
+    if {[llength $levels] && $ly <= [lindex $levels end 1]} {
+        lset levels end 1 [expr {max($uy, [lindex $levels end 1])}]
+    } else {
+        lappend levels [list $ly $uy]
+    }
+}
+set band_lx [lindex $spans 0 0]
+set band_ux [lindex $spans end 1]
+for {set level 1} {$level < [llength $levels]} {incr level} {
+    set ly [lindex $levels [expr {$level - 1}] 1]
+    set uy [lindex $levels $level 0]
+    if {$uy - $ly < 2 * $halo + $row_height} continue
+    for {set x [expr {$band_lx + $pitch / 2}]} {$x < $band_ux} {incr x $pitch} {
+        lappend centres [list $x [expr {($ly + $uy) / 2}]]
     }
 }
 

@@ -23,7 +23,8 @@ finish() {
   exit 1
 }
 
-# bench_setup WORK [FILE...]: empties WORK, sets rtl_files, bench_files,
+# bench_setup WORK [FILE...]: reads DESIGN_FILE, design.json by default,
+# empties WORK, sets rtl_files, bench_files,
 # bench_top and period_ns, writes the plusargs of each run, one per line, to
 # WORK/runs, and checks that every source and SIM_RTL are there
 bench_setup() {
@@ -33,7 +34,7 @@ bench_setup() {
   mkdir -p "$work"
   if ! WORK=$work python3 - > "$work/design.env" <<'PYTHON'
 import json, os, shlex
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("DESIGN_FILE", "design.json")))
 bench = design["bench"]
 print("rtl_files=" + shlex.quote(" ".join(design["files"])))
 print("bench_files=" + shlex.quote(" ".join(bench["files"])))

@@ -33,7 +33,7 @@ proc net_driver {net} {
 # Flow settings against the specification
 # -----------------------------------------------------------------------------
 
-set limits [open signoff/bis.limits.toml]
+set limits [open $limits_file]
 set top_layer ""
 set top_supply_layer ""
 foreach line [split [read $limits] \n] {
@@ -52,7 +52,8 @@ foreach layer [list $highest_signal $highest_clock] {
     }
 }
 if {$core_utilization != 0.54} { fault "starting utilization is $core_utilization, not 0.54" }
-if {$core_aspect != 4.0}       { fault "core aspect is $core_aspect, not 4" }
+set part_aspect [dict get {strip 4.0 2to1 2.0} $outline]
+if {$core_aspect != $part_aspect} { fault "core aspect is $core_aspect, not $part_aspect" }
 if {$scan_chains_main != 8 || $scan_chains_ring != 1} {
     fault "scan chains are $scan_chains_main main and $scan_chains_ring ring, not 8 and 1"
 }
@@ -109,8 +110,14 @@ if {$utilization < $core_utilization || $utilization > 0.80} {
 # Macros
 # -----------------------------------------------------------------------------
 
+# The strip's band is one row of SRAMs, the derivative's grid two.
 set band_ly [expr {$core_ly + $south_band_height}]
 set band_uy [expr {$band_ly + $sram_band_height}]
+set row_lys [list $band_ly]
+if {$sram_arrangement ne "band"} {
+    lappend row_lys [expr {$band_uy + $row_gap}]
+    set band_uy [expr {$band_uy + $row_gap + $sram_band_height}]
+}
 foreach inst $macros {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
@@ -128,7 +135,11 @@ foreach inst $macros {
         regexp {u_dir_b(\d+)_w(\d+)} $name -> bank way
         set wanted [expr {$bank == 0 ? "MY" : "R0"}]
         if {$orient ne $wanted} { fault "$name is $orient, bank $bank wants $wanted" }
-        if {abs($ly - $band_ly) > 1e-6} { fault "$name is outside the SRAM band" }
+        set in_row 0
+        foreach row_ly $row_lys {
+            if {abs($ly - $row_ly) <= 1e-6} { set in_row 1 }
+        }
+        if {!$in_row} { fault "$name is outside the SRAM band" }
     } elseif {$master eq $queue_sram_master} {
         if {$ly < $band_uy - 1e-6} { fault "$name is outside the north band" }
     }

@@ -2,7 +2,7 @@
 # clock_report.tcl    Insertion, skew and SRAM clock arrivals, one corner
 # =============================================================================
 #
-# Usage: FLOW_DEF=final.def FLOW_SPEF=final.spef CLOCK_CORNER=SS|FF
+# Usage: FLOW_DEF=final.def FLOW_SPEF=final.spef|placement CLOCK_CORNER=SS|FF
 #        CLOCK_REPORT=out.txt openroad -exit clock_report.tcl
 # Exits 1 when a pin has no clock or a limit of the specification is broken.
 
@@ -24,7 +24,13 @@ read_def $::env(FLOW_DEF)
 set ::clock_tree_built 1
 read_sdc constraints/bis_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_SPEF)
+# FLOW_SPEF=placement estimates the wires of a layout not yet routed.
+if {$::env(FLOW_SPEF) eq "placement"} {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(FLOW_SPEF)
+}
 
 set block [ord::get_db_block]
 set failures 0

@@ -28,9 +28,8 @@ proc um {value} { expr {double($value) / $::dbu} }
 # Outline
 # -----------------------------------------------------------------------------
 
-# The die was frozen with the RTL.
-set frozen_width  366.336
-set frozen_height 95.04
+# The strip's die was frozen with the RTL, and the derivative's is its slot.
+lassign [dict get {strip {366.336 95.04} 2to1 {264.0 132.0}} $outline] frozen_width frozen_height
 
 set width  [um [$master getWidth]]
 set height [um [$master getHeight]]
