@@ -680,21 +680,22 @@ part-sim: $(PART_SOURCE)/design.json
 	  rtl=$(PART_SOURCE)/rtl/files.f netlist=$(PART_FLOW)/synth/bis.v netlist=$(PART_FLOW)/6_final.v
 	SIMCHECKS=$(PART_SIMCHECKS) SIM_NETLIST="$(SIM_NETLIST)" scripts/scan_shift.sh $(PART_FLOW)/6_final.v
 
-# The derivative's next metal revision, raised by the tie pair of bit 0 on
-# its routed layout with the masks from V4 up held, as a trial. Its checks
-# are those of the strip's trials, and its masks are compared with the base's.
+# The derivative's next metal revision, raised by the tie pairs of bits 0
+# and 1 on its routed layout with the masks from V4 up held, as a trial. Its
+# checks are those of the strip's trials, and its masks are compared with the
+# base's.
 part-trial:
-	$(MAKE) eco-metal ECO_TRIAL=2to1_rev1 ECO_BASE=$(PART_FLOW)
+	$(MAKE) eco-metal ECO_TRIAL=2to1_next ECO_BASE=$(PART_FLOW)
 	signoff run signoff/bis_2to1_eco.toml --only frozen,equiv,drc,lvs,routing,slack,rtl \
-	  --out build/signoff/eco_2to1_rev1
-	$(PYTHON_EXE) scripts/mask_compare.py $(PART_FLOW)/6_final.gds build/eco/2to1_rev1/eco.gds $(PART_LYP) | \
-	  tee build/eco/2to1_rev1/masks.txt
+	  --out build/signoff/eco_2to1_next
+	$(PYTHON_EXE) scripts/mask_compare.py $(PART_FLOW)/6_final.gds build/eco/2to1_next/eco.gds $(PART_LYP) | \
+	  tee build/eco/2to1_next/masks.txt
 
 # The other arrangement judged, two bands of four way pairs with the
 # pipeline between the rows, goes to global route beside the chosen one,
 # and both get their figures at the layout's period.
 PART_ROWS_FLOW := build/2to1_rows
-PART_ROWS_GRID := 10.26 17.28 89.1
+PART_ROWS_GRID := 10.26 17.28 95.0
 
 part-arrangements: $(PART_SOURCE)/design.json
 	FLOW_OUTLINE=2to1 FLOW_SRAM_GRID="$(PART_ROWS_GRID)" $(MAKE) FLOW=$(PART_ROWS_FLOW) SYNTH_PATCH=$(PART_PATCH) grt
@@ -738,7 +739,7 @@ ECO_BASE  ?= $(FLOW)
 ECO_DIR    = build/eco/$(ECO_TRIAL)
 ECO_PATCH ?= eco/$(ECO_TRIAL)/rtl.patch
 # A trial on the derivative goes onto its patched copy of the RTL and bench.
-ECO_PART_2to1_rev1 := $(PART_PATCH) $(PART_TB_PATCH)
+ECO_PART_2to1_next := $(PART_PATCH) $(PART_TB_PATCH)
 ECO_PART            = $(ECO_PART_$(ECO_TRIAL))
 ifneq ($(ECO_PART),)
 export FLOW_OUTLINE := 2to1
@@ -775,7 +776,7 @@ $(ECO_DIR)/synth/bis.v: $(ECO_PATCH) $(ECO_TB_PATCH) $(ECO_PART) $(ECO_BASE)/syn
 # routes the touched nets alone, the splice puts their wires into the edited
 # DEF, and a second session reads that for the results.
 ECO_TOP_LAYER_rev1      := M4
-ECO_TOP_LAYER_2to1_rev1 := M4
+ECO_TOP_LAYER_2to1_next := M4
 ECO_TOP_LAYER       = $(ECO_TOP_LAYER_$(ECO_TRIAL))
 ECO_SCRIPTS        := flow/eco_metal.tcl flow/eco_edit.tcl flow/eco_splice.py
 

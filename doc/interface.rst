@@ -528,13 +528,12 @@ whether the flag CONFIGURED is implemented. Two parts carry the block. The
 strip (part 0) is the 4:1 outline. Its revision 0 is release 1.5, and its
 revision 1 changes only the metal layers. The 2:1 derivative (part 1) is a
 new full-mask part in a 264.00 x 132.00 um outline with the function of the
-strip's revision 1, and its own metal revisions count from 0. The fields are
-given below for each part and revision.
+strip's revision 1. The fields are given below for each part and revision.
 
 =======  ==========  ==============  ==============  ==============
-Bits     Name        Strip, rev. 0   Strip, rev. 1   2:1, rev. 0
+Bits     Name        Strip, rev. 0   Strip, rev. 1   2:1, first
 =======  ==========  ==============  ==============  ==============
-7:0      metal       0x00            0x01            0x00
+7:0      metal       0x00            0x01            0x01
 8        CONFIGURED  0               flag            flag
 11:9     zero        0               0               0
 15:12    part        0x0             0x0             0x1
@@ -542,8 +541,10 @@ Bits     Name        Strip, rev. 0   Strip, rev. 1   2:1, rev. 0
 
 Here "flag" reads 1 after a write to SCRATCH and 0 after the ring reset. The
 part field is fixed in each part's RTL. Bit 8 is implemented exactly when
-the part field is not zero or the metal revision is not zero, so every metal
-revision of the derivative implements it.
+the metal revision is not zero. The derivative's first masks therefore carry
+metal revision 0x01, and its later metal revisions count up from there, so
+firmware that takes bits 7:0 for the strip's metal revision never takes the
+derivative for the strip's revision 0.
 
 Each bit of the metal revision is wired to one of a tie-low and tie-high pair
 that stand side by side, so that a revision of the metal layers alone can
@@ -584,11 +585,10 @@ in the other registers. Only the value read from REVISION changes, from
 to SCRATCH on revision 1. Software that compares the whole register with
 0x0000 must compare bits 7:0 instead.
 
-On the derivative, REVISION reads 0x1000 after the ring reset and 0x1100
+On the derivative, REVISION reads 0x1001 after the ring reset and 0x1101
 after a write to SCRATCH. Firmware written for the strip's revision 1 reads
-bits 7:0 as 0x00 and takes the part for the strip's revision 0, so it does
-not trust bit 8 and sets the slice up again after every main reset, as it
-would on revision 0. This is safe but slower. Firmware that knows the part
-field uses bit 8 whenever bits 15:12 or bits 7:0 are not zero. Nothing else
-at the ports, on the ring or in the other registers differs between the
-derivative and the strip's revision 1.
+bits 7:0 as 0x01, trusts bit 8 and sets the slice up again after a ring
+reset, exactly as on revision 1, since it compares bits 7:0 and not the
+whole register. Firmware that must tell the parts apart reads bits 15:12.
+Nothing else at the ports, on the ring or in the other registers differs
+between the derivative and the strip's revision 1.

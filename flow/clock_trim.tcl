@@ -6,10 +6,8 @@
 # It may hang a gate on a leaf net and then build three more levels behind
 # it, so that after detailed routing the latest leaves stand up to 40 ps
 # after the mean flop arrival at SS. That end of the spread, with the SRAM
-# lead at the other end, sets the skew. A late leaf behind a gate moves the
-# gate's clock pin one level up the tree. Any other late leaf has its driver
-# sized up, or for one already at the largest size its own driver. Steps go
-# on until every leaf lies within the limit.
+# lead at the other end, sets the skew. Steps go on until every leaf lies
+# within the limit.
 
 proc leaf_time {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin]]
@@ -84,9 +82,10 @@ proc clock_upsize {inst} {
     return [list $inst swapMaster $master]
 }
 
-# A leaf already at the largest size has its own driver sized up, and
-# failing that hangs one level up. A step that leaves the latest leaf no
-# earlier is taken back, and the trim ends there.
+# A late leaf behind a gate moves the gate up. Any other late leaf is sized
+# up, or has its driver sized up, or hangs one level up, and the first of
+# these that makes the latest leaf earlier is kept. A step that does not is
+# taken back, and the trim ends when none does.
 proc clock_trim {flop_mean limit steps} {
     set moved 0
     set leaves [leaf_arrivals]
@@ -96,19 +95,25 @@ proc clock_trim {flop_mean limit steps} {
         if {$time - $flop_mean <= $limit} break
         set gate [leaf_gate $leaf]
         if {$gate ne ""} {
-            set undo [gate_up $gate]
+            set tries [list [list gate_up $gate]]
         } else {
-            set undo [clock_upsize $leaf]
-            if {$undo eq ""} { set undo [clock_upsize [tree_driver [[$leaf findITerm A] getNet]]] }
-            if {$undo eq ""} { set undo [pin_up [$leaf findITerm A]] }
+            set tries [list [list clock_upsize $leaf] \
+                            [list clock_upsize [tree_driver [[$leaf findITerm A] getNet]]] \
+                            [list pin_up [$leaf findITerm A]]]
         }
-        if {$undo eq ""} break
-        set leaves [leaf_arrivals]
-        if {[lindex $leaves 0 1] >= $time} {
+        set kept 0
+        foreach try $tries {
+            set undo [eval $try]
+            if {$undo eq ""} continue
+            set leaves [leaf_arrivals]
+            if {[lindex $leaves 0 1] < $time} {
+                set kept 1
+                break
+            }
             eval $undo
             set leaves [leaf_arrivals]
-            break
         }
+        if {!$kept} break
         incr moved
     }
     set last [expr {[lindex $leaves 0 1] - $flop_mean}]

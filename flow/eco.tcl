@@ -146,21 +146,24 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing
 set_dont_use $hold_cells
 hold_added eco
 
-# Only new and resized cells may move while the rows are legalized again.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
-            [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize_changed {before} {
+    # Only new and resized cells may move while the rows are legalized again.
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
+                [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $before
 
 # -----------------------------------------------------------------------------
 # Incremental route
@@ -168,61 +171,82 @@ check_placement -verbose
 
 # Nets of every new, resized or moved cell lose their wires and are routed
 # again, on guides from a global route of the whole block.
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [cell_state $inst]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr changed
+proc reroute_changed {before} {
+    set touched {}
+    set changed 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set now [cell_state $inst]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        incr changed
 
-    # A new, moved or resized cell takes every net it has or had. A cell
-    # that only changed a connection takes just the nets of that change,
-    # so that the clock wires of a flop that got a hold buffer stay.
-    set nets [lindex $now 2]
-    if {![dict exists $before $name]} {
-        set names $nets
-    } elseif {[lrange [dict get $before $name] 0 1] ne [lrange $now 0 1]} {
-        set names [concat $nets [lindex [dict get $before $name] 2]]
-    } else {
-        set names {}
-        foreach old_net [lindex [dict get $before $name] 2] new_net $nets {
-            if {$old_net ne $new_net} { lappend names $old_net $new_net }
+        # A new, moved or resized cell takes every net it has or had. A cell
+        # that only changed a connection takes just the nets of that change,
+        # so that the clock wires of a flop that got a hold buffer stay.
+        set nets [lindex $now 2]
+        if {![dict exists $before $name]} {
+            set names $nets
+        } elseif {[lrange [dict get $before $name] 0 1] ne [lrange $now 0 1]} {
+            set names [concat $nets [lindex [dict get $before $name] 2]]
+        } else {
+            set names {}
+            foreach old_net [lindex [dict get $before $name] 2] new_net $nets {
+                if {$old_net ne $new_net} { lappend names $old_net $new_net }
+            }
+        }
+        foreach net_name $names {
+            set net [$::block findNet $net_name]
+            if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
         }
     }
-    foreach net_name $names {
-        set net [$block findNet $net_name]
-        if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
+    foreach name [dict keys $before] {
+        if {[$::block findInst $name] ne "NULL"} continue
+        incr changed
+        foreach net_name [lindex [dict get $before $name] 2] {
+            set net [$::block findNet $net_name]
+            if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
+        }
     }
-}
-foreach name [dict keys $before] {
-    if {[$block findInst $name] ne "NULL"} continue
-    incr changed
-    foreach net_name [lindex [dict get $before $name] 2] {
-        set net [$block findNet $net_name]
-        if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} { dict set touched $net_name $net }
-    }
-}
-puts [format "FLOW eco_changed_cells %9d" $changed]
-puts [format "FLOW eco_rerouted_nets %9d" [dict size $touched]]
+    puts [format "FLOW eco_changed_cells %9d" $changed]
+    puts [format "FLOW eco_rerouted_nets %9d" [dict size $touched]]
 
-if {$changed} {
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$changed} {
+        dict for {name net} $touched {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route
+        detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
+        flow_hook post_route
     }
-    global_route
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-    flow_hook post_route
+    filler_placement $::fill_cells
+    check_placement -verbose
+    global_connect
 }
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+reroute_changed $before
 
 # -----------------------------------------------------------------------------
 # Routed timing after the ECO
 # -----------------------------------------------------------------------------
 
 extract_corners $out_dir/6_2_eco_after.spef
+
+# The reroute moves the SRAM clock pins by a few ps, and on the derivative
+# that left hold into SRAM inputs below zero. Hold is then repaired once
+# more on the extracted wires and the changed nets routed again.
+if {[worst_slack -min] < 0} {
+    puts [format "FLOW eco_hold_reroute_ps %8.1f" [worst_slack -min]]
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_state $inst]
+    }
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again {*}$hold_repair_args
+    set_dont_use $hold_cells
+    legalize_changed $before
+    reroute_changed $before
+    extract_corners $out_dir/6_2_eco_after.spef
+}
 endpoint_report $out_dir/6_2_eco_after.rpt
 puts [format "FLOW eco_setup_wns_ps %10.1f" [worst_slack -max]]
 puts [format "FLOW eco_hold_wns_ps  %10.1f" [worst_slack -min]]

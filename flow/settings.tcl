@@ -83,7 +83,7 @@ switch $outline {
         set core_size          {258.66 127.44}
         set die_size           {264.0 132.0}
         # Two rows of four way pairs, ways 0 to 3 in the west block and 4 to
-        # 7 in the east, with the pipeline in the column between them. The
+        # 7 in the east, with the pipeline in the 68 um column between them. The
         # rows stand 20 M4 tracks apart, because abutted SRAMs put their M4
         # supply and pin shapes closer than the spacing rule allows. The
         # arrangement trial sets the spine, the row gap and the queue offset
@@ -92,16 +92,20 @@ switch $outline {
         set sram_arrangement   grid
         set south_band_height  12.96
         set north_band_min     12.0
-        set spine_width        81.0
+        # A channel runs the height of both rows and holds the capture logic
+        # of two ways. At the strip's 7.56 um it left no room for their
+        # clock buffers, which the tree builder then placed outside the
+        # blocks, so the channels are 10.8 um wide.
+        set way_channel_width  10.8
+        set spine_width        68.04
         set row_gap            0.96
-        set queue_sram_offset  44.0
+        set queue_sram_offset  42.0
         if {[info exists ::env(FLOW_SRAM_GRID)]} {
             lassign $::env(FLOW_SRAM_GRID) spine_width row_gap queue_sram_offset
         }
         set pins_file          flow/pins_2to1.txt
         set limits_file        signoff/bis_2to1.limits.toml
         set clock_cluster_args {-sink_clustering_enable -sink_clustering_max_diameter 30}
-        if {[info exists ::env(FLOW_CLOCK_CLUSTER)]} { set clock_cluster_args $::env(FLOW_CLOCK_CLUSTER) }
     }
     default {
         error "unknown outline $outline"

@@ -10,14 +10,14 @@ set -euo pipefail
 
 flow=$1
 report=$2
-for file in "$flow/3_place.def" "$flow/4_cts.def" "$flow/5_1_grt.log"; do
+for file in "$flow/3_place.def" "$flow/4_cts.def" "$flow/5_1_grt.def" "$flow/5_1_grt.log"; do
     [[ -s $file ]] || { echo "FAIL $file is missing or empty"; exit 1; }
 done
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# Setup by class on the placed layout, estimated wires and ideal clocks
-FLOW_DEF=$flow/3_place.def FLOW_SPEF=placement PATH_MODE=func PATH_CORNER=SS PATH_CHECK=setup PATH_COUNT=1 \
+# Setup by class after global routing, estimated wires and the built tree
+FLOW_DEF=$flow/5_1_grt.def FLOW_SPEF=estimate PATH_MODE=func PATH_CORNER=SS PATH_CHECK=setup PATH_COUNT=1 \
     PATH_REPORT=$work/setup.txt PATH_CLASSES=$work/classes.txt \
     openroad -exit -no_init -no_splash scripts/timing_paths.tcl > "$work/setup.log" 2>&1 || \
     { tail -3 "$work/setup.log"; exit 1; }

@@ -6,7 +6,8 @@
 #        PATH_CORNER=SS|FF PATH_CHECK=setup|hold PATH_COUNT=N
 #        PATH_REPORT=out.txt [PATH_CLASSES=classes.txt]
 #        [PATH_HOLD_CELLS=cells.txt] openroad -exit timing_paths.tcl
-# FLOW_SPEF=placement times a placed layout on estimated wires.
+# FLOW_SPEF=placement times a placed layout on estimated wires and ideal
+# clocks, FLOW_SPEF=estimate one with its tree built on estimated wires.
 # PATH_CLASSES adds the worst endpoint of each class, and for setup the hold
 # cells on each of those paths (in classes.txt.cells). PATH_HOLD_CELLS, in a
 # hold session, tells for each cell listed whether a hold check needs it.
@@ -58,11 +59,13 @@ foreach lib $libs {
 read_def $::env(FLOW_DEF)
 # The parasitics come first, as in the sign-off timing: the port budgets
 # take the register nearest the mean arrival on the wires as read. A placed
-# layout (FLOW_SPEF=placement) is timed on estimated wires and ideal clocks.
-if {$::env(FLOW_SPEF) eq "placement"} {
+# layout (FLOW_SPEF=placement) is timed on estimated wires and ideal clocks,
+# and a layout with its tree built (FLOW_SPEF=estimate) on estimated wires
+# and the propagated tree.
+if {$::env(FLOW_SPEF) in {placement estimate}} {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
-    set ::clock_tree_built 0
+    set ::clock_tree_built [expr {$::env(FLOW_SPEF) eq "estimate"}]
 } else {
     read_spef $::env(FLOW_SPEF)
     set ::clock_tree_built 1
