@@ -691,6 +691,15 @@ part-trial:
 	$(PYTHON_EXE) scripts/mask_compare.py $(PART_FLOW)/6_final.gds build/eco/2to1_next/eco.gds $(PART_LYP) | \
 	  tee build/eco/2to1_next/masks.txt
 
+# The derivative's routed picture for the integration notes
+.PHONY: part-image
+part-image:
+	mkdir -p doc/images
+	FLOW_OUTLINE=2to1 FLOW_DEF=$(PART_FLOW)/6_final.def FLOW_IMAGE=$(PART_FLOW)/bis_2to1_routed.png \
+	  FLOW_IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/image.tcl
+	pngquant --quality=40-80 --speed 1 --force --output doc/images/bis_2to1_routed.png \
+	  $(PART_FLOW)/bis_2to1_routed.png
+
 # The other arrangement judged, two bands of four way pairs with the
 # pipeline between the rows, goes to global route beside the chosen one,
 # and both get their figures at the layout's period.

@@ -15,8 +15,9 @@ fixed in the plan, unless the table gives the reason for no change.
 
 The faults are listed below. R1 to R13 were found in the architecture, S1 to
 S5 in the plan as first fixed, T1 in the testbench after release 1.0, and
-U1 to U4 in the plan of release 1.3 (spare cells and metal revision), and
-V1 to V3 in the plan of release 1.4 (synthesis borders).
+U1 to U4 in the plan of release 1.3 (spare cells and metal revision),
+V1 to V3 in the plan of release 1.4 (synthesis borders), and W1 to W8 in
+the plan of the 2:1 derivative (floorplan, clock and budgets).
 
 ====  ==========================================  ======  ========================================  ==========================
 ID    Failing case                                Sev.    Fix, or reason for none                   Covered by
@@ -137,7 +138,36 @@ V2    The top's own logic is rebuilt with every   medium  The STATE source regis
       two others.                                         output gating.
 V3    A fix anywhere in the tracker rebuilds its  medium  The three counts are a unit of their own  tests/cases/
       40-input free, waiter and busy sums                 (bis_entry_count).                        tracker_probe.patch,
-      (1,507 cones differ after a probe patch).                                                    run record 17
+      (1,507 cones differ after a probe patch).                                                     run record 17
+W1    The derivative's metal revision read 0x00.  high    Bits 7:0 read 0x01 on the derivative's    bench on the derivative
+      Firmware of the strip's revision 1 takes            first masks (part field 1), so that       (REVISION 0x1001 and
+      that for revision 0, ignores bit 8 and              firmware trusts bit 8. Its metal          0x1101), fault
+      misses a reset of the ring domain alone,            revisions count up from 0x01.             part_field_of_the_strip
+      the case that CONFIGURED was added for.
+W2    Port timing at 1,000 MHz rested on the      high    The ports are judged by the routed sign-  signoff bis_2to1_1000
+      strip's, though half the north pins stand           off at both grades, whose figures the     (slack, port classes),
+      over the blocks and the arrangement run             plan gives.                               make part-checks
+      read -20.2 ps at a port.
+W3    A queue SRAM on the blocks needs 29.08 um   medium  The band is 29.52 um. The queue SRAMs     route with no violation,
+      with both halos, more than the north band           abut the blocks' top edge, which the      signoff drc
+      that the plan gave (28.4 um).                       router and DRC accept, with 1.52 um
+                                                          above.
+W4    P1 and P3 were not worked again: the        medium  Both terms are worked again in the plan.  signoff slack at both
+      farthest bank pin is about 190 um from the          P1 keeps at least 210 ps of margin, and   grades, make part-checks
+      issue logic against the 150 um term.                P3 stays inside its 120 ps of wire.       paths by class
+W5    The way-result totals count a net only up   low     The plan says so. The arrangement         make part-arrangements
+      to its first buffer, so they do not give            comparison rests on them only beside the
+      the whole wire to the decision logic.               timing and congestion.
+W6    The 30 um leaf cluster bound keeps          low     None in the flow. The routed skew and     make clock-report on the
+      channels apart, but a channel's registers           the latest leaves are judged instead.     derivative (68.1 ps at SS)
+      can still share a leaf with logic of the
+      column 17.8 um away across an SRAM.
+W7    The spare distance was given for placed     low     The plan gives the placed figure and the  make layout-figures (spare
+      cells (31.1 um). A point of the column              limit of 40 um, which both meet.          check)
+      between two groups lies 31.6 um from both.
+W8    The outline wording was loose: the core     low     The plan gives 472 rows and 4,790 sites   check-floorplan
+      was said to use every row, while it takes           and the margins.
+      472 of the slot's 488.
 ====  ==========================================  ======  ========================================  ==========================
 
 2. Findings of the protocol models

@@ -12,8 +12,9 @@ clock report with the arrival at every SRAM clock pin. This note gives what
 the integrator needs beyond the interface specification. Figures come from
 the recording and release runs of release 1.5 (the release history,
 section Release 1.5, names the commit), which sign one layout off at
-900 MHz and at 1,000 MHz, and section 10 gives revision 1 of release 1.6. Figures that rest on the typical-only SRAM views are marked
-(est.).
+900 MHz and at 1,000 MHz. Section 10 gives revision 1 of release 1.6, and
+section 11 the 2:1 derivative. Figures that rest on the typical-only SRAM
+views are marked (est.).
 
 1. Views
 ========
@@ -397,3 +398,124 @@ revision 1, and derives the port delays at SS as in section 1 from the
 arrivals of revision 1. The ring ports had at least 73 ps of slack on
 revision 0 (section 3), far more than the changes above. The GDS of
 revision 1 replaces that of revision 0 in the chip's DRC and LVS.
+
+11. The 2:1 derivative
+======================
+
+The derivative is a part of its own for the 264 x 132 um slot, with the
+function of revision 1 and REVISION bits 15:12 at 1 (interface
+specification, section 6.3). ``make part`` writes its views into
+``build/2to1/views`` under the strip's file names, and reads them back at
+both grades. The figures of this section come from the views and the
+recording runs of commit ``f97ad2c`` (run record 22). The layout is drawn
+below.
+
+.. image:: images/bis_2to1_routed.png
+   :width: 640
+   :alt: routed 2:1 derivative, two SRAM blocks with the pipeline column between them
+
+11.1 Outline and pins
+---------------------
+
+The derivative keeps the strip's edges for every port group. Its pins were
+planned against its own placed logic and are frozen in
+``flow/pins_2to1.txt``. They are given below.
+
+=========================  ===========================================================
+Item                       Value
+=========================  ===========================================================
+Die                        264.00 x 132.00 um (34,848 um²)
+Core                       258.66 x 127.44 um, at x = 2.646 and y = 2.16 um
+North edge, M5             176 pins from x = 93.5 to 168.6 um: ``ha_*``, ``rst_n``, and
+                           ``clk`` within 0.01 um of mid-north
+South edge, M5             100 pins from x = 82.0 to 182.0 um: ``link_*``
+West edge, M4              30 pins from y = 100.7 um up: ``ring_in_*``, ``ring_clk``,
+                           ``ring_rst_n``, ``scan_in``, ``scan_en``, ``test_mode``
+East edge, M4              26 pins from y = 100.7 um up: ``ring_out_*``, ``scan_out``
+Supply pins                ``VDD`` and ``VSS``, 24 shapes each on M9
+=========================  ===========================================================
+
+The cell name stays ``bis`` in every view, since the chip's RTL and netlist
+instantiate that module and both parts share one RTL top and bench. A chip
+holds one of the two parts, and a top that reads the wrong one fails at
+once, because the abstract's outline, 264 x 132 um against the strip's
+366.34 x 95.04 um, fits no slot of the other. The read-back refuses views
+whose outline is not the part's frozen die, and firmware tells the parts
+apart by REVISION.
+
+11.2 Clock
+----------
+
+The clock report (``bis_clock.txt``) gives the arrival and lead at every
+SRAM clock pin. Its summary is given below.
+
+=====================================  ===============  ===============
+Figure                                 SS               FF
+=====================================  ===============  ===============
+Mean flop arrival                      263.7 ps         153.4 ps
+Insertion delay (latest arrival)       292.7 ps         173.5 ps
+Earliest SRAM clock arrival            224.6 ps (est.)  125.7 ps (est.)
+Skew over flops and SRAM clock pins    68.1 ps          47.8 ps
+SRAM clock lead on the mean            3.2 to 39.1 ps   -17.1 to 27.7 ps
+=====================================  ===============  ===============
+
+The insertion delay is 15.3 ps later at SS than the strip's, still inside
+the 350 ps that matches the neighbouring slices. The SRAMs of way 0 lead by
+only 3.2 ps at SS, against 35 ps planned, because the ECO's last lead trim
+added a stage buffer that routed longer than it was judged. Hold into those
+SRAMs is met with +4.3 ps at FF.
+
+11.3 Port timing against the strip
+----------------------------------
+
+The worst port slacks of the flat derivative, from its read-back, are given
+below against the strip's model (the read-back of run record 8). A positive
+change means more slack on the derivative. An integrator who planned the top
+with the strip re-times the ports with the derivative's views. The 18.7 ps
+loss on ``ha_*`` inputs at SS is the one to check against the neighbour's
+budget, since about half of the north pins now stand over the SRAM blocks.
+
+==============  ==============  ==============  ==============  ==============
+Ports           Setup SS,       Change          Hold FF         Change
+                1,000 MHz
+==============  ==============  ==============  ==============  ==============
+``ha_*`` in     +51.9 ps        -18.7 ps        +10.4 ps        -2.9 ps
+``ha_*`` out    +310.6 ps       +33.2 ps        +57.2 ps        +5.3 ps
+``link_*`` in   +88.2 ps        +42.0 ps        +17.6 ps        -1.1 ps
+``link_*`` out  +237.8 ps       +61.7 ps        +44.0 ps        -6.9 ps
+Ring in         +4,458.4 ps     +12.4 ps        +41.2 ps        -32.0 ps
+Ring out        +4,630.7 ps     +17.4 ps        +101.0 ps       -18.6 ps
+==============  ==============  ==============  ==============  ==============
+
+At 900 MHz the setup figures of the home-agent and link ports are 111 ps
+larger, and the changes are the same. The port budgets themselves are the
+strip's (section 3).
+
+11.4 The derivative against the strip
+-------------------------------------
+
+The two parts are set side by side below, the strip from the release run of
+1.6 and the derivative from its recording runs.
+
+==========================  ===================  ===================  ==========================================
+Figure                      Strip (4:1)          Derivative (2:1)     What the outline changed
+==========================  ===================  ===================  ==========================================
+Setup at SS, 900 MHz        +170.2 ps            +164.3 ps            worst path from ``ha_rsp_ready`` into
+                                                                      the response count
+Setup at SS, 1,000 MHz      +59.2 ps             +53.3 ps             the same path
+Hold at FF                  +9.1 ps              +4.3 ps              into way 0's SRAMs, whose clock lead
+                                                                      fell to 3.2 ps (section 11.2)
+Skew, SS and FF             62.4 and 48.4 ps     68.1 and 47.8 ps     capture registers of two ways share a
+                                                                      channel over both rows
+Insertion delay, SS and FF  277.4 and 172.1 ps   292.7 and 173.5 ps   a later mean at SS (263.7 against
+                                                                      253.7 ps), not traced to a level
+Hold cells                  3,011, 214.6 um²,    2,903, 206.1 um²,    the same repair, with 108 cells fewer
+                            2.84%                2.73%
+IR drop, 900 MHz (est.)     0.99 / 0.96%         0.96 / 0.95%         the same grid over a squarer die
+IR drop, 1,000 MHz (est.)   1.09 / 1.07%         1.07 / 1.06%         the same
+Power, 900 / 1,000 MHz      63.5 / 70.3 mW       63.5 / 70.2 mW       the same logic and workload
+(est.)
+Total wire length           506,822 um           522,110 um           3% more, not traced to a group of nets
+Way results to decision     16,049 um, farthest  12,491 um, farthest  the channels fold around the column
+(placed)                    channel 159.4 um     channel 124.6 um
+==========================  ===================  ===================  ==========================================

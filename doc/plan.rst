@@ -1150,3 +1150,217 @@ signed off twice, each run with its own configuration: ``signoff/bis.toml``
 at 900 MHz and ``signoff/bis_1000.toml`` at 1,000 MHz, whose locked limits
 differ only in the main period. ``make reset-window`` judges both reset
 release windows at SS and FF on the routed layout.
+
+15. The 2:1 derivative
+======================
+
+15.1 Part
+---------
+
+The derivative places the slice in a wider home-agent column with a shorter
+slice pitch. Its slot is 264.00 x 132.00 um, a 2:1 outline whose area is the
+strip's within 0.1%. It is a new full-mask part with the function of the
+strip's revision 1, and the strip's two revisions stay as they are. The RTL
+of the derivative is ``rtl/`` with one patch, ``parts/2to1/rtl.patch``, which
+make applies to a copy. The patch adds the CONFIGURED flag in ``bis_config``
+as revision 1 does, sets the part field of REVISION (bits 15:12) to 1 and
+the metal revision (bits 7:0) to 0x01. A zero there would make firmware
+written for the strip's revision 1 take the part for the strip's revision
+0, which has no CONFIGURED flag, and miss a reset of the ring domain alone.
+The metal revision keeps the strip's eight tie pairs, bit 0 on its tie-high
+and the others on their tie-low, so the derivative's own metal revisions
+stay possible (interface specification, section 6.3). The bench patch ``parts/2to1/tb.patch`` checks
+the flag and the REVISION value in the same places as revision 1's bench
+patch. Its layout is built in ``build/2to1`` by the strip's scripts, which
+take the part's outline as an input (``FLOW_OUTLINE``), and signed off by
+``signoff/bis_2to1.toml`` and ``signoff/bis_2to1_1000.toml``.
+
+15.2 Outline and bands
+----------------------
+
+The die is the slot, and the core is centred in it on the site and row grid.
+It is 472 rows (127.44 um) tall and 4,790 sites (258.66 um) wide, and the
+width gives the starting utilization of the specification: 17,826 um² of cells and macros
+over 32,964 um² of core is 54.1%. The margins are 2.16 um at the south and
+2.40 um at the north edge, and 2.65 and 2.69 um at the west and east edges.
+
+The strip's single band of 16 directory SRAMs does not fit: 16 x 16.72 um is
+267.5 um before halos. Two rows of four way pairs are needed, and the
+arrangement is set by where each bank's 512 bits of read data meet their
+compare point. The bank multiplexer and the capture register of a way sit in
+its channel, between the pair's two SRAMs, as on the strip, so the read data
+of both banks cross only the channel, and the SEC-DED decode and tag compare
+of each way (``bis_way_slice``) follow beside it. What travels is the eight
+way results, 108 to 118 bits a way, to ``bis_decide``, which takes the
+decision of P4 and feeds the tracker and the write registers. The compare
+point of the block is therefore the decision logic, and the arrangement
+should keep it equally near all eight channels and near the ingress under
+the north pins. The bank interleave needs nothing of the floorplan: a
+lookup reads all eight SRAMs of one bank, and consecutive lookups alternate
+between the two SRAMs of every pair, so the read data and the SRAM clock
+pins of both banks stay at the same channel.
+
+Two arrangements were judged at global route at the 1,000 ps period (run
+record 22). The blocks arrangement puts ways 0 to 3 in a west block and 4 to
+7 in an east block, two rows of two pairs each, with a 68 um column between
+the blocks for the pipeline, under the north and south pins. The rows
+arrangement puts the four pairs of each row side by side with the strip's
+10 um spine, and the pipeline in a 17 um band between the two rows, with the
+queue SRAMs beside the rows' ends. The figures of both are given below
+(``make part-arrangements``, estimated wires, the tree before its routed
+trim).
+
+=====================================  ================  ================
+Figure (1,000 ps, SS)                  Blocks (chosen)   Rows
+=====================================  ================  ================
+Setup, flop to flop (ps)               +7.3              +18.1
+Setup, into SRAM (ps)                  +103.6            +13.4
+Setup, from SRAM (ps)                  +104.3            +65.5
+Setup, ports (ps)                      -20.2             -35.2
+Setup, way capture (ps)                +465.7            +502.4
+Way results to decision, total (um)    12,491            13,921
+Way results, longest net (um)          122.2             108.8
+Farthest channel to decision (um)      124.6             133.0
+SRAM read data to multiplexer (um)     6,017             5,810
+Global-route overflow (tracks)         56                148
+Skew at SS and FF, estimated (ps)      75.3 and 42.2     60.4 and 37.1
+Hold cells after global route          2,665             2,856
+=====================================  ================  ================
+
+Setup is timed on the global-route netlist with estimated wires and the
+built tree, and the wire lengths are half perimeters of the placed nets, so
+they count a net up to its first buffer. Both arrangements have the 10.8 um
+channels of the final layout. The strip's way results take 16,049 um, and
+its farthest channel lies 159.4 um from the decision logic. The worst port
+path of both, ``rst_n`` to ``link_ack_credit`` through the reset gating of
+the ready outputs, is met on the routed layouts.
+
+The blocks arrangement is chosen. The rows arrangement squeezes the
+decision logic, the tracker and the write registers into the band between
+the rows, which holds 148 tracks of overflow after global routing, and the
+read commands into the SRAMs come 90 ps closer to failing. In the blocks
+arrangement that logic has the 68 um column, which lies under the
+home-agent and link pins, so the pipeline meets its pins without crossing
+the SRAMs. The rows arrangement is 10.8 ps better from flop to flop and
+14.9 ps better in estimated skew, both of which the routed trim and the
+repairs of the blocks arrangement make up (section 15.4). With the strip's
+7.56 um channels the first judgement gave the same order, with 19 against
+977 tracks of overflow (run record 22).
+
+The core is cut into bands as drawn below.
+
+::
+
+     north edge: ha_* pins over the centre, clk at mid-north
+    +----------------------------------------------------------------+
+    | north band, 29.5 um: ingress, issue, response, config, replay  |
+    | and snoop queue SRAMs upright over the inner pairs             |
+    +-----------------------+----------------+-----------------------+
+    | west block            |  pipeline      |  east block           |
+    | ways 2, 3   (42 um)   |  column,       |  ways 6, 7            |
+    | ways 0, 1   (42 um)   |  68 um, decide |  ways 4, 5            |
+    |                       |  and tracker   |                       |
+    +-----------------------+----------------+-----------------------+
+    | south band, 12.96 um: snoop output, acknowledgement buffer     |
+    +----------------------------------------------------------------+
+     south edge: link_* pins over the centre
+
+The two rows of a block stand 0.96 um (20 M4 tracks) apart, because two
+abutting SRAMs bring their M4 supply and pin shapes within the spacing
+rule. The first layout, with abutting rows, kept 8 router violations of that
+kind. Each pair is built as on the strip, the bank 0 SRAM mirrored with its
+pins facing east across a channel to the bank 1 SRAM. A channel runs the
+height of both rows and holds the capture registers and bank multiplexers
+of two ways, and it must also hold their clock buffers. At the strip's
+7.56 um the tree builder placed those buffers outside the blocks, so the
+derivative's channels are 10.8 um wide. Both clock pins of a pair lie at
+the top of its channel. The queue SRAMs stand upright in the north band,
+42 um either side of the centre, on the top edge of the inner pairs. The north band is 29.52 um tall above the
+blocks, which leaves 1.52 um above each queue SRAM for its halo, and none
+between it and the SRAM below. The router and the sign-off DRC found no
+fault at that join, since the queue SRAM keeps its M4 shapes clear of its
+lower edge.
+
+15.3 Pins
+---------
+
+The pins stand on the strip's edges: home-agent ports and ``rst_n`` on the
+north edge within 75 um of the centre, ``clk`` at mid-north, link ports on
+the south edge within 50 um of the centre, ring input and test ports on the
+west edge and ring output and scan outputs on the east edge, both beside the
+north band. ``scripts/pins_plan.tcl`` placed them on those sides against the
+placed logic of the chosen arrangement, and ``scripts/pins_frozen.tcl``
+froze them into ``flow/pins_2to1.txt``, which the floorplan reads from then
+on. The edges hold 176, 100, 30 and 26 pins.
+
+15.4 Clock tree
+---------------
+
+The tree is built as on the strip, with three changes that the derivative
+needed (run record 22).
+
+* **Leaf clusters.** The tree builder first put capture registers of two
+  channels, with an SRAM between them, on one leaf, and placed the leaf
+  buffer outside the block. The capture registers of ways 6 and 7 then stood
+  49.8 ps after the mean flop arrival at SS, and the skew was 90.9 ps
+  against the cap of 80 ps. The derivative's tree bounds the diameter of a
+  leaf's cluster at 30 um, less than the 44 um between two channels
+  (``clock_cluster_args``). The bound does not keep a channel's registers
+  from sharing a leaf with logic of the pipeline column, 17.8 um away across
+  an inner SRAM, which the routed figures must show.
+* **Channel width.** With 7.56 um channels a change of one gate in the
+  netlist moved the buffers above the channel registers out of the blocks,
+  and the skew rose to 104.3 ps. The 10.8 um channels of section 15.2 keep
+  them in place.
+* **Trim and hold.** The routed trim of section 9 tries, for a late leaf
+  that hangs on no gate, a larger leaf buffer, a larger driver and a level
+  up, keeps the first that makes the latest leaf earlier, and ends when none
+  does. The reroute after the ECO moves the SRAM clock pins by a few ps,
+  which left hold into an SRAM input at -2.8 ps at FF, so the ECO repairs
+  hold once more when its reroute leaves a violation.
+
+The routed layout reads 68.1 ps of skew at SS and 47.8 ps at FF over flops
+and SRAM clock pins, and 292.7 and 173.5 ps of insertion delay (est.),
+inside the 80 ps and 350 ps of the specification and the plan's FF budget
+of 70 ps.
+
+15.5 Power grid, spares and budgets
+-----------------------------------
+
+The power grid is the strip's, with the same straps and pitches from the
+derivative's core edges and M9 pins over the whole die. The static drop
+read 0.91% on VDD and 1.07% on VSS at 900 MHz (est.), so the grid needs
+no change for the squarer outline.
+
+The spare groups follow the strip's rules on the derivative's own grid. Two
+rows stand along the north band and one along the south band, 24 um apart,
+and each gap of the SRAM blocks (the eight channels and both block ends)
+holds one group at a quarter and one at three quarters of the blocks'
+height. The 68 um pipeline column gets three columns of groups, spread
+evenly, at both heights. This gives 50 groups and 1,150 cells, 1.89% of the
+standard-cell area, and every placed logic cell lies within 32.2 um of a
+group (40 um allowed). The REVISION tie pairs stand beside the read
+multiplexer of ``bis_config``, as on the strip.
+
+The budgets of sections 9 and 10 were worked again for the derivative's
+distances. In P1 the read command runs from ``bis_issue`` under the north
+pins to the eight SRAMs of one bank, and the farthest pin, of an outer pair
+in the south row, lies about 105 um across and 85 um down, 190 um against
+the 150 um of the strip's term. At about 1 ps/um that costs up to 40 ps of
+P1's margin of 250 to 450 ps. In P3 the farthest channel lies 124.6 um from
+the decision logic, against 159 um on the strip, inside the plan's 120 ps
+of wire. The home-agent pins span 150 um about the centre and the pipeline
+column 68 um, so about half of them stand over the blocks, and their
+registers sit in the north band. The port budgets are therefore judged
+only by the routed sign-off at both grades, which section 15.6 gives.
+
+15.6 Sign-off
+-------------
+
+Both grades of the derivative gave SIGNOFF PASS in their recording runs
+(run record 22). Setup at SS reads +164.3 ps at 900 MHz and +53.3 ps at
+1,000 MHz, from ``ha_rsp_ready`` into the response count, and hold at FF
++4.3 ps, into the SRAMs of way 0. The worst setup endpoint of each class at
+1,000 MHz is +53.8 ps from flop to flop, +148.3 ps from an SRAM, +107.7 ps
+into an SRAM and +53.3 ps at a port (``make part-checks``). The integration
+notes, section 11, set the figures against the strip's.

@@ -67,6 +67,12 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 21     revision 1, held masks, 900 MHz         metal ECO   +170.2     0           +9.1      n/a        0      7,703
 21     revision 1, held masks, 1,000 MHz       metal ECO   +59.2      0           +9.1      n/a        0      7,703
 21     release 1.6, revisions 0 and 1          final       +59.2      0           +9.1      7          0      7,703
+22     2:1 blocks, 7.56 um, rows abutting      final       +25.8      0           +12.1     33         8      n/a
+22     2:1 rows arrangement, 10.8 um           global rt   +16.8      0           +1.1      148        n/a    n/a
+22     2:1 blocks, 10.8 um                     global rt   +9.3       0           +6.0      56         n/a    n/a
+22     2:1 metal 0x01, 7.56 um channels        final       +11.3      0           +5.0      n/a        0      n/a
+22     2:1 blocks, second hold pass            final       +10.8      0           +11.0     56         0      7,540
+22     2:1 sign-off, 1,000 MHz                 final       +53.3      0           +4.3      56         0      7,540
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -128,3 +134,7 @@ its figures are those of run 20. Revision 1 reconnects spares of the
 release 1.5 layout without a change of cells, so its area is the base's,
 and its figures are sign-off's at each grade. The release row gives the
 1,000 MHz grade, as for release 1.5.
+
+Run 22 is the 2:1 derivative. Its flow figures are the layout's estimate at
+the 1,000 ps period, global-route rows are the arrangement runs, and the
+last row is sign-off's at 1,000 MHz.
