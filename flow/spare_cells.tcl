@@ -160,15 +160,21 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitc
 # columns at most a pitch apart, spread evenly across it. The band's height
 # holds spare_rows_band rows of them, and each gap between two rows of SRAMs
 # a row along the band.
-set spans {}
-foreach box [lsort -integer -index 0 [lmap box $band {list [$box xMin] [$box xMax]}]] {
-    lassign $box lx ux
-    if {[llength $spans] && $lx <= [lindex $spans end 1]} {
-        lset spans end 1 [expr {max($ux, [lindex $spans end 1])}]
-    } else {
-        lappend spans [list $lx $ux]
+# Intervals {low high} joined where they overlap or touch, in order
+proc joined {intervals} {
+    set result {}
+    foreach interval [lsort -integer -index 0 $intervals] {
+        lassign $interval low high
+        if {[llength $result] && $low <= [lindex $result end 1]} {
+            lset result end 1 [expr {max($high, [lindex $result end 1])}]
+        } else {
+            lappend result [list $low $high]
+        }
     }
+    return $result
 }
+
+set spans [joined [lmap box $band {list [$box xMin] [$box xMax]}]]
 set edges [list [$core xMin]]
 foreach span $spans { lappend edges {*}$span }
 lappend edges [$core xMax]
@@ -193,15 +199,7 @@ foreach {lx ux} $edges {
     }
 }
 
-set levels {}
-foreach box [lsort -integer -index 0 [lmap box $band {list [$box yMin] [$box yMax]}]] {
-    lassign $box ly uy
-    if {[llength $levels] && $ly <= [lindex $levels end 1]} {
-        lset levels end 1 [expr {max($uy, [lindex $levels end 1])}]
-    } else {
-        lappend levels [list $ly $uy]
-    }
-}
+set levels [joined [lmap box $band {list [$box yMin] [$box yMax]}]]
 set band_lx [lindex $spans 0 0]
 set band_ux [lindex $spans end 1]
 for {set level 1} {$level < [llength $levels]} {incr level} {
