@@ -700,6 +700,13 @@ part-image:
 	pngquant --quality=40-80 --speed 1 --force --output doc/images/bis_2to1_routed.png \
 	  $(PART_FLOW)/bis_2to1_routed.png
 
+# Routed wire of both parts by unit, for the integration notes
+.PHONY: wire-split
+wire-split:
+	mkdir -p $(REPORTS) $(PART_FLOW)/reports
+	scripts/wire_by_unit.py $(FLOW)/6_final.def | tee $(REPORTS)/wire_by_unit.txt
+	scripts/wire_by_unit.py $(PART_FLOW)/6_final.def | tee $(PART_FLOW)/reports/wire_by_unit.txt
+
 # The other arrangement judged, two bands of four way pairs with the
 # pipeline between the rows, goes to global route beside the chosen one,
 # and both get their figures at the layout's period.

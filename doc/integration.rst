@@ -407,7 +407,8 @@ function of revision 1 and REVISION bits 15:12 at 1 (interface
 specification, section 6.3). ``make part`` writes its views into
 ``build/2to1/views`` under the strip's file names, and reads them back at
 both grades. The figures of this section come from the views and the
-recording runs of commit ``f97ad2c`` (run record 22). The layout is drawn
+recording runs of commit ``f97ad2c`` (run record 22), and the release run of
+1.7 gave the same layout and figures (run record 23). The layout is drawn
 below.
 
 .. image:: images/bis_2to1_routed.png
@@ -460,10 +461,17 @@ SRAM clock lead on the mean            3.2 to 39.1 ps   -17.1 to 27.7 ps
 =====================================  ===============  ===============
 
 The insertion delay is 15.3 ps later at SS than the strip's, still inside
-the 350 ps that matches the neighbouring slices. The SRAMs of way 0 lead by
-only 3.2 ps at SS, against 35 ps planned, because the ECO's last lead trim
-added a stage buffer that routed longer than it was judged. Hold into those
-SRAMs is met with +4.3 ps at FF.
+the 350 ps that matches the neighbouring slices. The tree's root buffer is
+placed at the centre of its sinks, which on the 132 um die lies 62 um below
+the clock pin at mid-north, against 12 um on the strip. Its output switches
+at 60.3 ps at SS, against 41.2 ps, and every branch starts that much later.
+
+The SRAMs of way 0 lead by only 3.2 ps at SS, against 35 ps planned. The
+ECO's last lead trim added the stage buffer ``clk_sram_way0_stage18859`` at
+the lead buffer's place, and legalization moved it 20 um out of the full
+channel to the west side of the bank 0 SRAM. Its wire to the two clock pins
+adds 24 ps at SS, which the trim did not see, since it judged the step
+before routing. Hold into those SRAMs is met with +4.3 ps at FF.
 
 11.3 Port timing against the strip
 ----------------------------------
@@ -494,8 +502,8 @@ strip's (section 3).
 11.4 The derivative against the strip
 -------------------------------------
 
-The two parts are set side by side below, the strip from the release run of
-1.6 and the derivative from its recording runs.
+The two parts are set side by side below, both from the release run of 1.7
+(run record 23).
 
 ==========================  ===================  ===================  ==========================================
 Figure                      Strip (4:1)          Derivative (2:1)     What the outline changed
@@ -507,15 +515,35 @@ Hold at FF                  +9.1 ps              +4.3 ps              into way 0
                                                                       fell to 3.2 ps (section 11.2)
 Skew, SS and FF             62.4 and 48.4 ps     68.1 and 47.8 ps     capture registers of two ways share a
                                                                       channel over both rows
-Insertion delay, SS and FF  277.4 and 172.1 ps   292.7 and 173.5 ps   a later mean at SS (263.7 against
-                                                                      253.7 ps), not traced to a level
+Insertion delay, SS and FF  277.4 and 172.1 ps   292.7 and 173.5 ps   the root buffer stands 62 um below the
+                                                                      clock pin, against 12 um (section 11.2)
 Hold cells                  3,011, 214.6 um²,    2,903, 206.1 um²,    the same repair, with 108 cells fewer
                             2.84%                2.73%
 IR drop, 900 MHz (est.)     0.99 / 0.96%         0.96 / 0.95%         the same grid over a squarer die
 IR drop, 1,000 MHz (est.)   1.09 / 1.07%         1.07 / 1.06%         the same
 Power, 900 / 1,000 MHz      63.5 / 70.3 mW       63.5 / 70.2 mW       the same logic and workload
 (est.)
-Total wire length           506,822 um           522,110 um           3% more, not traced to a group of nets
+Total wire length           506,822 um           522,110 um           the way slices of the north row spread
+                                                                      over both rows toward the column
 Way results to decision     16,049 um, farthest  12,491 um, farthest  the channels fold around the column
 (placed)                    channel 159.4 um     channel 124.6 um
 ==========================  ===================  ===================  ==========================================
+
+The routed wire of the two parts is split below by the nets' place in the
+hierarchy (``make wire-split`` on the DEFs of release 1.7). The wire between units falls, since the way results travel less
+far, but the slices of ways 2, 3, 6 and 7 in the north row spread their
+cells over both rows toward the pipeline column (a standard deviation of 15
+to 22 um in y, against 9 to 11 um on the strip), and their own nets grow by
+more than that gain.
+
+===========================  ============  ============  ============
+Nets                         Strip         Derivative    Change
+===========================  ============  ============  ============
+Inside the way slices        38,028 um     60,840 um     +22,811 um
+Inside the tracker           70,051 um     78,816 um     +8,765 um
+At SRAM pins                 25,397 um     32,482 um     +7,085 um
+Inside other units and top   75,747 um     84,270 um     +8,523 um
+Between units                256,707 um    229,552 um    -27,155 um
+Clock                        40,891 um     36,151 um     -4,741 um
+Total                        506,822 um    522,110 um    +15,288 um
+===========================  ============  ============  ============
