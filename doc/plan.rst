@@ -1358,7 +1358,8 @@ only by the routed sign-off at both grades, which section 15.6 gives.
 -------------
 
 Both grades of the derivative gave SIGNOFF PASS in their recording runs
-(run record 22). Setup at SS reads +164.3 ps at 900 MHz and +53.3 ps at
+(run record 22) and under ``--release`` in the release run of 1.7 (run
+record 23). Setup at SS reads +164.3 ps at 900 MHz and +53.3 ps at
 1,000 MHz, from ``ha_rsp_ready`` into the response count, and hold at FF
 +4.3 ps, into the SRAMs of way 0. The worst setup endpoint of each class at
 1,000 MHz is +53.8 ps from flop to flop, +148.3 ps from an SRAM, +107.7 ps

@@ -12,6 +12,116 @@ under ``make signoff``. The releases are listed newest first. Where the
 layout changed, the figures of a release are given against the release
 before it. The run records of each release are kept in ``runs/``.
 
+Release 1.7
+===========
+
+Release 1.7 is commit ``332cc82``. It adds the 2:1 derivative, a new
+full-mask part with revision 1's function in a 264.00 x 132.00 um slot,
+beside the strip's two revisions, which build unchanged. A clean checkout
+gave SIGNOFF PASS under ``signoff run --release`` for all six
+configurations, ``signoff/bis.toml``, ``bis_1000.toml``, ``bis_rev1.toml``,
+``bis_rev1_1000.toml``, ``bis_2to1.toml`` and ``bis_2to1_1000.toml``, with
+nothing open, and ``make signoff`` passed every script of the project on
+the three layouts in 195.6 minutes (run record 23).
+
+1.7.1 Changes
+-------------
+
+What changed (run records 22 and 23):
+
+* **The derivative's function.** ``parts/2to1/rtl.patch`` adds revision 1's
+  CONFIGURED flag to a copy of the RTL, with the part field and the metal
+  revision, and ``parts/2to1/tb.patch`` checks both in a copy of the bench.
+  ``rtl/``, ``tb/`` and the locked testbench are unchanged.
+* **REVISION.** Bits 15:12 hold the part (0 on the strip, 1 on the
+  derivative), bits 11:9 are zero, bit 8 is CONFIGURED and bits 7:0 the
+  metal revision from eight tie pairs. The derivative reads 0x1001 after
+  the ring reset and 0x1101 after a SCRATCH write. Its first masks carry
+  metal revision 0x01, so that firmware written for the strip's revision 1
+  trusts bit 8 unchanged (interface specification, section 6.3).
+* **Outline as an input.** The floorplan, pin, macro and spare scripts take
+  the part's outline (``FLOW_OUTLINE``), and the strip keeps its settings.
+  The derivative's SRAMs stand in a west and an east block of two rows of
+  two way pairs with the pipeline column between them, chosen over two
+  rows of four pairs at global route (plan, section 15). Its pins are
+  frozen in ``flow/pins_2to1.txt``.
+* **Shared scripts.** The routed clock trim tries the leaf, the driver and
+  the level in turn and keeps only a step that helps, the ECO stage repairs
+  hold once more when its reroute leaves a violation, and spare groups
+  spread over wide gaps. The strip's DEF and GDS are bit for bit those of
+  release 1.6 after each change.
+* **Three layouts in make signoff.** ``make signoff`` now also builds the
+  derivative into ``build/2to1`` with its views, layout scripts, paths by
+  class at both grades, four-state runs, scan shift and the metal revision
+  trial ``eco/2to1_next``, and signs it off at both grades.
+* **Documents.** Plan section 15, design review W1 to W8, integration notes
+  section 11 with the derivative against the strip.
+
+1.7.2 Figures of the derivative against the strip
+-------------------------------------------------
+
+The figures of the release run are given below. The strip's are those of
+release 1.6 for both revisions. Integration notes section 11.4 gives what
+the outline changed in each.
+
+=================================  ===============  ===============  ===============  ===============
+Figure                             Strip, 900 MHz   2:1, 900 MHz     Strip, 1 GHz     2:1, 1 GHz
+=================================  ===============  ===============  ===============  ===============
+Setup at SS, worst                 +170.2 ps        +164.3 ps        +59.2 ps         +53.3 ps
+Hold at FF, worst                  +9.1 ps          +4.3 ps          +9.1 ps          +4.3 ps
+Power, SS workload (est.)          63.50 mW         63.48 mW         70.27 mW         70.23 mW
+IR drop VDD / VSS (est.)           0.99 / 0.96%     0.96 / 0.95%     1.09 / 1.07%     1.07 / 1.06%
+Skew SS / FF, ``clk`` (est.)       62.4 / 48.4 ps   68.1 / 47.8 ps   same layout      same layout
+Insertion delay SS / FF            277.4 / 172.1    292.7 / 173.5    same layout      same layout
+                                   ps               ps
+Hold cells                         3,011, 2.84%     2,903, 2.73%     same layout      same layout
+SLVT share                         2.50%            5.64%            same layout      same layout
+Utilization, start / routed        54.3 / 59.6%     54.1 / 59.4%     same layout      same layout
+Wire length                        506,822 um       522,110 um       same layout      same layout
+=================================  ===============  ===============  ===============  ===============
+
+1.7.3 What an integrator does
+-----------------------------
+
+A chip that uses the strip keeps its views of release 1.6, since both
+revisions build bit for bit. The derivative is a new part, planned with its
+own views from ``build/2to1/views``. An integrator who planned its slot
+with the strip's model re-times the ports (integration notes, section
+11.3), where the home-agent inputs lose 18.7 ps of setup at SS. Firmware
+tells the parts apart by REVISION bits 15:12 and the metal revision by bits
+7:0.
+
+1.7.4 Open items
+----------------
+
+* Way 0's SRAM clock lead is 3.2 ps at SS, against 35 ps planned, because
+  the ECO's last lead trim judged a stage buffer before routing (run record
+  23, section 5). Hold into those SRAMs is +4.3 ps at FF, the block's
+  worst.
+* The 30 um bound on the derivative's leaf clusters does not stop a
+  channel's registers from sharing a leaf with column logic across an inner
+  SRAM (design review W6). Only the routed skew guards it.
+* The derivative's views keep the cell name ``bis`` (integration notes,
+  section 11.1).
+* The derivative's bench does not read REVISION while ``rst_n`` is low,
+  does not direct a SCRATCH write at a ring reset or its release window or
+  a forwarded SCRATCH write at a cleared flag, and finds the main-reset
+  flag fault only when a ``ring_clk`` edge falls inside a main reset.
+* The mutant run keeps survivors 5, 9 and 104, as on the strip.
+* The open items of release 1.6 stand.
+
+1.7.5 Run records
+-----------------
+
+=======================  ==========================================================
+Record                   Content
+=======================  ==========================================================
+``22_derivative.rst``    the derivative: arrangements, failed runs, sign-off, metal
+                         revision trial
+``23_release.rst``       release run of the six configurations, and the figures
+                         traced after it
+=======================  ==========================================================
+
 Release 1.6
 ===========
 

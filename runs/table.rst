@@ -73,6 +73,8 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 22     2:1 metal 0x01, 7.56 um channels        final       +11.3      0           +5.0      n/a        0      n/a
 22     2:1 blocks, second hold pass            final       +10.8      0           +11.0     56         0      7,540
 22     2:1 sign-off, 1,000 MHz                 final       +53.3      0           +4.3      56         0      7,540
+23     release 1.7, strip, revisions 0 and 1   final       +59.2      0           +9.1      7          0      7,703
+23     release 1.7, 2:1 derivative             final       +53.3      0           +4.3      56         0      7,540
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -138,3 +140,7 @@ and its figures are sign-off's at each grade. The release row gives the
 Run 22 is the 2:1 derivative. Its flow figures are the layout's estimate at
 the 1,000 ps period, global-route rows are the arrangement runs, and the
 last row is sign-off's at 1,000 MHz.
+
+Run 23 is release 1.7, which rebuilt the three layouts from a clean
+checkout with the DEF and GDS of the runs before. Its rows give sign-off's
+figures at 1,000 MHz, the strip's for both revisions.
