@@ -598,12 +598,6 @@ signoff: gds views clock-report reset-window layout-figures check-scripts-faults
 	$(MAKE) bench-four-state
 	$(MAKE) reset-four-state reset-four-state-netlist reset-four-state-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
-	$(MAKE) unit-compare unit-compare-faults
-	$(MAKE) rev1
-	$(MAKE) eco-trials
-	signoff run signoff/bis_rev1.toml $(SIGNOFF_FLAGS) -D base=$(FLOW) --out $(REV1_SIGNOFF)
-	signoff run signoff/bis_rev1_1000.toml $(SIGNOFF_FLAGS) -D base=$(FLOW) --out $(REV1_SIGNOFF)_1000
-	$(MAKE) rev1-checks
 	$(MAKE) part
 	signoff run signoff/bis_2to1.toml $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF)
 	signoff run signoff/bis_2to1_1000.toml $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF)_1000
@@ -613,6 +607,11 @@ signoff: gds views clock-report reset-window layout-figures check-scripts-faults
 # Revision 1
 # -----------------------------------------------------------------------------
 
+# Revision 1 and the metal-only trials further down run at commit 332cc82
+# (release 1.7) alone. Their change lists name cells and nets of that
+# release's layouts, and rtl/ holds revision 2, which carries revision 1's
+# change, so none of them is part of the sign-off target or CI.
+#
 # Revision 1 is the metal ECO eco/rev1 on revision 0's routed layout. Its
 # layout folder gets the views and the layout's own checks, as revision 0's.
 REV1_SIGNOFF := build/signoff/rev1
@@ -664,14 +663,13 @@ part: $(PART_SOURCE)/design.json
 	$(MAKE) FLOW=$(PART_FLOW) $(PART_LAYOUT)
 
 # Worst paths by class at both grades on the sign-off parasitics, the
-# four-state runs, the scan shift and the metal revision trial
+# four-state runs and the scan shift
 part-checks: part
 	$(MAKE) FLOW=$(PART_FLOW) timing-paths SIGNOFF_OUT=$(PART_SIGNOFF) CLK_PERIOD_PS=1111.0 \
 	  REPORTS=$(PART_FLOW)/reports/grade_900
 	$(MAKE) FLOW=$(PART_FLOW) timing-paths SIGNOFF_OUT=$(PART_SIGNOFF)_1000 CLK_PERIOD_PS=1000.0 \
 	  REPORTS=$(PART_FLOW)/reports/grade_1000
 	$(MAKE) part-sim
-	$(MAKE) part-trial
 
 part-sim: $(PART_SOURCE)/design.json
 	DESIGN_FILE=$(PART_SOURCE)/design.json SIM_RTL="$(SIM_RTL)" \
@@ -732,7 +730,6 @@ ci:
 	$(MAKE) bench-four-state
 	$(MAKE) ci-flow
 	$(MAKE) sim-checks
-	$(MAKE) unit-compare unit-compare-faults
 
 # -----------------------------------------------------------------------------
 # Housekeeping

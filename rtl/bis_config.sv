@@ -29,6 +29,7 @@ module bis_config (
   localparam logic [7:0]  ADDRESS_STATE           = 8'h06;
   localparam logic [7:0]  ADDRESS_REVISION        = 8'h07;
   localparam logic [15:0] BLOCK_ID                = 16'h0B15;
+  localparam logic [3:0]  PART                    = 4'h0;
 
   // Both crossings are toggle handshakes that run without pause. The sender
   // loads its hold register and inverts its request whenever the receiver's
@@ -58,6 +59,16 @@ module bis_config (
       if (reg_address == ADDRESS_INJECT)
         inject <= reg_write_data[13:0];
     end
+  end
+
+  // CONFIGURED is set by a write to SCRATCH and cleared by the ring reset.
+  logic configured;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      configured <= 1'b0;
+    else if (reg_write && reg_address == ADDRESS_SCRATCH)
+      configured <= 1'b1;
   end
 
   // --------------------------------------------------------------------------
@@ -218,7 +229,7 @@ module bis_config (
       ADDRESS_CORRECTED:       reg_read_data = corrected;
       ADDRESS_PROTOCOL_ERRORS: reg_read_data = protocol_errors;
       ADDRESS_STATE:           reg_read_data = {state[12], 1'b0, state[11:6], 2'b00, state[5:0]};
-      ADDRESS_REVISION:        reg_read_data = {8'h00, revision};
+      ADDRESS_REVISION:        reg_read_data = {PART, 3'b000, configured, revision};
       default:                 reg_read_data = 16'h0000;
     endcase
   end

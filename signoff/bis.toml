@@ -93,3 +93,18 @@ scheme = "qualified"
 from   = ["u_config.status_hold"]
 to     = ["u_config.corrected", "u_config.protocol_errors", "u_config.state", "u_config.uncorr_log"]
 reason = "status words are held in the main domain while the request crosses, and captured only while the synchronized request differs from the acknowledge"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Each planted fault goes onto the copy's RTL, and the bench must fail on it.
+[[fault]]
+name  = "flag_cleared_by_main_reset"
+build = "patch -p1 < tests/cases/rev1_flag_main_reset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "flag_set_by_inject_write"
+build = "patch -p1 < tests/cases/rev1_flag_other_address.patch"
+fails = "bench"

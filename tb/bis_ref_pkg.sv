@@ -42,7 +42,16 @@ package bis_ref_pkg;
   localparam bit [7:0] REG_CORRECTED       = 8'h04;
   localparam bit [7:0] REG_PROTOCOL_ERRORS = 8'h05;
   localparam bit [7:0] REG_STATE           = 8'h06;
+  localparam bit [7:0] REG_REVISION        = 8'h07;
   localparam bit [15:0] ID_VALUE           = 16'h0B15;
+
+  // REVISION of the strip at metal revision 2
+  localparam bit [3:0] PART_VALUE          = 4'h0;
+  localparam bit [7:0] METAL_VALUE         = 8'h02;
+
+  function automatic bit [15:0] revision_value(bit configured);
+    return {PART_VALUE, 3'b000, configured, METAL_VALUE};
+  endfunction
 
   typedef bit [41:0] line_t;
 
