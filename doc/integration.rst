@@ -284,8 +284,8 @@ its ports.
 
 * The main reset also resets the link layer's credit state and every GPU L2
   copy of a CPU line, and every snoop and acknowledgement in flight on the
-  GPU path is drained or discarded before ``ha_req_ready`` first rises
-  (section 1.1). The block cannot tell a stale acknowledgement from a new one
+  GPU path is drained or discarded so that none is sampled at or after the
+  ``clk`` edge at which ``ha_req_ready`` first rises (section 1.1). The block cannot tell a stale acknowledgement from a new one
   once the tracker index has been reused.
 * The home agent and the GPU link deliver a granted fill to the GPU slice
   before any later snoop of that line reaches it (section 4.1).

@@ -60,9 +60,11 @@ because the clock reaches the synchronizer about 270 ps after the pin at SS.
 ``rst_n`` must stay low for at least 4 ``clk`` cycles. While it is low, and
 until initialization ends, ``ha_req_ready`` and ``ha_rel_ready`` are low,
 ``ha_rsp_valid``, ``link_snp_valid`` and ``link_ack_credit`` are low, and
-``link_ack_valid`` is ignored. ``link_snp_credit`` is ignored only while the
-reset synchronizer holds the block in reset (section 1.3). These five outputs
-fall in the same cycle as ``rst_n``, without waiting for a clock edge.
+``link_ack_valid`` is ignored. An acknowledgement sampled at the ``clk`` edge
+at which ``ha_req_ready`` rises is taken, and an earlier one is ignored.
+``link_snp_credit`` is ignored only while the reset synchronizer holds the
+block in reset (section 1.3). These five outputs fall in the same cycle as
+``rst_n``, without waiting for a clock edge.
 
 At power-up both resets must be asserted together. After that either can be
 asserted alone.
@@ -86,9 +88,10 @@ it:
 * the credit state of the GPU link layer on both links,
 * every GPU L2 copy of a CPU-memory line, and
 * every snoop and acknowledgement in flight anywhere on the GPU path. These
-  must be drained or discarded before ``ha_req_ready`` first rises, because an
-  acknowledgement carries only a tracker index and a slice and would otherwise
-  complete a new recall that reuses the index.
+  must be drained or discarded so that none is sampled at or after the ``clk``
+  edge at which ``ha_req_ready`` first rises, because an acknowledgement
+  carries only a tracker index and a slice and would otherwise complete a new
+  recall that reuses the index.
 
 1.2 Ring reset
 --------------
@@ -112,7 +115,8 @@ The main domain keeps working
 through a ring reset. It takes the reset values of the configuration registers
 within 32 ``clk`` cycles plus 8 ``ring_clk`` cycles after ``ring_rst_n``
 rises, and the status registers read their live values again within the same
-time.
+time. While ``ring_rst_n`` is low, the main domain may go on using the INJECT
+value from before the reset.
 
 The two resets can be asserted together, alone, or overlapping in any order.
 
@@ -265,8 +269,11 @@ waits behind a recall of its line like any other request.
 
 A request to a line whose recall has been acknowledged by every slice, but
 whose RECALL_DONE has not yet been sent, does not wait in the replay queue and
-carries no ``replayed`` flag. Its response still leaves after the
-RECALL_DONE.
+carries no ``replayed`` flag, unless an earlier request to its line still
+waits in the replay queue. It then waits behind that request and carries the
+flag. Its response still leaves after the RECALL_DONE. Whether a request
+accepted before the block has acted on the last acknowledgement waits in the
+replay queue is free. Only its ``replayed`` flag differs.
 
 3.3 Buffer release
 ------------------
@@ -351,7 +358,8 @@ being decided, so a recall always acts on the sharers that every earlier
 request left.
 
 A snoop for a line is sent only after every response that the block had
-produced when the recall was decided has been accepted on ``ha_rsp``. Every
+produced when the recall was decided, including the response of the lookup
+that evicted the line, has been accepted on ``ha_rsp``. Every
 earlier request to the line that does not itself wait behind the recall is
 decided before it, so its response is among them. The home agent and the GPU link must
 deliver a fill that a response grants to the GPU slice before any later snoop
@@ -379,9 +387,11 @@ response port is ready.
 
 The tracker holds up to 40 outstanding recalls (``TRACKER_ENTRIES``), one
 entry per line. A second
-recall of a line whose entry still exists reuses that entry. When the tracker
-has no entry to spare the block stops accepting requests and releases until an
-entry is freed. It never deadlocks while the link returns acknowledgements.
+recall of a line whose entry still exists reuses that entry. Requests and
+release lookups fill at most ``TRACKER_ENTRIES`` - 1 entries. The last one is
+kept for a replayed request that evicts a line. When the tracker has no entry
+to spare the block stops accepting requests and releases until an entry is
+freed. It never deadlocks while the link returns acknowledgements.
 
 4.5 Replay queue and response port
 ----------------------------------
@@ -393,6 +403,9 @@ queue is full, until a waiting request is decided. A full response buffer
 also stops acceptance in the same way.
 ``ha_rsp_ready`` may stay low for any number of cycles, and no response is
 lost.
+
+Waiting requests are decided in arrival order over all lines, so a request
+whose recall is done also waits for every earlier waiting request.
 
 4.6 Buffer releases
 -------------------

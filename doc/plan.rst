@@ -40,8 +40,11 @@ Directory SRAMs              16 x fakeram_256x64, one per way per bank
 Entry                        64 bits (tag 33, state 3, sharers 16, spare 5,
                              check 7)
 Tracker                      ``TRACKER_ENTRIES`` flop entries, 24 to 40,
-                             default 32
-Replay and snoop queues      64 words each, one fakeregfile_64x64 each
+                             default 40
+Replay and snoop queues      64 words each, one fakeregfile_64x64 each. The
+                             macro's ``rdata_out`` changes only at a read (an
+                             ``rclk`` edge with ``ren_in`` high), which both
+                             queues rely on.
 Acknowledgement buffer       8 entries
 Response buffer              8 entries
 Snoop credit counter         7 bits, 0 to 127
