@@ -271,9 +271,12 @@ A request to a line whose recall has been acknowledged by every slice, but
 whose RECALL_DONE has not yet been sent, does not wait in the replay queue and
 carries no ``replayed`` flag, unless an earlier request to its line still
 waits in the replay queue. It then waits behind that request and carries the
-flag. Its response still leaves after the RECALL_DONE. Whether a request
-accepted before the block has acted on the last acknowledgement waits in the
-replay queue is free. Only its ``replayed`` flag differs.
+flag. Its response still leaves after the RECALL_DONE, which enters the
+response buffer before the request is decided. While fewer than three
+response slots are free, the request stays at the head of the request queue
+until the RECALL_DONE has entered. Whether a request accepted before the block
+has acted on the last acknowledgement waits in the replay queue is free. Only
+its ``replayed`` flag differs.
 
 3.3 Buffer release
 ------------------
@@ -377,10 +380,13 @@ through the shared resources of sections 4.4 and 4.5.
 --------------------------
 
 Lookups to one set take effect in issue order, and each sees the directory
-that every earlier lookup left. Lookups to different sets and banks are
+that every earlier lookup left. A lookup waits until 7 cycles after the issue
+of the last earlier lookup to its set. Lookups to different sets and banks are
 independent. The block accepts one lookup every cycle when consecutive lookups
-alternate between the two banks (line bit 0), after any idle gap, and when the
-response port is ready.
+alternate between the two banks (line bit 0), each lookup's set differs from
+the sets of the 6 lookups before it, and the response port is ready, after
+any idle gap. Traffic that rotates over k sets, one lookup offered a cycle, is
+accepted in k/7 of the cycles for k below 7.
 
 4.4 Tracker
 -----------
@@ -448,7 +454,8 @@ figures are given below.
 Figure                                     Value       Condition
 =========================================  ==========  ==============================
 Lookup to response                         7 cycles    at most, without conflict
-Throughput                                 1 lookup    per cycle, bank-alternating
+Throughput                                 1 lookup    per cycle, bank-alternating,
+                                                       no set among the 6 before
 Release walk                               1 line      per cycle at most
 Snoop rate                                 1 snoop     per cycle, with credit
 Acknowledgement rate                       1 ack       per cycle
@@ -536,28 +543,29 @@ next main reset, and every lookup to its set is answered UNCORRECTABLE.
 6.3 Revision register
 ---------------------
 
-REVISION tells firmware which part and which metal revision it runs on, and
+REVISION tells firmware which part and which revision it runs on, and
 whether the flag CONFIGURED is implemented. Two parts carry the block. The
-strip (part 0) is the 4:1 outline. Its revision 0 is release 1.5, and its
-revision 1 changes only the metal layers. The 2:1 derivative (part 1) is a
-new full-mask part in a 264.00 x 132.00 um outline with the function of the
-strip's revision 1. The fields are given below for each part and revision.
+strip (part 0) is the 4:1 outline. Its revision 0 is release 1.5, its
+revision 1 changes only the metal layers, and its revision 2 is a new layout
+of the present RTL. The 2:1 derivative (part 1) is a full-mask part in a
+264.00 x 132.00 um outline. Its revision 0x01 has the function of the strip's
+revision 1, and its revision 0x02 is a new layout of the present RTL. The
+fields are given below for each part and revision.
 
-=======  ==========  ==============  ==============  ==============
-Bits     Name        Strip, rev. 0   Strip, rev. 1   2:1, first
-=======  ==========  ==============  ==============  ==============
-7:0      metal       0x00            0x01            0x01
-8        CONFIGURED  0               flag            flag
-11:9     zero        0               0               0
-15:12    part        0x0             0x0             0x1
-=======  ==========  ==============  ==============  ==============
+=======  ==========  ========  ========  ========  ==========  ==========
+Bits     Name        Strip 0   Strip 1   Strip 2   2:1, 0x01   2:1, 0x02
+=======  ==========  ========  ========  ========  ==========  ==========
+7:0      metal       0x00      0x01      0x02      0x01        0x02
+8        CONFIGURED  0         flag      flag      flag        flag
+11:9     zero        0         0         0         0           0
+15:12    part        0x0       0x0       0x0       0x1         0x1
+=======  ==========  ========  ========  ========  ==========  ==========
 
 Here "flag" reads 1 after a write to SCRATCH and 0 after the ring reset. The
 part field is fixed in each part's RTL. Bit 8 is implemented exactly when
-the metal revision is not zero. The derivative's first masks therefore carry
-metal revision 0x01, and its later metal revisions count up from there, so
-firmware that takes bits 7:0 for the strip's metal revision never takes the
-derivative for the strip's revision 0.
+the revision in bits 7:0 is not zero. The derivative's revisions therefore
+count up from 0x01, so firmware that takes bits 7:0 for the strip's revision
+never takes the derivative for the strip's revision 0.
 
 Each bit of the metal revision is wired to one of a tie-low and tie-high pair
 that stand side by side, so that a revision of the metal layers alone can
@@ -592,16 +600,10 @@ reset alone keeps CONFIGURED, SCRATCH and INJECT. Firmware must read the
 part and the metal revision first, because the strip's revision 0 reads 0 in
 bit 8 at all times, which would look like a ring reset.
 
-For an integrator of revision 0 nothing changes at the ports, on the ring or
-in the other registers. Only the value read from REVISION changes, from
-0x0000 on revision 0 to 0x0001 after the ring reset and 0x0101 after a write
-to SCRATCH on revision 1. Software that compares the whole register with
-0x0000 must compare bits 7:0 instead.
-
-On the derivative, REVISION reads 0x1001 after the ring reset and 0x1101
-after a write to SCRATCH. Firmware written for the strip's revision 1 reads
-bits 7:0 as 0x01, trusts bit 8 and sets the slice up again after a ring
-reset, exactly as on revision 1, since it compares bits 7:0 and not the
-whole register. Firmware that must tell the parts apart reads bits 15:12.
-Nothing else at the ports, on the ring or in the other registers differs
-between the derivative and the strip's revision 1.
+REVISION reads 0x0002 on the strip's revision 2 after the ring reset and
+0x0102 after a write to SCRATCH, and 0x1002 and 0x1102 on the derivative's
+revision 0x02. Firmware that compares bits 7:0 with a revision takes any
+value of 0x01 or more as one with bit 8 implemented, and firmware that must
+tell the parts apart reads bits 15:12. Nothing else on the ring or in the
+other registers differs between the parts and revisions that implement bit
+8.

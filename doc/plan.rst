@@ -46,7 +46,7 @@ Replay and snoop queues      64 words each, one fakeregfile_64x64 each. The
                              ``rclk`` edge with ``ren_in`` high), which both
                              queues rely on.
 Acknowledgement buffer       8 entries
-Response buffer              8 entries
+Response buffer              16 entries
 Snoop credit counter         7 bits, 0 to 127
 ===========================  ====================================================
 
@@ -130,9 +130,13 @@ response transfers at edge 7. The directory write of the lookup lands at edge
 --------------------------
 
 Lookup to response is 6 cycles without conflict, one under the specification's
-limit of 7. One lookup issues every cycle on bank-alternating traffic to
-distinct sets. A bank is then read every other cycle, with its writes on the
-edges between, and section 3.3 keeps that rate after idle gaps of odd length.
+limit of 7. One lookup issues every cycle on bank-alternating traffic in which
+no lookup shares its set with any of the 6 before it. A bank is then read
+every other cycle, with its writes on the edges between, and section 3.3 keeps
+that rate after idle gaps of odd length. Where sets recur sooner, the same-set
+interlock of section 3.4 holds the port, and traffic that rotates over k sets
+issues in k/7 of the cycles for k below 7 (29% for two sets). The requirement
+of one lookup a cycle on all bank-alternating traffic is therefore not met.
 
 3.3 Bank write slot
 -------------------
@@ -183,14 +187,28 @@ can issue, and the walker waits while the ingress holds a request to the
 walker's next line, so a release lookup never passes an earlier request to its
 line.
 
-The response buffer holds 8 responses in creation order, so responses to one
-line leave in the order in which they were decided. A lookup reserves a slot
-at issue and frees it at its transfer on ``ha_rsp``. That loop is 6 cycles
-long, so 6 slots carry one lookup a cycle. The other 2 slots take recall
-completions and the release completion, which enter through a second write
-port in the same cycle as a pipeline response. A waiting completion takes the
-next free slot ahead of a new lookup, so it is never starved by a steady
-stream of lookups.
+The response buffer holds 16 responses in the order in which they enter, so
+responses to one line leave in the order in which they were decided. A lookup
+reserves a slot at issue and frees it at its transfer on ``ha_rsp``, or at its
+decision when it sends no response. That loop is 6 cycles long, so 6 slots
+carry one lookup a cycle, and the others hold responses while ``ha_rsp_ready``
+is low. The ingress needs two free slots to issue and the replay head one.
+
+Recall completions and the release completion enter through a second write
+port. A completion enters in a cycle in which the pipeline pushes no response
+and at least two slots are free, so the lookups keep their latency. Under
+lookups in every cycle it therefore waits for a gap, unless a request of its
+line arrives.
+
+A request whose line has a tracker entry that only owes its RECALL_DONE does
+not park. From the cycle after it reaches P1, until it leaves P1, that
+RECALL_DONE claims the next free slot ahead of any other push, and the replay
+head and the ingress leave a slot for it. The request issues only while at
+least three slots are free, because another completion can take one in the
+same cycle, so the claim is granted in the next cycle and the RECALL_DONE
+enters the buffer in the request's P2, three cycles ahead of its response.
+With fewer slots free the request waits in P1 until the RECALL_DONE has
+entered and the entry is freed, and then issues as any other request.
 
 4. Tracker, recalls and replay
 ==============================
@@ -944,13 +962,14 @@ times the new paths and the skew.
 
 ``REVISION`` (ring address 0x07) reads eight bits from eight pairs of tie
 cells, one tie-high and one tie-low side by side, placed as abutting pairs
-next to the read multiplexer. The base layers connect every bit to its
-tie-low, so the register reads 0. A metal revision moves a bit's wire from
-one cell of its pair to the other. Synthesis keeps the tie cells and their
-nets as written, so the constant is not folded into the multiplexer, and the
-layout keeps them fixed and dont_touch. The RTL instantiates the kit's RVT
-tie cells in ``bis_revision``, so the equivalence checks see the base value
-0 through the same cells in the RTL and in the netlist.
+next to the read multiplexer. The RTL connects each bit to one cell of its
+pair (``VALUE`` in ``bis_revision``, 0x02 for the present RTL of both
+parts), and a metal revision moves a bit's wire from one cell of its pair to
+the other. Synthesis keeps the tie cells and their nets as written, so the
+constant is not folded into the multiplexer, and the layout keeps them fixed
+and dont_touch. The RTL instantiates the kit's RVT tie cells in
+``bis_revision``, so the equivalence checks see the value through the same
+cells in the RTL and in the netlist.
 
 13.4 Metal-only ECO stage
 -------------------------
@@ -990,9 +1009,12 @@ its clock near the group. A trial's ECO'd layout is signed off by
 ``signoff/bis_eco.toml``, with the locked limits and a ``[frozen]`` table
 that holds the base layers (every cell in its place), the pins, the outline
 and the layers that carry only the power grid (V7, M8, V8 and M9).
-Revision 1 (``eco/rev1``, which adds a bench patch, ``tb.patch``) is signed
-off in full by ``signoff/bis_rev1.toml`` and ``signoff/bis_rev1_1000.toml``,
-which hold every mask from V4 up.
+Revision 1 (``eco/rev1``, which adds a bench patch, ``tb.patch``) was
+signed off in full at commit ``332cc82`` by ``signoff/bis_rev1.toml`` and
+``signoff/bis_rev1_1000.toml``, which hold every mask from V4 up. The
+present RTL carries its change, and its change list names that release's
+cells and nets, so it runs at that commit alone, as do the other trials
+under ``eco/``.
 
 A list names a net either by its name or by a pin on it (``@INST/PIN``).
 Registers keep their RTL names through synthesis and layout, so a net that
@@ -1093,7 +1115,9 @@ register read with the model. Its runs are listed below and are chosen with
 Run            What it covers
 =============  ========================================================================
 workload       Bank-alternating lookups to distinct sets after random odd gaps and a
-               parked request. Prints ``FIGURE lookup_rate_pct``, which must read 100
+               parked request, which must be accepted in every cycle, then two sets in
+               turn and eight lines of two sets in bursts. Prints each window's rate
+               and ``FIGURE lookup_rate_pct``, the lowest of them
 random         Every opcode over few lines, releases, back-pressure, acknowledgements
                in random order, random credit rates, at ``TRACKER_ENTRIES`` 24, 32, 40
 release        Lengths 0, 1 and long, wrap at 2^42, requests to walked lines
@@ -1109,7 +1133,9 @@ reset_ring     Ring reset alone at 4 ``ring_clk`` cycles in mid-packet, releases
 reset_both     Both resets at their minimum, overlapping in either order, in each
                cycle of a handshake round
 directed       Case c1 (snoop behind a held response), case c2 (bank 0 read at edges
-               2, 3 and 7), re-install then eviction with a waiter, free test orders
+               2, 3 and 7), re-install then eviction with a waiter, free test orders,
+               a request to a line that owes its RECALL_DONE with the response buffer
+               full and one slot freed at its acceptance edge
 credits        Start-up order, acknowledgement credits after the first snoop credit,
                127 snoop credits, no snoop without a credit
 =============  ========================================================================
@@ -1162,20 +1188,16 @@ release windows at SS and FF on the routed layout.
 
 The derivative places the slice in a wider home-agent column with a shorter
 slice pitch. Its slot is 264.00 x 132.00 um, a 2:1 outline whose area is the
-strip's within 0.1%. It is a new full-mask part with the function of the
-strip's revision 1, and the strip's two revisions stay as they are. The RTL
-of the derivative is ``rtl/`` with one patch, ``parts/2to1/rtl.patch``, which
-make applies to a copy. The patch adds the CONFIGURED flag in ``bis_config``
-as revision 1 does, sets the part field of REVISION (bits 15:12) to 1 and
-the metal revision (bits 7:0) to 0x01. A zero there would make firmware
-written for the strip's revision 1 take the part for the strip's revision
-0, which has no CONFIGURED flag, and miss a reset of the ring domain alone.
-The metal revision keeps the strip's eight tie pairs, bit 0 on its tie-high
-and the others on their tie-low, so the derivative's own metal revisions
-stay possible (interface specification, section 6.3). The bench patch ``parts/2to1/tb.patch`` checks
-the flag and the REVISION value in the same places as revision 1's bench
-patch. Its layout is built in ``build/2to1`` by the strip's scripts, which
-take the part's outline as an input (``FLOW_OUTLINE``), and signed off by
+strip's within 0.1%. It is a full-mask part with the strip's function. The
+RTL of the derivative is ``rtl/`` with one patch, ``parts/2to1/rtl.patch``,
+which make applies to a copy. The patch sets the part field of REVISION
+(bits 15:12) to 1, and the bench patch ``parts/2to1/tb.patch`` expects it.
+The revision in bits 7:0 is the strip's, 0x02, on the same eight tie pairs.
+It must never be zero on the derivative, since firmware would then take the
+part for the strip's revision 0, which has no CONFIGURED flag, and miss a
+reset of the ring domain alone (interface specification, section 6.3). Its
+layout is built in ``build/2to1`` by the strip's scripts, which take the
+part's outline as an input (``FLOW_OUTLINE``), and signed off by
 ``signoff/bis_2to1.toml`` and ``signoff/bis_2to1_1000.toml``.
 
 15.2 Outline and bands

@@ -87,6 +87,7 @@ module bis
   // Issue
   logic [41:0]           candidate_line;
   logic                  candidate_match;
+  logic                  candidate_owed;
   logic [5:0]            candidate_index;
   logic                  park_enable;
   logic                  park_valid;
@@ -154,6 +155,7 @@ module bis
   // Response and links
   logic                  credit_replay;
   logic                  credit_ingress;
+  logic                  credit_owed;
   logic                  rsp_valid_q;
   logic [7:0]            response_push_seq;
   logic [7:0]            response_pop_seq;
@@ -276,12 +278,14 @@ module bis
     .replay_pop      (replay_pop),
     .candidate_line  (candidate_line),
     .candidate_match (candidate_match),
+    .candidate_owed  (candidate_owed),
     .candidate_index (candidate_index),
     .free_entries    (free_entries),
     .allocation_new  (allocation_new),
     .waiter_entries  (waiter_entries),
     .credit_replay   (credit_replay),
     .credit_ingress  (credit_ingress),
+    .credit_owed     (credit_owed),
     .bank_blocked    (bank_blocked),
     .park_enable     (park_enable),
     .park_valid      (park_valid),
@@ -307,6 +311,7 @@ module bis
     .candidate_valid      (ingress_valid),
     .candidate_line       (candidate_line),
     .candidate_match      (candidate_match),
+    .candidate_owed       (candidate_owed),
     .candidate_index      (candidate_index),
     .park_enable          (park_enable),
     .decided_valid        (p4_valid && p4_lookup.replayed),
@@ -465,6 +470,7 @@ module bis
     .credit_return        (credit_return),
     .credit_replay        (credit_replay),
     .credit_ingress       (credit_ingress),
+    .credit_owed          (credit_owed),
     .completion_valid     (completion_valid),
     .completion_txn       (completion_txn),
     .completion_mask      (completion_mask),

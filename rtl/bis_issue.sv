@@ -27,6 +27,7 @@ module bis_issue
   // Same-line check
   output logic [41:0]  candidate_line,
   input  logic         candidate_match,
+  input  logic         candidate_owed,
   input  logic [5:0]   candidate_index,
 
   // Admission
@@ -35,6 +36,7 @@ module bis_issue
   input  logic [5:0]   waiter_entries,
   input  logic         credit_replay,
   input  logic         credit_ingress,
+  input  logic         credit_owed,
   input  logic [1:0]   bank_blocked,
 
   // Park
@@ -157,11 +159,11 @@ module bis_issue
   assign park_enable = init_done && ingress_valid && waiter_room && replay_space;
 
   // The SRAM read does not wait for the same-line check. A candidate that
-  // parks leaves an unused read behind, and a write of that bank waits an
-  // edge as it would behind a real read.
+  // parks, or is held, leaves an unused read behind, and a write of that
+  // bank waits an edge as it would behind a real read.
   assign new_read    = new_admit && !replay_go && !bank_blocked[ingress_lookup.line[0]];
   assign park_valid  = park_enable && candidate_match;
-  assign new_issue   = new_read && !candidate_match;
+  assign new_issue   = new_read && !candidate_match && (!candidate_owed || credit_owed);
   assign ingress_pop = park_valid || new_issue;
   assign replay_pop  = replay_go;
 

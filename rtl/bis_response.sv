@@ -15,6 +15,7 @@ module bis_response
   input  logic        credit_return,
   output logic        credit_replay,
   output logic        credit_ingress,
+  output logic        credit_owed,
 
   // Recall completion
   input  logic        completion_valid,
@@ -65,16 +66,19 @@ module bis_response
 
   // Completions have a write port of their own. They take a cycle in which
   // the pipeline pushes nothing, so the lookups keep their latency, except a
-  // RECALL_DONE that a new lookup of the same line waits behind. That one
-  // goes at once and has the first claim on a slot, and an ingress lookup
-  // leaves a slot free for it. The claim is taken from the registered urgent
-  // flag, to keep the tracker state off the path to the SRAM read command.
+  // RECALL_DONE that a request of the same line waits for in P1. That one
+  // takes the next free slot, and the replay head and the ingress leave a
+  // slot for it. The claim is taken from the registered urgent flag, to keep
+  // the tracker state off the path to the SRAM read command. The request
+  // itself issues only with three free slots, since a completion may take
+  // one in the same cycle, so one is still free for the claim in the next.
   assign idle_slot        = !pipe_valid && credit_q >= 5'd2;
   assign completion_grant = completion_valid && credit_q != 5'd0 && (completion_urgent || idle_slot);
   assign release_grant    = release_valid && !completion_valid && idle_slot;
   assign other_push       = completion_grant || release_grant;
   assign credit_replay    = credit_q > 5'(completion_urgent_q);
   assign credit_ingress   = credit_q > 5'd1 + 5'(completion_urgent_q);
+  assign credit_owed      = credit_q > 5'd2;
 
   always_comb begin
     if (completion_valid) begin

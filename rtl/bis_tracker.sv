@@ -15,6 +15,7 @@ module bis_tracker
   input  logic        candidate_valid,
   input  logic [41:0] candidate_line,
   output logic        candidate_match,
+  output logic        candidate_owed,
   output logic [5:0]  candidate_index,
   input  logic        park_enable,
 
@@ -240,9 +241,9 @@ module bis_tracker
   // ==========================================================================
 
   // The allocation register holds the entry decided last cycle while the
-  // array takes it, so it is compared as well. An entry that only waits to
-  // send its RECALL_DONE is left out, since that response has the first
-  // claim on the response buffer.
+  // array takes it, so it is compared as well. An entry that only owes its
+  // RECALL_DONE takes no waiters. A candidate of its line claims that
+  // response's slot instead, and issues only when the claim cannot fail.
   assign allocation_line_match = allocation_valid_q && allocation_line_q == candidate_line;
 
   always_comb begin
@@ -261,11 +262,12 @@ module bis_tracker
       end
     end
     candidate_match = |candidate_vector;
+    candidate_owed  = |urgent_vector;
   end
 
-  // A candidate that names a line whose recall only waits for its RECALL_DONE
-  // goes ahead, and that RECALL_DONE is sent in the next cycle, ahead of the
-  // candidate's own response.
+  // The claim holds from the cycle after the candidate reaches P1 until the
+  // candidate leaves, so that RECALL_DONE enters the response buffer no later
+  // than the candidate's P2.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       urgent_q <= 1'b0;

@@ -108,3 +108,8 @@ fails = "bench"
 name  = "flag_set_by_inject_write"
 build = "patch -p1 < tests/cases/rev1_flag_other_address.patch"
 fails = "bench"
+
+[[fault]]
+name  = "request_ahead_of_recall_done"
+build = "patch -p1 < tests/cases/recall_done_order.patch"
+fails = "bench"

@@ -125,6 +125,7 @@ module bis_tb;
   int        unresolved_total = 0;
   int        floating_total   = 0;
   int        accepted_count   = 0;
+  int        owed_meetings    = 0;
   bit        latency_all      = 0;
 
   // recalls and link
@@ -178,6 +179,7 @@ module bis_tb;
   localparam int GEN_OFF      = 0;
   localparam int GEN_RANDOM   = 1;
   localparam int GEN_WORKLOAD = 2;
+  localparam int GEN_REUSE    = 3;
   int        gen_mode         = GEN_OFF;
   bit        gen_pause        = 0;
   int        gen_idle         = 0;
@@ -188,6 +190,16 @@ module bis_tb;
   bit [32:0] work_tags[$];
   int        work_k           = 0;
   bit        work_window      = 0;
+  line_t     reuse_lines[$];
+  int        reuse_k          = 0;
+  int        reuse_burst_low  = 0;
+  int        reuse_burst_high = 0;
+  int        reuse_gap_low    = 0;
+  int        reuse_gap_high   = 0;
+  int        reuse_left       = 0;
+  bit        measuring        = 0;
+  int        offered_edges    = 0;
+  int        taken_edges      = 0;
 
   // ring
   ring_item_c ring_tx[$];
@@ -368,6 +380,11 @@ module bis_tb;
       entry.replay_rule = entry.floating ? REPLAY_ANY : REPLAY_NO;
     entry.latency_checked = !entry.floating && (latency_all || quiet);
 
+    foreach (state.fifo[i])
+      if (state.fifo[i].recall != null && state.fifo[i].recall.acks_sent) begin
+        owed_meetings++;
+        break;
+      end
     by_txn[int'(request.txn)] = entry;
     state.fifo.push_back(entry);
     set_unresolved[set]++;
@@ -531,6 +548,17 @@ module bis_tb;
     state = get_line(entry.line);
     name = $sformatf("txn %h line %h op %0d", txn, entry.line, entry.op);
 
+    // A write's RECALL_DONE leaves ahead of every later request to its line,
+    // also when every slice has already acknowledged the recall.
+    foreach (state.fifo[i]) begin
+      if (state.fifo[i] == entry)
+        break;
+      if (state.fifo[i].recall != null) begin
+        fail($sformatf("%s answered before the RECALL_DONE of txn %h, a write to its line accepted first%s", name,
+                       state.fifo[i].txn, state.fifo[i].recall.acks_sent ? " and acknowledged" : ""));
+        break;
+      end
+    end
     if (state.fifo.size() == 0 || state.fifo[0] != entry)
       fail($sformatf("%s answered before an earlier request to its line", name));
     if (!entry.evaluated)
@@ -851,6 +879,24 @@ module bis_tb;
     return request;
   endfunction
 
+  // GPU and CPU reads of the listed lines in turn, in bursts with idle gaps
+  // unless reuse_burst_high is zero
+  function automatic request_c gen_reuse();
+    request_c request = new();
+    request.line = reuse_lines[reuse_k % reuse_lines.size()];
+    request.op = pick_op(50, 0, 0, 50, 0, 0);
+    request.slice = 4'(urange(0, 15));
+    reuse_k++;
+    if (reuse_burst_high != 0) begin
+      reuse_left--;
+      if (reuse_left <= 0) begin
+        gen_idle = urange(reuse_gap_low, reuse_gap_high);
+        reuse_left = urange(reuse_burst_low, reuse_burst_high);
+      end
+    end
+    return request;
+  endfunction
+
   function automatic bit [13:0] new_txn();
     for (int tries = 0; tries < 16384; tries++) begin
       bit [13:0] txn = 14'(txn_counter);
@@ -1011,6 +1057,10 @@ module bis_tb;
     rsp_data_prev = ha_rsp_data;
 
     // request port
+    if (measuring && ha_req_valid) begin
+      offered_edges++;
+      taken_edges += int'(ha_req_ready);
+    end
     if (ha_req_valid && ha_req_ready) begin
       if (req_cur == null)
         fail("request accepted that the bench did not offer");
@@ -1045,6 +1095,8 @@ module bis_tb;
           gen_idle--;
         else if (gen_mode == GEN_WORKLOAD) begin
           offer(gen_workload());
+        end else if (gen_mode == GEN_REUSE) begin
+          offer(gen_reuse());
         end else begin
           request_c request = gen_random();
           if (request != null)
@@ -1608,8 +1660,8 @@ module bis_tb;
       fail($sformatf("%0d acknowledgement credits back, expected 8", ack_credits));
     check_status();
     if (!failed) begin
-      $display("run %s: %0d requests, %0d responses, %0d latency checks, %0d cycles", test_name,
-               accepted_count, responses, latency_checks, cycle);
+      $display("run %s: %0d requests, %0d responses, %0d latency checks, %0d behind an owed RECALL_DONE, %0d cycles",
+               test_name, accepted_count, responses, latency_checks, owed_meetings, cycle);
       $display("BENCH PASS");
       $finish;
     end
@@ -1707,12 +1759,18 @@ module bis_tb;
   // Bank-alternating lookups to consecutive sets. The measured window starts
   // right after odd idle gaps and a request that parked and replayed, because
   // a write slot fixed to the read parity loses rate only after such events.
+  // Two windows of bank-alternating reads that reuse two sets follow, and
+  // lookup_rate_pct reports the lowest of the three rates.
   task automatic test_workload();
     int window = 2048;
     int accepted_before;
     realtime window_start;
     int gap;
     real rate;
+    real two_sets_rate;
+    real hot_lines_rate;
+    real lowest;
+    int pair;
     line_t parked_line;
     request_c recall_request;
     request_c parked_request;
@@ -1765,13 +1823,78 @@ module bis_tb;
     rate = 100.0 * real'(accepted_count - accepted_before) / real'(window);
     gen_mode = GEN_OFF;
     latency_all = 0;
-    $display("FIGURE lookup_rate_pct %0.1f", rate);
+    $display("FIGURE lookup_rate_distinct_pct %0.1f", rate);
     $display("FIGURE window_start_ns %0.1f", window_start);
     $display("FIGURE window_end_ns %0.1f", $realtime);
     if (accepted_count - accepted_before != window)
       fail($sformatf("%0d lookups accepted in a window of %0d cycles", accepted_count - accepted_before,
                      window));
+    drain();
+
+    // The same-set interlock is expected to hold these windows below one
+    // lookup a cycle. The rate goal judges them, so they do not fail the run.
+
+    // two sets in turn, one per bank
+    pair = 2 * urange(0, SETS / 2 - 3);
+    reuse_setup(pair, 2);
+    reuse_burst_high = 0;
+    reuse_window("two_sets", 700, two_sets_rate);
+
+    // eight hot lines in two sets, in bursts
+    reuse_setup(pair + 2, 4);
+    reuse_burst_low = 4;
+    reuse_burst_high = 24;
+    reuse_gap_low = 1;
+    reuse_gap_high = 12;
+    reuse_window("hot_lines", 1500, hot_lines_rate);
+
+    lowest = rate;
+    if (two_sets_rate < lowest)
+      lowest = two_sets_rate;
+    if (hot_lines_rate < lowest)
+      lowest = hot_lines_rate;
+    $display("FIGURE lookup_rate_pct %0.1f", lowest);
     finish_run();
+  endtask
+
+  // Empties sets base and base + 1, then installs lines_per_set new lines in
+  // each, listed with the banks alternating
+  task automatic reuse_setup(int base, int lines_per_set);
+    for (int b = 0; b < 2; b++) begin
+      for (int w = 0; w < WAYS; w++)
+        if (model.dir[base + b][w].valid && !model.dir[base + b][w].bad)
+          send(make_request(make_line(model.dir[base + b][w].tag, base + b), OP_CPU_WRITE, 0));
+      drain();
+    end
+    reuse_lines.delete();
+    for (int i = 0; i < lines_per_set; i++)
+      for (int b = 0; b < 2; b++)
+        reuse_lines.push_back(make_line(33'({$urandom, $urandom}), base + b));
+    foreach (reuse_lines[i])
+      lookup(reuse_lines[i], OP_GPU_READ, 4'(urange(0, 15)));
+    drain();
+    wait_edges(50);
+  endtask
+
+  // The rate is the lookups accepted per offered cycle, in percent. An
+  // offered cycle is a clk edge with ha_req_valid high, so idle gaps between
+  // bursts are left out. A request taken into the two-entry queue of the
+  // ingress counts as accepted.
+  task automatic reuse_window(string name, int cycles, output real rate);
+    gen_idle = 0;
+    reuse_k = 0;
+    reuse_left = urange(reuse_burst_low, reuse_burst_high);
+    offered_edges = 0;
+    taken_edges = 0;
+    measuring = 1;
+    gen_mode = GEN_REUSE;
+    wait_edges(cycles);
+    gen_mode = GEN_OFF;
+    measuring = 0;
+    rate = 100.0 * real'(taken_edges) / real'(offered_edges);
+    $display("window %s: %0d lookups accepted in %0d offered cycles", name, taken_edges, offered_edges);
+    $display("FIGURE lookup_rate_%s_pct %0.1f", name, rate);
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3201,6 +3324,101 @@ module bis_tb;
     drain();
   endtask
 
+  // Leaves the line in the directory with one sharer
+  task automatic keep_only_sharer(line_t line, bit [3:0] slice);
+    bit [15:0] others = model.sharers_of(line);
+    if (!others[slice])
+      lookup(line, OP_GPU_READ, slice);
+    others = model.sharers_of(line) & ~(16'(1) << slice);
+    for (int s = 0; s < SLICES; s++)
+      if (others[s])
+        lookup(line, OP_GPU_EVICT, 4'(s));
+  endtask
+
+  // Writes to Y and then X are snooped, 15 reads fill the response buffer
+  // behind a low ha_rsp_ready, and the acknowledgements of X and then Y leave
+  // both RECALL_DONEs owed. A request to X is taken at the one edge that
+  // frees a slot, after which the port stays low for 0 to 5 more edges. The
+  // request must not park, and X's RECALL_DONE must leave ahead of its
+  // response.
+  task automatic directed_owed_recall_done();
+    line_t     x = line_t'(42'h0e0625982ad);
+    line_t     y = line_t'(42'h04b6a70bcae);
+    bit [3:0]  ops[3] = '{OP_CPU_READ, OP_GPU_READ, OP_CPU_WRITE};
+    int        gaps[4] = '{0, 1, 2, 5};
+    request_c  write_x;
+    request_c  write_y;
+    request_c  second;
+    request_c  fillers[$];
+    request_c  request;
+    longint    take_cycle;
+    int        responses_before;
+    int        waited;
+
+    foreach (ops[o])
+      foreach (gaps[g]) begin
+        drain();
+        keep_only_sharer(x, 4'd5);
+        keep_only_sharer(y, 4'd1);
+        get_line(x).ack_hold = 1;
+        get_line(y).ack_hold = 1;
+        write_y = make_request(y, OP_CPU_WRITE, 0);
+        write_x = make_request(x, OP_CPU_WRITE, 0);
+        send(write_y);
+        send(write_x);
+        wait_snooped(y);
+        wait_snooped(x);
+
+        // response buffer filled
+        rsp_force = 0;
+        fillers.delete();
+        for (int i = 0; i < 15; i++) begin
+          request = make_request(make_line(33'({$urandom, $urandom}), 175 + i), OP_CPU_READ, 0);
+          fillers.push_back(request);
+          send(request);
+        end
+        waited = 0;
+        while (!fillers[14].accepted && waited < 200) begin
+          wait_edges(1);
+          waited++;
+        end
+        wait_edges(20);
+        if (!fillers[14].accepted)
+          fail("owed RECALL_DONE case: reads not accepted behind a low ha_rsp_ready");
+
+        // X acknowledged, then Y
+        get_line(x).ack_hold = 0;
+        wait_acknowledged(x);
+        get_line(y).ack_hold = 0;
+        wait_acknowledged(y);
+        wait_edges(4);
+
+        // one transfer and the request at the same edge
+        second = make_request(x, ops[o], 4'(urange(0, 15)));
+        second.replay_rule = REPLAY_NO;
+        take_cycle = cycle + 2;
+        second.not_before = take_cycle - 1;
+        send(second);
+        rsp_force = 1;
+        wait_edges(1);
+        responses_before = responses;
+        rsp_force = (gaps[g] == 0) ? -1 : 0;
+        wait_edges(1);
+        if (!second.accepted || second.entry.accept_cycle != take_cycle || responses - responses_before != 1)
+          fail("owed RECALL_DONE case: request and single transfer not at one edge");
+        if (gaps[g] > 1)
+          wait_edges(gaps[g] - 1);
+        rsp_force = -1;
+
+        wait_done(second);
+        wait_done(write_x);
+        wait_done(write_y);
+        foreach (fillers[i])
+          wait_done(fillers[i]);
+      end
+    drain();
+  endtask
+
   task automatic directed_protocol_errors();
     line_t    line = make_line(33'({$urandom, $urandom}), 99);
     bit [5:0] index;
@@ -3524,6 +3742,7 @@ module bis_tb;
     directed_r5();
     directed_c1();
     directed_c2();
+    directed_owed_recall_done();
     directed_protocol_errors();
     finish_run();
   endtask
