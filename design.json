@@ -90,7 +90,7 @@
   },
   "goal": {
     "figure": "bench_lookup_rate_pct",
-    "claimed": 100.0
+    "claimed": 28.9
   },
   "lineage": {
     "kind": "own",

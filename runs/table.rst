@@ -75,6 +75,8 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 22     2:1 sign-off, 1,000 MHz                 final       +53.3      0           +4.3      56         0      7,540
 23     release 1.7, strip, revisions 0 and 1   final       +59.2      0           +9.1      7          0      7,703
 23     release 1.7, 2:1 derivative             final       +53.3      0           +4.3      56         0      7,540
+24     revision 2 of the strip, record run     final       +56.3      0           +9.3      22         0      7,668
+24     2:1 revision 0x02, record run           final       +60.0      0           +9.9      94         0      7,586
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -144,3 +146,7 @@ last row is sign-off's at 1,000 MHz.
 Run 23 is release 1.7, which rebuilt the three layouts from a clean
 checkout with the DEF and GDS of the runs before. Its rows give sign-off's
 figures at 1,000 MHz, the strip's for both revisions.
+
+Run 24 is release 1.8, both parts laid out again from the present RTL in
+one clean-checkout record run. Its rows give sign-off's figures at
+1,000 MHz, and the overflow of the last global route pass.
