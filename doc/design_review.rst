@@ -16,8 +16,9 @@ fixed in the plan, unless the table gives the reason for no change.
 The faults are listed below. R1 to R13 were found in the architecture, S1 to
 S5 in the plan as first fixed, T1 in the testbench after release 1.0, and
 U1 to U4 in the plan of release 1.3 (spare cells and metal revision),
-V1 to V3 in the plan of release 1.4 (synthesis borders), and W1 to W8 in
-the plan of the 2:1 derivative (floorplan, clock and budgets).
+V1 to V3 in the plan of release 1.4 (synthesis borders), W1 to W8 in
+the plan of the 2:1 derivative (floorplan, clock and budgets), and X1 and X2
+in the response order and the throughput after release 1.7.
 
 ====  ==========================================  ======  ========================================  ==========================
 ID    Failing case                                Sev.    Fix, or reason for none                   Covered by
@@ -140,8 +141,8 @@ V3    A fix anywhere in the tracker rebuilds its  medium  The three counts are a
       40-input free, waiter and busy sums                 (bis_entry_count).                        tracker_probe.patch,
       (1,507 cones differ after a probe patch).                                                     run record 17
 W1    The derivative's metal revision read 0x00.  high    Bits 7:0 read 0x01 on the derivative's    bench on the derivative
-      Firmware of the strip's revision 1 takes            first masks (part field 1), so that       (REVISION 0x1001 and
-      that for revision 0, ignores bit 8 and              firmware trusts bit 8. Its metal          0x1101), fault
+      Firmware of the strip's revision 1 takes            first masks (part field 1), so that       (REVISION 0x1002 and
+      that for revision 0, ignores bit 8 and              firmware trusts bit 8. Its metal          0x1102), fault
       misses a reset of the ring domain alone,            revisions count up from 0x01.             part_field_of_the_strip
       the case that CONFIGURED was added for.
 W2    Port timing at 1,000 MHz rested on the      high    The ports are judged by the routed sign-  signoff bis_2to1_1000
@@ -168,6 +169,21 @@ W7    The spare distance was given for placed     low     The plan gives the pla
 W8    The outline wording was loose: the core     low     The plan gives 472 rows and 4,790 sites   check-floorplan
       was said to use every row, while it takes           and the margins.
       472 of the slot's 488.
+X1    A request to a line whose entry owes only   high    Such a request issues only with three     +test=directed (CPU_READ,
+      its RECALL_DONE issued in a cycle in which          free slots, and otherwise waits in P1     GPU_READ and CPU_WRITE,
+      another completion took an idle slot, and           under the claim, so its RECALL_DONE       gaps of 0 to 5 edges),
+      took the last slot itself. The                      enters the buffer by the request's P2.    fault
+      RECALL_DONE's claim found no slot in the                                                      request_ahead_of_recall_done
+      next cycle and lapsed when the request
+      left P1, so the request was answered first
+      (two CPU_WRITE recalls, 15 reads behind a
+      low ha_rsp_ready, one slot freed at the
+      edge that takes the request).
+X2    One lookup a cycle was measured only on     high    None in this release: a bypass of a       +test=workload (three
+      bank-alternating traffic to distinct sets.          set's pending state would let a request   windows), signoff/pending
+      Two sets in turn are accepted in 29% of             pass P1 before an earlier lookup decides
+      the cycles, eight lines of two sets in              to recall its line, which the one-cycle
+      32%.                                                check cannot see. Listed as a miss.
 ====  ==========================================  ======  ========================================  ==========================
 
 2. Findings of the protocol models

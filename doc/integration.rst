@@ -9,12 +9,13 @@ Chenzhouli-BIS integration notes
 The block ``bis`` is handed to the home-agent integrator as a hard macro:
 its GDS, abstract, timing views, netlist, parasitics and constraints, and a
 clock report with the arrival at every SRAM clock pin. This note gives what
-the integrator needs beyond the interface specification. Figures come from
-the recording and release runs of release 1.5 (the release history,
-section Release 1.5, names the commit), which sign one layout off at
-900 MHz and at 1,000 MHz. Section 10 gives revision 1 of release 1.6, and
-section 11 the 2:1 derivative. Figures that rest on the typical-only SRAM
-views are marked (est.).
+the integrator needs beyond the interface specification. Sections 1 to 9
+give the strip at revision 2, a new layout of the present RTL, with figures
+from the record run of release 1.8 (the release history names the commit),
+which judges one layout at 900 MHz and at 1,000 MHz. Section 10 gives
+revision 1 of release 1.6, section 11 the 2:1 derivative, and section 12
+what changes for a chip built with an earlier revision. Figures that rest on
+the typical-only SRAM views are marked (est.).
 
 1. Views
 ========
@@ -61,8 +62,8 @@ the inputs), which the top must put on its own ports too.
 ==============  ==============  ==============  ==============  ==============
 Clock           SS early        SS late         FF early        FF late
 ==============  ==============  ==============  ==============  ==============
-``clk``         232.0 ps        275.4 ps        138.4 ps        160.8 ps
-``ring_clk``    131.5 ps        153.7 ps        88.0 ps         102.1 ps
+``clk``         238.1 ps        280.4 ps        141.8 ps        163.9 ps
+``ring_clk``    141.9 ps        165.2 ps        90.5 ps         104.1 ps
 ==============  ==============  ==============  ==============  ==============
 
 The timing models hold the 5% on-chip variation of the block in their setup
@@ -70,13 +71,13 @@ and hold checks, but not in their delay arcs (clock to output and the clock
 tree paths). The top must therefore derate the models' delays by
 ``set_timing_derate -early 0.95`` and ``-late 1.05``, which leaves the checks
 alone, and not with ``-cell_check``. With that derate the views give the port
-slacks of the flat layout within 1.0 ps at both corners and both grades
-(``make views-readback`` in the recording run of release 1.5), except two
-groups that the model reads worse than the flat layout: setup into the
-``link_*`` inputs by 10.3 ps at SS and 4.3 ps at FF, and hold into the ring
-inputs by 9.4 ps at SS. Both err on the safe side, since the model writer's
-early delays are shorter than those of the flat timer. The models read
-output hold at most 0.2 ps better than the flat layout at either corner,
+slacks of the flat layout within 1.3 ps at both corners and both grades
+(``make views-readback`` in the record run of revision 2), except setup into
+the ``link_*`` inputs, which the model reads 5.5 ps worse at SS and 2.9 ps
+worse at FF, and setup into the ``ha_*`` inputs, 8.4 ps worse at FF. These
+err on the safe side, since the model writer's early delays are shorter
+than those of the flat timer. The models read output hold at most 0.6 ps
+better than the flat layout at either corner,
 and a top keeps 1 ps of margin on output hold, because the top's clock
 driver sees the model's clock pin as one lumped load, while the wire behind
 it is already in the model's arcs. Every path through an SRAM rests on its
@@ -93,8 +94,8 @@ its models read output hold up to 3.7 ps better than the flat layout at SS;
 
 The kit has a single set of extraction rules, so the maximum and the minimum
 RC are one model. The two SPEF files give every net the same capacitance
-and differ in the resistance of 14 of 48,377 nets, by at most 3.5 ohm, on
-the layout of release 1.5. Each corner repeats its own file
+and differ in the resistance of 8 of 47,630 nets, by at most 61.6 ohm, on
+the layout of revision 2. Each corner repeats its own file
 exactly, so the difference follows the libraries loaded with the extractor,
 not the rules. The clock report reads the SS file at both corners.
 
@@ -154,19 +155,19 @@ Main scan       half the     ``BUFx2_ASAP7_75t_R``       5 fF
 The port budgets keep the same absolute times at both grades, since the
 neighbours' budgets do not change with this block's grade. The worst port
 slacks of the flat layout are given below for each grade, from the
-read-back of the views (``make views-readback`` in the recording run of
-release 1.5). Hold does not depend on the period.
+read-back of the views (``make views-readback`` in the record run of
+revision 2). Hold does not depend on the period.
 
 ==============  ==============  ==============  ==============  ==============  ==============  ==============
 Ports           Setup SS,       Setup FF,       Setup SS,       Setup FF,       Hold, SS        Hold, FF
                 1,000 MHz       1,000 MHz       900 MHz         900 MHz
 ==============  ==============  ==============  ==============  ==============  ==============  ==============
-``ha_*`` in     +70.6 ps        +270.9 ps       +181.6 ps       +381.9 ps       +36.4 ps        +13.7 ps
-``ha_*`` out    +278.4 ps       +398.4 ps       +389.4 ps       +509.4 ps       +113.2 ps       +51.6 ps
-``link_*`` in   +56.6 ps        +215.2 ps       +167.6 ps       +326.2 ps       +35.5 ps        +19.0 ps
-``link_*`` out  +176.9 ps       +289.7 ps       +287.9 ps       +400.7 ps       +108.1 ps       +50.8 ps
-Ring in         +4,446.2 ps     +4,679.6 ps     +4,446.2 ps     +4,679.6 ps     +134.8 ps       +73.4 ps
-Ring out        +4,613.7 ps     +4,782.1 ps     +4,613.7 ps     +4,782.1 ps     +235.7 ps       +119.7 ps
+``ha_*`` in     +67.2 ps        +258.4 ps       +178.2 ps       +369.4 ps       +29.2 ps        +14.1 ps
+``ha_*`` out    +257.9 ps       +387.7 ps       +368.9 ps       +498.7 ps       +125.7 ps       +59.4 ps
+``link_*`` in   +54.3 ps        +222.1 ps       +165.3 ps       +333.1 ps       +28.8 ps        +15.5 ps
+``link_*`` out  +191.2 ps       +295.8 ps       +302.2 ps       +406.8 ps       +130.1 ps       +73.7 ps
+Ring in         +4,506.2 ps     +4,709.1 ps     +4,506.2 ps     +4,709.1 ps     +120.1 ps       +69.0 ps
+Ring out        +4,640.8 ps     +4,799.1 ps     +4,640.8 ps     +4,799.1 ps     +233.9 ps       +120.5 ps
 ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 4. Clock
@@ -181,18 +182,18 @@ clock pin into ``bis_clock.txt`` at SS and FF. The figures are given below.
 =====================================  ===============  ===============
 Figure                                 SS               FF
 =====================================  ===============  ===============
-Mean flop arrival                      253.7 ps         149.6 ps
-Insertion delay (latest arrival)       277.4 ps         172.1 ps
-Earliest SRAM clock arrival            215.0 ps (est.)  123.7 ps (est.)
-Skew over flops and SRAM clock pins    62.4 ps          48.4 ps
-SRAM clock lead on the mean            30 to 39 ps      14 to 26 ps
+Mean flop arrival                      259.3 ps         152.8 ps
+Insertion delay (latest arrival)       282.5 ps         175.0 ps
+Earliest SRAM clock arrival            213.8 ps (est.)  127.6 ps (est.)
+Skew over flops and SRAM clock pins    68.7 ps          47.4 ps
+SRAM clock lead on the mean            32 to 46 ps      14 to 25 ps
 =====================================  ===============  ===============
 
 The tree is the same at both grades. ``ring_clk`` has its own small tree
-from the west edge, with a mean flop arrival of 142.6 ps at SS and 95.1 ps
+from the west edge, with a mean flop arrival of 153.5 ps at SS and 97.3 ps
 at FF.
 
-Hold inside the block is met with at least 9.1 ps at FF in both modes, so a
+Hold inside the block is met with at least 9.3 ps at FF in both modes, so a
 flat timing of the chip, which reads a block's hold a few ps worse than the
 block alone (4 to 6 ps seen on this kit), keeps a margin. Release 1.1 had
 13.7 ps; releases 1.2 to 1.5 no longer pad endpoints past the repair's
@@ -295,11 +296,10 @@ its ports.
 8. Metal revision and spare cells
 =================================
 
-The register ``REVISION`` (ring address 0x07) gives the metal revision of the
-block in bits 7:0 and reads 0x0000 in the base layers. Software that needs
-to tell a metal fix from the base reads it. Each bit comes from a tie-low and
-tie-high pair, so that a metal-only revision can set it. A read of 0x07 on
-release 1.2 also returned 0, so no existing software sees a change.
+The register ``REVISION`` (ring address 0x07) gives the part in bits 15:12
+and the revision in bits 7:0, 0x0002 on revision 2 (interface
+specification, section 6.3). Each bit of the revision comes from a tie-low
+and tie-high pair, so that a metal-only revision can set it.
 
 Spare cells for metal-only fixes stand in 56 groups over the standard-cell
 rows, none under a macro or in a halo. Their figures are given below.
@@ -309,7 +309,7 @@ Figure                          Value
 ==============================  =======================================================
 Groups                          56, each of 23 cells (plan, section 13.1)
 Spare cells                     1,288, of which 112 flip-flops (DFFHQNx1)
-Spare area                      159.2 um², 2.11% of the 7,543.8 um² of logic cells
+Spare area                      159.2 um², 2.12% of the 7,509.0 um² of logic cells
 Furthest logic cell             22.6 um from the nearest group's centre (Manhattan)
 Spare flip-flop clock           tied low, off the clock tree
 ==============================  =======================================================
@@ -403,12 +403,12 @@ revision 1 replaces that of revision 0 in the chip's DRC and LVS.
 ======================
 
 The derivative is a part of its own for the 264 x 132 um slot, with the
-function of revision 1 and REVISION bits 15:12 at 1 (interface
-specification, section 6.3). ``make part`` writes its views into
-``build/2to1/views`` under the strip's file names, and reads them back at
-both grades. The figures of this section come from the views and the
-recording runs of commit ``f97ad2c`` (run record 22), and the release run of
-1.7 gave the same layout and figures (run record 23). The layout is drawn
+strip's function and REVISION bits 15:12 at 1 (interface specification,
+section 6.3). ``make part`` writes its views into ``build/2to1/views`` under
+the strip's file names, and reads them back at both grades. The figures of
+this section come from the views and the recording runs of commit
+``f97ad2c`` (run record 22), the layout of its revision 0x01. Section 12
+gives those of revision 0x02, which replaces it, and whose layout is drawn
 below.
 
 .. image:: images/bis_2to1_routed.png
@@ -547,3 +547,51 @@ Between units                256,707 um    229,552 um    -27,155 um
 Clock                        40,891 um     36,151 um     -4,741 um
 Total                        506,822 um    522,110 um    +15,288 um
 ===========================  ============  ============  ============
+
+12. Release 1.8
+===============
+
+Release 1.8 lays out both parts again from the present RTL, as the strip's
+revision 2 and the derivative's revision 0x02. Each carries the CONFIGURED
+flag as ordinary logic on a scan chain, the RECALL_DONE order of the
+interface specification, section 3.2, and REVISION 0x0002 or 0x1002. The
+outline, every signal pin (``flow/pins_frozen.txt``, ``flow/pins_2to1.txt``),
+the supply pins and the port budgets are those of the earlier layouts of
+each part. Every cell has moved, so a chip built with an earlier revision
+takes the new GDS, abstract, timing models, netlist, SPEF and SDC of its
+part, and re-times its top with the new reference arrivals.
+
+The figures that an integrator uses are given below, from the record run of
+release 1.8 and the views of that run, against release 1.7.
+
+===================================  ===============  ===============  ===============  ===============
+Figure                               Strip, 1.7       Strip, rev. 2    2:1, 0x01        2:1, 0x02
+===================================  ===============  ===============  ===============  ===============
+``ha_*`` input setup, SS, 1,000 MHz  +70.6 ps         +67.2 ps         +51.9 ps         +60.5 ps
+``ha_*`` input hold, FF              +13.7 ps         +14.1 ps         +10.4 ps         +12.8 ps
+``clk`` reference, SS late / FF      275.4 / 138.4    280.4 / 141.8    not recorded     271.3 / 133.3
+early                                ps               ps                                ps
+Insertion delay, SS / FF             277.4 / 172.1    282.5 / 175.0    292.7 / 173.5    272.9 / 166.9
+                                     ps               ps               ps               ps
+Skew, SS / FF (est.)                 62.4 / 48.4 ps   68.7 / 47.4 ps   68.1 / 47.8 ps   58.5 / 42.8 ps
+SRAM clock lead at SS (est.)         30 to 39 ps      32 to 46 ps      3.2 to 39.1 ps   13.5 to 35.8 ps
+Setup at SS, 900 / 1,000 MHz (est.)  +170.2 / +59.2   +167.3 / +56.3   +164.3 / +53.3   +171.0 / +60.0
+                                     ps               ps               ps
+Hold at FF (est.)                    +9.1 ps          +9.3 ps          +4.3 ps          +9.9 ps
+Power, 900 / 1,000 MHz (est.)        63.5 / 70.3 mW   62.2 / 68.9 mW   63.5 / 70.2 mW   62.2 / 68.8 mW
+IR drop VDD, 900 / 1,000 MHz (est.)  0.99 / 1.09%     0.99 / 1.09%     0.96 / 1.07%     1.70 / 1.89%
+===================================  ===============  ===============  ===============  ===============
+
+The port slacks are those of the flat layout, from the read-back of the
+views. The derivative's views read each port group within 1.1 ps above its
+flat slack, and up to 16.2 ps below it, which errs on the safe side. The
+model reads worse by more than 5 ps in ``link_*`` input setup (8.8 ps) and
+hold (16.2 ps) at SS, ``ha_*`` input setup at FF (9.5 ps), ``link_*`` input
+hold at FF (6.7 ps), and ring input hold (6.3 ps at SS, 6.5 ps at FF). A top
+keeps 1.1 ps of margin on the derivative's output hold.
+
+The derivative's static drop on ``VDD`` is 1.70% at 900 MHz and 1.89% at
+1,000 MHz (est.), against 0.96% and 1.07% on revision 0x01, worst at five
+clock buffers on a short row segment in way 5's channel (x = 236 um,
+y = 57.5 um). At 1,000 MHz the chip's grid therefore keeps only 0.11% of
+the 2% limit above the derivative. Its ``VSS`` drop is 0.96% and 1.06%.

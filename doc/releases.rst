@@ -6,11 +6,110 @@
 Chenzhouli-BIS release history
 ==============================
 
-Each release of ``bis`` is one commit, whose clean checkout gave SIGNOFF
-PASS in the release run of sign-off and passed every script of the project
-under ``make signoff``. The releases are listed newest first. Where the
-layout changed, the figures of a release are given against the release
-before it. The run records of each release are kept in ``runs/``.
+Each release of ``bis`` is one commit. Up to release 1.7 its clean
+checkout gave SIGNOFF PASS in the release run of sign-off and passed every
+script of the project under ``make signoff``. Release 1.8 is not signed off,
+because it lists one missed target. The releases are listed newest first.
+Where the layout changed, the figures of a release are given against the
+release before it. The run records of each release are kept in ``runs/``.
+
+Release 1.8
+===========
+
+Release 1.8 is commit ``aaaec23``. It lays out both parts again from the
+present RTL: the strip's revision 2 and the derivative's revision 0x02. A
+clean checkout ran ``make signoff SIGNOFF_FLAGS=--record`` in 176.1
+minutes, and every project script passed on both layouts (run record 24).
+Sign-off gave SIGNOFF OPEN for ``signoff/bis.toml``, ``bis_1000.toml``,
+``bis_2to1.toml`` and ``bis_2to1_1000.toml``: every check passed except the
+throughput goal, which ``signoff/pending`` lists. A release run under
+``--release`` cannot pass while that row is open, so none was made.
+
+1.8.1 Changes
+-------------
+
+What changed (run record 24):
+
+* **RECALL_DONE order.** A request to a line whose tracker entry owes only
+  its RECALL_DONE issues only while three response slots are free, and
+  otherwise waits in P1 while that RECALL_DONE claims the next free slot.
+  The RECALL_DONE therefore always leaves first (interface specification,
+  section 3.2, plan section 3.5). On earlier layouts the claim could lapse
+  when another completion took a slot in the request's P1 cycle, and the
+  request was answered first. The directed run checks the case, and the
+  scoreboard checks the order in every run.
+* **Throughput, a listed miss.** The workload run measures two sets in turn
+  and eight lines of two sets beside the distinct-set window. One lookup a
+  cycle holds only when no lookup shares its set with the 6 before it, and
+  traffic over k sets gets k/7 of the cycles: 28.9% for two sets, 31.9%
+  for the eight lines (interface specification, sections 4.3 and 5).
+  ``signoff/pending`` lists ``bench_lookup_rate_pct`` at 28.9%.
+* **Revision 2 of the strip.** ``rtl/`` and ``tb/`` take revision 1's
+  CONFIGURED flag as ordinary logic, now on a scan chain, and REVISION
+  reads 0x0002, or 0x0102 once configured. The strip is laid out again with
+  its frozen pins.
+* **The derivative's revision 0x02.** ``parts/2to1`` sets only the part
+  field, so the derivative reads 0x1002, or 0x1102 once configured, and is
+  laid out again with its frozen pins.
+* **Out of the build.** Revision 1's ECO, the metal-only trials under
+  ``eco/`` and the unit comparison name cells and nets of release 1.7's
+  layouts. They stay in the tree and run at commit ``332cc82`` alone.
+* **Documents.** The interface specification and the plan settle nine
+  points that a reader had to guess, the plan gives the 16-entry response
+  buffer, and the design review adds X1 and X2.
+
+1.8.2 Figures against release 1.7
+---------------------------------
+
+The figures of the record run against release 1.7 are given in run record
+24, section 3, and for an integrator in integration notes section 12. Both
+parts keep at least +56.3 ps of setup slack at SS at 1,000 MHz and
++9.3 ps of hold at FF, every SRAM figure an estimate.
+
+1.8.3 What an integrator does
+-----------------------------
+
+Both parts keep their outline, pins, supply pins and port budgets, but
+every cell moved, so a chip takes the new views of its part and re-times
+its top (integration notes, section 12). Firmware reads revision 0x02 in
+REVISION bits 7:0 on both parts.
+
+1.8.4 Open items
+----------------
+
+* Throughput: one lookup a cycle on bank-alternating traffic holds only
+  while no lookup shares its set with any of the 6 before it (design review
+  X2, ``signoff/pending``).
+* Under a lookup in every cycle a RECALL_DONE waits for a cycle without a
+  pipeline response, 60 to 357 cycles in the workload window, unless a
+  request of its line arrives (plan, section 3.5).
+* The derivative's static drop on VDD reads 1.70% at 900 MHz and 1.89% at
+  1,000 MHz (est.), against 0.96% and 1.07% on revision 0x01. The worst
+  point is a cluster of five clock buffers (``clkbuf_leaf_157_clk``,
+  ``clk_sram_way5`` and three more) on a short row segment in way 5's
+  channel at x = 236 um, y = 57.5 um. It passes the 2% limit but leaves the
+  chip's grid 0.11% at 1,000 MHz.
+* The derivative's way 0 SRAMs lead by 13.5 ps at SS, against 35 ps
+  planned.
+* The derivative's views keep the cell name ``bis``, and the views' SDC
+  sets ``-reference_pin`` without the port drivers.
+* The bench does not read REVISION while ``rst_n`` is low, does not direct
+  a SCRATCH write at a ring reset or its release window or a forwarded
+  SCRATCH write at a cleared flag, and finds the main-reset flag fault only
+  when a ``ring_clk`` edge falls inside a main reset.
+* The mutant run keeps survivors 5, 9 and 104.
+* The protocol models keep their own response-slot scheme (model README,
+  section 6), not the claim of plan section 3.5.
+
+1.8.5 Run records
+-----------------
+
+=======================  ==========================================================
+Record                   Content
+=======================  ==========================================================
+``24_revision2.rst``     the RECALL_DONE order, the throughput windows, and the
+                         record run of both new layouts
+=======================  ==========================================================
 
 Release 1.7
 ===========
