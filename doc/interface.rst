@@ -272,11 +272,35 @@ whose RECALL_DONE has not yet been sent, does not wait in the replay queue and
 carries no ``replayed`` flag, unless an earlier request to its line still
 waits in the replay queue. It then waits behind that request and carries the
 flag. Its response still leaves after the RECALL_DONE, which enters the
-response buffer before the request is decided. While fewer than three
-response slots are free, the request stays at the head of the request queue
-until the RECALL_DONE has entered. Whether a request accepted before the block
-has acted on the last acknowledgement waits in the replay queue is free. Only
-its ``replayed`` flag differs.
+response buffer before the request is decided. Where the RECALL_DONE cannot
+enter in the cycle after the request would issue, the request stays at the
+head of the request queue until the RECALL_DONE has entered. Whether a
+request accepted before the block has acted on the last acknowledgement waits
+in the replay queue is free. Only its ``replayed`` flag differs.
+
+A completion is due once the block has acted on the last acknowledgement that
+it waits for. A RECALL_DONE waits for the acknowledgements of its recall, and
+a RELEASE_DONE for those of every recall that its release started, or, when
+there are none, for the decision of the release's last lookup. Completions
+leave within a fixed time, whatever lookups arrive. While ``ha_rsp_ready``
+stays high, the times below hold.
+
+=====================================================  ==========================
+Interval                                               Cycles, at most
+=====================================================  ==========================
+Last acknowledgement sampled to completion due         1
+Completion due to completion sent, none due ahead      12
+Each completion due ahead of it, in turn               11 more
+=====================================================  ==========================
+
+Completions that are due together are sent one at a time. RECALL_DONEs are
+taken in the order of their tracker index, starting after the entry taken
+last and wrapping round, and a waiting RELEASE_DONE goes after at most one
+RECALL_DONE. A RECALL_DONE therefore has at most 2 x (``TRACKER_ENTRIES`` -
+1) + 1 completions ahead of it, and a RELEASE_DONE at most one. A completion
+that a stream of lookups keeps waiting takes one cycle of the request port
+(section 4.3). Back-pressure on ``ha_rsp`` delays completions as it delays
+every response.
 
 3.3 Buffer release
 ------------------
@@ -385,7 +409,10 @@ of the last earlier lookup to its set. Lookups to different sets and banks are
 independent. The block accepts one lookup every cycle when consecutive lookups
 alternate between the two banks (line bit 0), each lookup's set differs from
 the sets of the 6 lookups before it, and the response port is ready, after
-any idle gap. Traffic that rotates over k sets, one lookup offered a cycle, is
+any idle gap. The exception is a completion response (section 3.2) that
+enters while lookups are offered in every cycle. It takes one cycle in which
+no request is accepted, so lookups and completions together use every
+cycle. Traffic that rotates over k sets, one lookup offered a cycle, is
 accepted in k/7 of the cycles for k below 7.
 
 4.4 Tracker
@@ -455,7 +482,10 @@ Figure                                     Value       Condition
 =========================================  ==========  ==============================
 Lookup to response                         7 cycles    at most, without conflict
 Throughput                                 1 lookup    per cycle, bank-alternating,
-                                                       no set among the 6 before
+                                                       no set among the 6 before,
+                                                       less 1 cycle per completion
+Completion response                        13 cycles   after the last acknowledgement,
+                                                       none due ahead
 Release walk                               1 line      per cycle at most
 Snoop rate                                 1 snoop     per cycle, with credit
 Acknowledgement rate                       1 ack       per cycle
@@ -546,20 +576,22 @@ next main reset, and every lookup to its set is answered UNCORRECTABLE.
 REVISION tells firmware which part and which revision it runs on, and
 whether the flag CONFIGURED is implemented. Two parts carry the block. The
 strip (part 0) is the 4:1 outline. Its revision 0 is release 1.5, its
-revision 1 changes only the metal layers, and its revision 2 is a new layout
-of the present RTL. The 2:1 derivative (part 1) is a full-mask part in a
-264.00 x 132.00 um outline. Its revision 0x01 has the function of the strip's
-revision 1, and its revision 0x02 is a new layout of the present RTL. The
-fields are given below for each part and revision.
+revision 1 changes only the metal layers, its revision 2 is a new layout with
+the RECALL_DONE order of section 3.2, and its revision 3 is a new layout of
+the present RTL, which bounds the wait of completion responses. The 2:1
+derivative (part 1) is a full-mask part in a 264.00 x 132.00 um outline. Its
+revision 0x01 has the function of the strip's revision 1, its revision 0x02
+that of the strip's revision 2, and its revision 0x03 is a new layout of the
+present RTL. The fields are given below for each part and revision.
 
-=======  ==========  ========  ========  ========  ==========  ==========
-Bits     Name        Strip 0   Strip 1   Strip 2   2:1, 0x01   2:1, 0x02
-=======  ==========  ========  ========  ========  ==========  ==========
-7:0      metal       0x00      0x01      0x02      0x01        0x02
-8        CONFIGURED  0         flag      flag      flag        flag
-11:9     zero        0         0         0         0           0
-15:12    part        0x0       0x0       0x0       0x1         0x1
-=======  ==========  ========  ========  ========  ==========  ==========
+=======  ==========  =======  =======  =======  =======  =========  =========  =========
+Bits     Name        Strip 0  Strip 1  Strip 2  Strip 3  2:1, 0x01  2:1, 0x02  2:1, 0x03
+=======  ==========  =======  =======  =======  =======  =========  =========  =========
+7:0      metal       0x00     0x01     0x02     0x03     0x01       0x02       0x03
+8        CONFIGURED  0        flag     flag     flag     flag       flag       flag
+11:9     zero        0        0        0        0        0          0          0
+15:12    part        0x0      0x0      0x0      0x0      0x1        0x1        0x1
+=======  ==========  =======  =======  =======  =======  =========  =========  =========
 
 Here "flag" reads 1 after a write to SCRATCH and 0 after the ring reset. The
 part field is fixed in each part's RTL. Bit 8 is implemented exactly when
@@ -600,9 +632,9 @@ reset alone keeps CONFIGURED, SCRATCH and INJECT. Firmware must read the
 part and the metal revision first, because the strip's revision 0 reads 0 in
 bit 8 at all times, which would look like a ring reset.
 
-REVISION reads 0x0002 on the strip's revision 2 after the ring reset and
-0x0102 after a write to SCRATCH, and 0x1002 and 0x1102 on the derivative's
-revision 0x02. Firmware that compares bits 7:0 with a revision takes any
+REVISION reads 0x0003 on the strip's revision 3 after the ring reset and
+0x0103 after a write to SCRATCH, and 0x1003 and 0x1103 on the derivative's
+revision 0x03. Firmware that compares bits 7:0 with a revision takes any
 value of 0x01 or more as one with bit 8 implemented, and firmware that must
 tell the parts apart reads bits 15:12. Nothing else on the ring or in the
 other registers differs between the parts and revisions that implement bit

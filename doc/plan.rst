@@ -131,8 +131,9 @@ response transfers at edge 7. The directory write of the lookup lands at edge
 
 Lookup to response is 6 cycles without conflict, one under the specification's
 limit of 7. One lookup issues every cycle on bank-alternating traffic in which
-no lookup shares its set with any of the 6 before it. A bank is then read
-every other cycle, with its writes on the edges between, and section 3.3 keeps
+no lookup shares its set with any of the 6 before it, less one cycle for
+each completion response that enters meanwhile (section 3.5). A bank is then
+read every other cycle, with its writes on the edges between, and section 3.3 keeps
 that rate after idle gaps of odd length. Where sets recur sooner, the same-set
 interlock of section 3.4 holds the port, and traffic that rotates over k sets
 issues in k/7 of the cycles for k below 7 (29% for two sets). The requirement
@@ -195,20 +196,53 @@ carry one lookup a cycle, and the others hold responses while ``ha_rsp_ready``
 is low. The ingress needs two free slots to issue and the replay head one.
 
 Recall completions and the release completion enter through a second write
-port. A completion enters in a cycle in which the pipeline pushes no response
-and at least two slots are free, so the lookups keep their latency. Under
-lookups in every cycle it therefore waits for a gap, unless a request of its
-line arrives.
+port, normally in a cycle in which the pipeline pushes no response and at
+least two slots are free. Two kinds of push may go beside a pipeline
+response. One is the RECALL_DONE of a line whose request issued in the cycle
+before. The other is the claim of a completion that has waited 4 cycles. In
+the cycle of either push the replay head and the ingress do not issue, and the
+gap reaches the buffer 4 cycles later and takes the extra entry back. The
+flags that hold the issue are flops, so the tracker state stays off the path
+to the SRAM read command.
+
+Extra pushes beside a pipeline response are at least 6 cycles apart, and the
+gap that repays one is taken by no other completion. A lookup therefore finds
+at most one extra response ahead of it, or is held for one cycle, even from
+the second entry of the ingress, and the 7-cycle latency of section 3.2 holds
+for every lookup accepted while no completion waits. Each completion that
+enters while lookups are offered in every cycle costs one cycle of the request
+port.
 
 A request whose line has a tracker entry that only owes its RECALL_DONE does
-not park. From the cycle after it reaches P1, until it leaves P1, that
-RECALL_DONE claims the next free slot ahead of any other push, and the replay
-head and the ingress leave a slot for it. The request issues only while at
-least three slots are free, because another completion can take one in the
-same cycle, so the claim is granted in the next cycle and the RECALL_DONE
-enters the buffer in the request's P2, three cycles ahead of its response.
-With fewer slots free the request waits in P1 until the RECALL_DONE has
-entered and the entry is freed, and then issues as any other request.
+not park. It issues only when that RECALL_DONE can be the next extra push: at
+least three slots free, because another completion can take one in the same
+cycle, no claim pending, and no extra push in the 4 cycles before. The
+RECALL_DONE then enters in the request's P2, ahead of any other push, three
+cycles ahead of the request's response. Otherwise the request waits in P1
+until the RECALL_DONE has entered in its turn and the entry is freed, and then
+issues as any other request.
+
+Completions due together are taken in turn. RECALL_DONEs go in order of
+tracker index, starting after the entry taken last and wrapping round, and a
+waiting RELEASE_DONE goes after at most one RECALL_DONE. The RECALL_DONE of an
+issued request goes out of turn and does not move the turn. The bound follows
+from the counts below, with ``ha_rsp_ready`` high.
+
+* The wait count restarts at each push in turn, so the claim is raised 4
+  cycles after the last push in turn, or after the completion became due.
+* A raised claim waits for an earlier extra push to be repaid, and for at most
+  one RECALL_DONE of an issued request, since no request of an owed line
+  issues while a claim is pending. That takes at most 6 more cycles, so a push
+  in turn follows the previous one within 11 cycles.
+* A completion becomes due in the cycle after its last acknowledgement is
+  sampled, enters by 10 cycles later, and leaves 2 cycles after it enters,
+  behind one response and never behind an extra one. That makes 13 cycles
+  from the acknowledgement to the port.
+* Ahead of a RECALL_DONE in turn stand at most ``TRACKER_ENTRIES`` - 1 other
+  RECALL_DONEs and a RELEASE_DONE before each of them and before itself, 79
+  completions with 40 entries, so it waits at most 13 + 11 x 79 = 882 cycles.
+  A RELEASE_DONE has at most one completion ahead and waits at most 24
+  cycles.
 
 4. Tracker, recalls and replay
 ==============================

@@ -156,6 +156,7 @@ module bis
   logic                  credit_replay;
   logic                  credit_ingress;
   logic                  credit_owed;
+  logic                  candidate_issue;
   logic                  rsp_valid_q;
   logic [7:0]            response_push_seq;
   logic [7:0]            response_pop_seq;
@@ -280,6 +281,7 @@ module bis
     .candidate_match (candidate_match),
     .candidate_owed  (candidate_owed),
     .candidate_index (candidate_index),
+    .candidate_issue (candidate_issue),
     .free_entries    (free_entries),
     .allocation_new  (allocation_new),
     .waiter_entries  (waiter_entries),
@@ -308,7 +310,7 @@ module bis
     .clk                  (clk),
     .rst_n                (main_rst_n),
     .scan_en              (scan_en),
-    .candidate_valid      (ingress_valid),
+    .candidate_issue      (candidate_issue),
     .candidate_line       (candidate_line),
     .candidate_match      (candidate_match),
     .candidate_owed       (candidate_owed),

@@ -29,6 +29,7 @@ module bis_issue
   input  logic         candidate_match,
   input  logic         candidate_owed,
   input  logic [5:0]   candidate_index,
+  output logic         candidate_issue,
 
   // Admission
   input  logic [5:0]   free_entries,
@@ -161,11 +162,12 @@ module bis_issue
   // The SRAM read does not wait for the same-line check. A candidate that
   // parks, or is held, leaves an unused read behind, and a write of that
   // bank waits an edge as it would behind a real read.
-  assign new_read    = new_admit && !replay_go && !bank_blocked[ingress_lookup.line[0]];
-  assign park_valid  = park_enable && candidate_match;
-  assign new_issue   = new_read && !candidate_match && (!candidate_owed || credit_owed);
-  assign ingress_pop = park_valid || new_issue;
-  assign replay_pop  = replay_go;
+  assign new_read        = new_admit && !replay_go && !bank_blocked[ingress_lookup.line[0]];
+  assign park_valid      = park_enable && candidate_match;
+  assign new_issue       = new_read && !candidate_match && (!candidate_owed || credit_owed);
+  assign ingress_pop     = park_valid || new_issue;
+  assign candidate_issue = new_issue;
+  assign replay_pop      = replay_go;
 
   always_comb begin
     park_word                = '0;

@@ -47,7 +47,20 @@ module bis_response
   logic [3:0]             read_pointer_q;
   logic [4:0]             count_q;
   logic [4:0]             credit_q;
-  logic                   idle_slot;
+  logic                   extra_free;
+  logic                   idle_go;
+  logic                   claim_go;
+  logic                   turn_go;
+  logic                   urgent_go;
+  logic                   release_first;
+  logic                   release_pick;
+  logic                   release_turn_q;
+  logic                   waiting;
+  logic [2:0]             wait_q;
+  logic [2:0]             wait_next;
+  logic                   claim_q;
+  logic                   claim_hold;
+  logic [4:0]             extra_q;
   logic                   other_push;
   logic [39:0]            other_data;
   logic [3:0]             other_pointer;
@@ -64,24 +77,65 @@ module bis_response
   // Pushes
   // ==========================================================================
 
-  // Completions have a write port of their own. They take a cycle in which
-  // the pipeline pushes nothing, so the lookups keep their latency, except a
-  // RECALL_DONE that a request of the same line waits for in P1. That one
-  // takes the next free slot, and the replay head and the ingress leave a
-  // slot for it. The claim is taken from the registered urgent flag, to keep
-  // the tracker state off the path to the SRAM read command. The request
-  // itself issues only with three free slots, since a completion may take
-  // one in the same cycle, so one is still free for the claim in the next.
-  assign idle_slot        = !pipe_valid && credit_q >= 5'd2;
-  assign completion_grant = completion_valid && credit_q != 5'd0 && (completion_urgent || idle_slot);
-  assign release_grant    = release_valid && !completion_valid && idle_slot;
+  // Completions have a write port of their own and normally take a cycle in
+  // which the pipeline pushes nothing. Two kinds may push beside a pipeline
+  // response: the RECALL_DONE of a line whose request issued in the last
+  // cycle, and a completion that has waited WAIT_LIMIT cycles (the claim).
+  // Either one holds the replay head and the ingress for that cycle, and the
+  // gap reaches the buffer four cycles later and takes the extra entry back.
+  // Extra pushes are at least six cycles apart, so a lookup finds at most
+  // one extra response ahead of it, or is held once, even from the second
+  // entry of the ingress. The request of an owed line issues only when its
+  // RECALL_DONE can be the next extra push. Holds are taken from flops, to
+  // keep the tracker state off the path to the SRAM read command.
+  localparam logic [2:0] WAIT_LIMIT = 3'd4;
+
+  assign waiting    = completion_valid || release_valid;
+  assign extra_free = pipe_valid ? extra_q == 5'd0 : !extra_q[3];
+  assign urgent_go  = completion_valid && completion_urgent && credit_q != 5'd0;
+  assign claim_go   = claim_q && extra_free && credit_q != 5'd0;
+  assign idle_go    = !pipe_valid && !extra_q[3] && credit_q >= 5'd2;
+  assign turn_go    = !completion_urgent && (claim_go || idle_go);
+  assign claim_hold = claim_q && extra_q == 5'd0;
+
+  // RELEASE_DONE and RECALL_DONE take turns when both wait
+  assign release_first    = release_valid && (!completion_valid || release_turn_q);
+  assign release_pick     = release_first && !completion_urgent;
+  assign release_grant    = turn_go && release_first;
+  assign completion_grant = urgent_go || (turn_go && !release_first && completion_valid);
   assign other_push       = completion_grant || release_grant;
-  assign credit_replay    = credit_q > 5'(completion_urgent_q);
-  assign credit_ingress   = credit_q > 5'd1 + 5'(completion_urgent_q);
-  assign credit_owed      = credit_q > 5'd2;
+
+  assign credit_replay  = !claim_hold && !completion_urgent_q && credit_q != 5'd0;
+  assign credit_ingress = !claim_hold && !completion_urgent_q && credit_q > 5'd1;
+  assign credit_owed    = !claim_q && extra_q[3:0] == 4'd0 && credit_q > 5'd2;
+
+  // The wait count runs while a completion waits and restarts at each push
+  // in turn, so an issued request's RECALL_DONE does not restart it.
+  always_comb begin
+    wait_next = wait_q;
+    if (!waiting || turn_go) begin
+      wait_next = 3'd0;
+    end else if (wait_q != WAIT_LIMIT) begin
+      wait_next = wait_q + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_q         <= '0;
+      claim_q        <= 1'b0;
+      extra_q        <= '0;
+      release_turn_q <= 1'b0;
+    end else begin
+      wait_q         <= wait_next;
+      claim_q        <= wait_next == WAIT_LIMIT;
+      extra_q        <= {extra_q[3:0], pipe_valid && other_push};
+      release_turn_q <= release_valid && !release_grant && (release_turn_q || completion_grant);
+    end
+  end
 
   always_comb begin
-    if (completion_valid) begin
+    if (!release_pick) begin
       other_data = {2'b00, completion_replayed, completion_corrected, 1'b0, 1'b1,
                     completion_mask, STATUS_RECALL_DONE, completion_txn};
     end else begin

@@ -12,7 +12,7 @@ module bis_tracker
   input  logic        scan_en,
 
   // Same-line check and park
-  input  logic        candidate_valid,
+  input  logic        candidate_issue,
   input  logic [41:0] candidate_line,
   output logic        candidate_match,
   output logic        candidate_owed,
@@ -118,6 +118,13 @@ module bis_tracker
   logic [5:0]          free_index;
   logic [N-1:0]        completion_request;
   logic [N-1:0]        completion_select;
+  logic [N-1:0]        completion_later;
+  logic [N-1:0]        completion_after_q;
+  logic [N-1:0]        completion_above;
+  logic [N-1:0]        completion_turn;
+  logic [N-1:0]        completion_prefix;
+  logic [N-1:0]        completion_prefix_all;
+  logic                completion_wrap;
   logic [15:0]         ack_slice_bit;
   logic                ack_ok;
   logic [6:0]          free_count;
@@ -242,8 +249,9 @@ module bis_tracker
 
   // The allocation register holds the entry decided last cycle while the
   // array takes it, so it is compared as well. An entry that only owes its
-  // RECALL_DONE takes no waiters. A candidate of its line claims that
-  // response's slot instead, and issues only when the claim cannot fail.
+  // RECALL_DONE takes no waiters. A candidate of its line issues only when
+  // that response can take a slot in the next cycle, and otherwise waits in
+  // P1 until the response has entered.
   assign allocation_line_match = allocation_valid_q && allocation_line_q == candidate_line;
 
   always_comb begin
@@ -265,14 +273,13 @@ module bis_tracker
     candidate_owed  = |urgent_vector;
   end
 
-  // The claim holds from the cycle after the candidate reaches P1 until the
-  // candidate leaves, so that RECALL_DONE enters the response buffer no later
-  // than the candidate's P2.
+  // The RECALL_DONE of a line whose candidate has issued enters the
+  // response buffer in the candidate's P2, ahead of any other push.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       urgent_q <= 1'b0;
     end else begin
-      urgent_q <= candidate_valid && |urgent_vector;
+      urgent_q <= candidate_issue && |urgent_vector;
     end
   end
 
@@ -367,16 +374,32 @@ module bis_tracker
   // Recall completion
   // ==========================================================================
 
+  // Completions are taken in turn, from the entry after the last one taken
+  // and round to the lowest, so every RECALL_DONE waits for at most one of
+  // each other entry. A RECALL_DONE taken for an issued candidate leaves the
+  // turn where it was.
   always_comb begin
-    completion_request   = entry_busy & entry_owner & ~entry_recalling;
-    completion_urgent    = 1'b0;
-    completion_select    = '0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (completion_request[i]) begin
-        completion_select    = '0;
-        completion_select[i] = 1'b1;
+    completion_request = entry_busy & entry_owner & ~entry_recalling;
+    completion_later   = completion_request & completion_after_q;
+
+    // Lowest entry in turn, from prefix ORs in log depth over the entries
+    // after the last one taken and over all of them. The first also tells
+    // whether the turn wraps round, and the chosen one gives the turn for
+    // the next grant.
+    completion_prefix     = completion_later;
+    completion_prefix_all = completion_request;
+    for (int step = 1; step < N; step = step * 2) begin
+      for (int i = N - 1; i >= step; i--) begin
+        completion_prefix[i]     = completion_prefix[i] || completion_prefix[i-step];
+        completion_prefix_all[i] = completion_prefix_all[i] || completion_prefix_all[i-step];
       end
     end
+    completion_wrap   = !completion_prefix[N-1];
+    completion_turn   = completion_wrap ? completion_request : completion_later;
+    completion_above  = completion_wrap ? {completion_prefix_all[N-2:0], 1'b0} : {completion_prefix[N-2:0], 1'b0};
+    completion_select = completion_turn & ~completion_above;
+
+    completion_urgent = 1'b0;
     for (int i = 0; i < N; i++) begin
       if (urgent_q && urgent_index_q == 6'(i) && completion_request[i]) begin
         completion_urgent = 1'b1;
@@ -400,6 +423,14 @@ module bis_tracker
       end
     end
     completion_valid = |completion_request;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      completion_after_q <= '0;
+    end else if (completion_grant && !completion_urgent) begin
+      completion_after_q <= completion_above;
+    end
   end
 
   // ==========================================================================
