@@ -166,6 +166,16 @@ module bis_tb;
   int        responses        = 0;
   int        latency_checks   = 0;
 
+  // completion responses, bound from the last acknowledgement with none ahead
+  localparam int COMPLETION_BOUND = 13;
+  longint    completion_acks[$];
+  longint    completion_sends[$];
+  longint    last_completion_cycle = -1;
+  bit        stream_on        = 0;
+  bit        stream_check     = 0;
+  int        stream_stalls    = 0;
+  longint    stream_due[$];
+
   // release port
   release_c  rel_queue[$];
   release_c  rel_cur;
@@ -311,6 +321,72 @@ module bis_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Completions and release walks seen from the ports
+  // ---------------------------------------------------------------------------
+
+  function automatic release_c find_release(int id);
+    if (rel_active != null && rel_active.id == id)
+      return rel_active;
+    foreach (rel_finishing[i])
+      if (rel_finishing[i].id == id)
+        return rel_finishing[i];
+    return null;
+  endfunction
+
+  // Edge at which the last recall of a release was acknowledged, or its
+  // acceptance when it recalls nothing
+  function automatic longint release_last_ack(release_c rel);
+    longint last = rel.accept_cycle;
+    foreach (rel.recalls[i])
+      if (rel.recalls[i].last_ack_cycle > last)
+        last = rel.recalls[i].last_ack_cycle;
+    return last;
+  endfunction
+
+  function automatic bit release_acknowledged(release_c rel);
+    foreach (rel.recalls[i])
+      if (!rel.recalls[i].acks_sent)
+        return 0;
+    return 1;
+  endfunction
+
+  // The walk is known to have ended once the last line of the range has been
+  // snooped. Without a recall on that line, neither the end of the walk nor
+  // the moment its RELEASE_DONE falls due shows at the ports, so the release
+  // is taken as in the way until its RELEASE_DONE.
+  function automatic bit release_in_the_way(release_c rel);
+    line_t last = line_t'(rel.base + line_t'(rel.length) - line_t'(1));
+    recall_c final_recall = null;
+    if (rel.done)
+      return 0;
+    foreach (rel.recalls[i])
+      if (rel.recalls[i].line == last)
+        final_recall = rel.recalls[i];
+    if (rel.length == 0 || final_recall == null || !final_recall.snooped)
+      return 1;
+    return release_acknowledged(rel) && release_last_ack(rel) < cycle;
+  endfunction
+
+  // Lookups accepted while a completion waits or a release walk runs are
+  // exempt from the 7-cycle latency. A completion waits from the edge after
+  // its last acknowledgement is sampled up to the edge that transfers it.
+  function automatic bit latency_exempt();
+    if (last_completion_cycle == cycle)
+      return 1;
+    foreach (by_txn[t])
+      if (by_txn[t].recall != null) begin
+        if (by_txn[t].recall.acks_sent && by_txn[t].recall.last_ack_cycle < cycle)
+          return 1;
+      end
+    if (rel_active != null && release_in_the_way(rel_active))
+      return 1;
+    foreach (rel_finishing[i])
+      if (release_in_the_way(rel_finishing[i]))
+        return 1;
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Reference model calls
   // ---------------------------------------------------------------------------
 
@@ -379,6 +455,8 @@ module bis_tb;
     else
       entry.replay_rule = entry.floating ? REPLAY_ANY : REPLAY_NO;
     entry.latency_checked = !entry.floating && (latency_all || quiet);
+    if (entry.latency_checked && latency_exempt())
+      entry.latency_checked = 0;
 
     foreach (state.fifo[i])
       if (state.fifo[i].recall != null && state.fifo[i].recall.acks_sent) begin
@@ -531,7 +609,10 @@ module bis_tb;
     if (status == ST_RELEASE_DONE) begin
       release_c rel = (rel_finishing.size() != 0) ? rel_finishing.pop_front() : rel_active;
       check_release_done(rel, data);
+      last_completion_cycle = cycle;
       if (rel != null) begin
+        completion_acks.push_back(release_last_ack(rel));
+        completion_sends.push_back(cycle);
         unblock_release(rel);
         rel.done = 1;
         if (rel == rel_active)
@@ -602,6 +683,11 @@ module bis_tb;
         fail($sformatf("%s RECALL_DONE without a recall", name));
       else if (!entry.recall.acks_sent || entry.recall.last_ack_cycle >= cycle)
         fail($sformatf("%s RECALL_DONE before the last acknowledgement", name));
+      else begin
+        completion_acks.push_back(entry.recall.last_ack_cycle);
+        completion_sends.push_back(cycle);
+        last_completion_cycle = cycle;
+      end
     end
 
     // latency without conflict
@@ -722,6 +808,13 @@ module bis_tb;
       state.last_ack_cycle = cycle;
       index_owner[rc.index] = null;
       recalls_live--;
+      if (stream_on) begin
+        release_c rel = find_release(rc.release_id);
+        if (rc.owner != null)
+          stream_due.push_back(cycle);
+        else if (rc.kind == RECALL_RELEASE && rel != null && release_acknowledged(rel))
+          stream_due.push_back(cycle);
+      end
     end
   endfunction
 
@@ -1068,6 +1161,17 @@ module bis_tb;
         accept_request(req_cur);
         req_cur = null;
       end
+    end
+
+    // lookup stream, one stalled edge for each completion due before it
+    if (stream_on && ha_req_valid && !ha_req_ready) begin
+      int due = 0;
+      stream_stalls++;
+      foreach (stream_due[i])
+        due += int'(stream_due[i] < cycle);
+      if (stream_check && stream_stalls > due)
+        fail($sformatf("request port stalled %0d times in a lookup stream with %0d completions due", stream_stalls,
+                       due));
     end
 
     // release port
@@ -1764,7 +1868,11 @@ module bis_tb;
   task automatic test_workload();
     int window = 2048;
     int accepted_before;
+    int accepted;
+    int completions;
+    longint window_open;
     realtime window_start;
+    realtime window_end;
     int gap;
     real rate;
     real two_sets_rate;
@@ -1818,18 +1926,32 @@ module bis_tb;
     latency_all = 1;
     wait_edges(gap + 1);
     accepted_before = accepted_count;
+    window_open = cycle;
     window_start = $realtime;
     wait_edges(window);
-    rate = 100.0 * real'(accepted_count - accepted_before) / real'(window);
+    accepted = accepted_count - accepted_before;
+    window_end = $realtime;
     gen_mode = GEN_OFF;
     latency_all = 0;
+    drain();
+
+    // Each completion may take one cycle of the request port. A completion
+    // counts when it waited at some edge of the window, that is, its last
+    // acknowledgement was sampled before the last edge and it was sent after
+    // the first.
+    completions = 0;
+    foreach (completion_sends[i])
+      if (completion_acks[i] < window_open + longint'(window) && completion_sends[i] > window_open)
+        completions++;
+    rate = 100.0 * real'((accepted + completions > window) ? window : accepted + completions) / real'(window);
+    $display("window distinct_sets: %0d lookups accepted and %0d completions in %0d cycles", accepted, completions,
+             window);
     $display("FIGURE lookup_rate_distinct_pct %0.1f", rate);
     $display("FIGURE window_start_ns %0.1f", window_start);
-    $display("FIGURE window_end_ns %0.1f", $realtime);
-    if (accepted_count - accepted_before != window)
-      fail($sformatf("%0d lookups accepted in a window of %0d cycles", accepted_count - accepted_before,
+    $display("FIGURE window_end_ns %0.1f", window_end);
+    if (accepted + completions < window)
+      fail($sformatf("%0d lookups accepted and %0d completions in a window of %0d cycles", accepted, completions,
                      window));
-    drain();
 
     // The same-set interlock is expected to hold these windows below one
     // lookup a cycle. The rate goal judges them, so they do not fail the run.
@@ -3335,17 +3457,30 @@ module bis_tb;
         lookup(line, OP_GPU_EVICT, 4'(s));
   endtask
 
-  // Writes to Y and then X are snooped, 15 reads fill the response buffer
-  // behind a low ha_rsp_ready, and the acknowledgements of X and then Y leave
-  // both RECALL_DONEs owed. A request to X is taken at the one edge that
-  // frees a slot, after which the port stays low for 0 to 5 more edges. The
-  // request must not park, and X's RECALL_DONE must leave ahead of its
-  // response.
-  task automatic directed_owed_recall_done();
-    line_t     x = line_t'(42'h0e0625982ad);
-    line_t     y = line_t'(42'h04b6a70bcae);
-    bit [3:0]  ops[3] = '{OP_CPU_READ, OP_GPU_READ, OP_CPU_WRITE};
-    int        gaps[4] = '{0, 1, 2, 5};
+  // Place of a tracker index in the RECALL_DONE turn that starts after last
+  function automatic int turn_place(bit [5:0] index, bit [5:0] last);
+    return (index > last) ? int'(index) - int'(last) : int'(index) - int'(last) + ENTRIES;
+  endfunction
+
+  // Writes to two lines and to a third line are snooped, and the third line's
+  // RECALL_DONE, taken alone, sets the turn. X is the line of the two whose
+  // RECALL_DONE comes second in that turn and Y the other. 15 reads fill the
+  // response buffer behind a low ha_rsp_ready, and the acknowledgements of X
+  // and then Y leave both RECALL_DONEs owed. A request to X is taken at the one
+  // edge that frees a slot, which Y's RECALL_DONE takes in turn, after which
+  // the port stays low for gap more edges. The request must not park, and X's
+  // RECALL_DONE must leave ahead of its response.
+  task automatic owed_recall_done_case(bit [3:0] op, int gap, int first);
+    line_t     pair[2] = '{line_t'(42'h04b6a70bcae), line_t'(42'h0e0625982ad)};
+    bit [3:0]  pair_slices[2] = '{4'd1, 4'd5};
+    line_t     turn_line = line_t'(42'h1c3d5e7f0ac);
+    request_c  writes[2];
+    request_c  write_turn;
+    bit [5:0]  indexes[2];
+    bit [5:0]  index_turn;
+    int        later;
+    line_t     x;
+    line_t     y;
     request_c  write_x;
     request_c  write_y;
     request_c  second;
@@ -3355,67 +3490,193 @@ module bis_tb;
     int        responses_before;
     int        waited;
 
+    drain();
+    foreach (pair[i])
+      keep_only_sharer(pair[i], pair_slices[i]);
+    keep_only_sharer(turn_line, 4'd3);
+
+    // recalls of the pair, in the given order, and of the third line
+    foreach (pair[i]) begin
+      get_line(pair[i]).ack_hold = 1;
+      writes[i] = make_request(pair[i], OP_CPU_WRITE, 0);
+    end
+    get_line(turn_line).ack_hold = 1;
+    write_turn = make_request(turn_line, OP_CPU_WRITE, 0);
+    send(writes[first]);
+    send(writes[1 - first]);
+    send(write_turn);
+    foreach (pair[i]) begin
+      wait_snooped(pair[i]);
+      indexes[i] = get_line(pair[i]).recalls[0].index;
+    end
+    wait_snooped(turn_line);
+    index_turn = get_line(turn_line).recalls[0].index;
+
+    // turn set by a lone RECALL_DONE
+    get_line(turn_line).ack_hold = 0;
+    wait_done(write_turn);
+    later = (turn_place(indexes[0], index_turn) < turn_place(indexes[1], index_turn)) ? 1 : 0;
+    x = pair[later];
+    write_x = writes[later];
+    y = pair[1 - later];
+    write_y = writes[1 - later];
+
+    // response buffer filled
+    rsp_force = 0;
+    for (int i = 0; i < 15; i++) begin
+      request = make_request(make_line(33'({$urandom, $urandom}), 175 + i), OP_CPU_READ, 0);
+      fillers.push_back(request);
+      send(request);
+    end
+    waited = 0;
+    while (!fillers[14].accepted && waited < 200) begin
+      wait_edges(1);
+      waited++;
+    end
+    wait_edges(20);
+    if (!fillers[14].accepted)
+      fail("owed RECALL_DONE case: reads not accepted behind a low ha_rsp_ready");
+
+    // X acknowledged, then Y
+    get_line(x).ack_hold = 0;
+    wait_acknowledged(x);
+    get_line(y).ack_hold = 0;
+    wait_acknowledged(y);
+
+    // One transfer and the request at the same edge, two edges after Y's
+    // acknowledgement. A RECALL_DONE that waits longer can take the slot that
+    // the reads leave free, and only one would then be owed when a slot frees.
+    second = make_request(x, op, 4'(urange(0, 15)));
+    second.replay_rule = REPLAY_NO;
+    take_cycle = cycle + 2;
+    second.not_before = take_cycle - 1;
+    send(second);
+    rsp_force = 1;
+    wait_edges(1);
+    responses_before = responses;
+    rsp_force = (gap == 0) ? -1 : 0;
+    wait_edges(1);
+    if (!second.accepted || second.entry.accept_cycle != take_cycle || responses - responses_before != 1)
+      fail("owed RECALL_DONE case: request and single transfer not at one edge");
+    if (gap > 1)
+      wait_edges(gap - 1);
+    rsp_force = -1;
+
+    wait_done(second);
+    wait_done(write_x);
+    wait_done(write_y);
+    foreach (fillers[i])
+      wait_done(fillers[i]);
+
+    // both owed when the slot freed, so Y's goes first
+    if (write_x.entry.answer_cycle < write_y.entry.answer_cycle)
+      fail($sformatf(
+        "owed RECALL_DONE case: RECALL_DONE of line %h (index %0d) ahead of line %h (index %0d), turn after %0d",
+        x, indexes[later], y, indexes[1 - later], index_turn));
+  endtask
+
+  // every opcode and gap, with the two writes sent in both orders
+  task automatic directed_owed_recall_done();
+    bit [3:0] ops[3] = '{OP_CPU_READ, OP_GPU_READ, OP_CPU_WRITE};
+    int       gaps[4] = '{0, 1, 2, 5};
     foreach (ops[o])
-      foreach (gaps[g]) begin
-        drain();
-        keep_only_sharer(x, 4'd5);
-        keep_only_sharer(y, 4'd1);
-        get_line(x).ack_hold = 1;
-        get_line(y).ack_hold = 1;
-        write_y = make_request(y, OP_CPU_WRITE, 0);
-        write_x = make_request(x, OP_CPU_WRITE, 0);
-        send(write_y);
-        send(write_x);
-        wait_snooped(y);
-        wait_snooped(x);
+      foreach (gaps[g])
+        for (int first = 0; first < 2; first++)
+          owed_recall_done_case(ops[o], gaps[g], first);
+    drain();
+  endtask
 
-        // response buffer filled
-        rsp_force = 0;
-        fillers.delete();
-        for (int i = 0; i < 15; i++) begin
-          request = make_request(make_line(33'({$urandom, $urandom}), 175 + i), OP_CPU_READ, 0);
-          fillers.push_back(request);
-          send(request);
-        end
-        waited = 0;
-        while (!fillers[14].accepted && waited < 200) begin
-          wait_edges(1);
-          waited++;
-        end
-        wait_edges(20);
-        if (!fillers[14].accepted)
-          fail("owed RECALL_DONE case: reads not accepted behind a low ha_rsp_ready");
+  // Lookups to rising sets, one offered at every edge, carry a CPU_WRITE of a
+  // line with several sharers, or run beside a release of that line alone. The
+  // acknowledgements return well inside the stream, and the completion must
+  // leave within the bound while lookups are still offered. With a release
+  // the walker's own lookup takes a cycle of the request port and breaks the
+  // bank alternation, so stalls are checked only from its snoop on.
+  task automatic directed_completion_in_stream(bit by_release);
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    int        first_set = urange(0, SETS - 1);
+    int        count = 480;
+    int        write_at = 40;
+    int        ack_at = urange(150, 165);
+    line_t     shared = make_line(tag + 33'd1, (first_set + (by_release ? 496 : write_at)) % SETS);
+    request_c  stream[$];
+    request_c  request;
+    release_c  rel;
+    recall_c   recall;
+    longint    last_ack;
+    int        checks_before;
+    int        walk_stalls = 0;
+    int        waited = 0;
+    string     name;
 
-        // X acknowledged, then Y
-        get_line(x).ack_hold = 0;
-        wait_acknowledged(x);
-        get_line(y).ack_hold = 0;
-        wait_acknowledged(y);
-        wait_edges(4);
+    drain();
+    install(shared, 16'($urandom) | 16'h0081);
+    drain();
+    wait_edges(20);
 
-        // one transfer and the request at the same edge
-        second = make_request(x, ops[o], 4'(urange(0, 15)));
-        second.replay_rule = REPLAY_NO;
-        take_cycle = cycle + 2;
-        second.not_before = take_cycle - 1;
-        send(second);
-        rsp_force = 1;
+    // the stream, with the write in its place when there is no release
+    get_line(shared).ack_hold = 1;
+    latency_all = 1;
+    checks_before = latency_checks;
+    stream_stalls = 0;
+    stream_due.delete();
+    stream_on = 1;
+    stream_check = !by_release;
+    for (int i = 0; i < count; i++) begin
+      if (!by_release && i == write_at)
+        request = make_request(shared, OP_CPU_WRITE, 0);
+      else
+        request = make_request(make_line(tag, (first_set + i) % SETS), OP_CPU_READ, 0);
+      stream.push_back(request);
+      send(request);
+    end
+    if (by_release) begin
+      while (!stream[write_at].accepted)
         wait_edges(1);
-        responses_before = responses;
-        rsp_force = (gaps[g] == 0) ? -1 : 0;
-        wait_edges(1);
-        if (!second.accepted || second.entry.accept_cycle != take_cycle || responses - responses_before != 1)
-          fail("owed RECALL_DONE case: request and single transfer not at one edge");
-        if (gaps[g] > 1)
-          wait_edges(gaps[g] - 1);
-        rsp_force = -1;
+      send_release(shared, 1);
+      rel = rel_queue[rel_queue.size() - 1];
+    end
+    wait_snooped(shared);
+    recall = get_line(shared).recalls[0];
+    if (by_release) begin
+      walk_stalls = stream_stalls;
+      stream_stalls = 0;
+      stream_check = 1;
+    end
 
-        wait_done(second);
-        wait_done(write_x);
-        wait_done(write_y);
-        foreach (fillers[i])
-          wait_done(fillers[i]);
-      end
+    // acknowledgements in the middle of the stream
+    while (!stream[ack_at].accepted)
+      wait_edges(1);
+    get_line(shared).ack_hold = 0;
+    while (!recall.acks_sent) begin
+      wait_edges(1);
+      if (++waited > 200)
+        fail($sformatf("recall of line %h not acknowledged in the lookup stream", shared));
+    end
+    last_ack = recall.last_ack_cycle;
+    name = by_release ? "RELEASE_DONE" : $sformatf("RECALL_DONE of txn %h", stream[write_at].txn);
+    while (by_release ? !rel.done : !stream[write_at].entry.done) begin
+      if (cycle >= last_ack + longint'(COMPLETION_BOUND))
+        fail($sformatf(
+          "%s for line %h late by 1 cycle or more, unsent %0d cycles after the last acknowledgement at cycle %0d",
+          name, shared, COMPLETION_BOUND, last_ack));
+      wait_edges(1);
+    end
+    if (stream[count - 1].accepted)
+      fail($sformatf("%s for line %h sent after the lookup stream ended", name, shared));
+    $display("%s in a lookup stream: sent %0d cycles after the last acknowledgement", name,
+             (by_release ? last_completion_cycle : stream[write_at].entry.answer_cycle) - last_ack);
+
+    wait_done(stream[count - 1]);
+    stream_on = 0;
+    stream_check = 0;
+    latency_all = 0;
+    foreach (stream[i])
+      wait_done(stream[i]);
+    $display("lookup stream: %0d stalls with the walk, %0d after, %0d latency checks", walk_stalls, stream_stalls,
+             latency_checks - checks_before);
+    if (latency_checks - checks_before < count / 2)
+      fail($sformatf("only %0d lookups of the stream checked for latency", latency_checks - checks_before));
     drain();
   endtask
 
@@ -3743,6 +4004,8 @@ module bis_tb;
     directed_c1();
     directed_c2();
     directed_owed_recall_done();
+    directed_completion_in_stream(0);
+    directed_completion_in_stream(1);
     directed_protocol_errors();
     finish_run();
   endtask
