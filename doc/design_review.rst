@@ -17,8 +17,9 @@ The faults are listed below. R1 to R13 were found in the architecture, S1 to
 S5 in the plan as first fixed, T1 in the testbench after release 1.0, and
 U1 to U4 in the plan of release 1.3 (spare cells and metal revision),
 V1 to V3 in the plan of release 1.4 (synthesis borders), W1 to W8 in
-the plan of the 2:1 derivative (floorplan, clock and budgets), and X1 and X2
-in the response order and the throughput after release 1.7.
+the plan of the 2:1 derivative (floorplan, clock and budgets), X1 and X2
+in the response order and the throughput after release 1.7, and X3 in the
+completion responses after release 1.8.
 
 ====  ==========================================  ======  ========================================  ==========================
 ID    Failing case                                Sev.    Fix, or reason for none                   Covered by
@@ -184,6 +185,14 @@ X2    One lookup a cycle was measured only on     high    None in this release: 
       Two sets in turn are accepted in 29% of             pass P1 before an earlier lookup decides
       the cycles, eight lines of two sets in              to recall its line, which the one-cycle
       32%.                                                check cannot see. Listed as a miss.
+X3    A completion entered the response buffer    high    A completion that has waited 4 cycles     +test=directed (CPU_WRITE
+      only in a cycle with no pipeline response,          claims a slot beside a pipeline           recall and release of one
+      so lookups in every cycle withheld it for           response, and the issue holds for that    line in a stream of 480
+      as long as they came (a CPU_WRITE recall            cycle. Waiting RECALL_DONEs are taken     reads), fault
+      of a line with seven sharers, 1,500 reads           round robin and alternate with a          completion_waits_for_gap
+      to rising sets: its RECALL_DONE left 1,451          RELEASE_DONE. The bound is 13 cycles
+      cycles after the last acknowledgement, a            from the last acknowledgement, plus 11
+      RELEASE_DONE 1,454).                                for each completion ahead.
 ====  ==========================================  ======  ========================================  ==========================
 
 2. Findings of the protocol models

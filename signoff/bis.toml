@@ -113,3 +113,8 @@ fails = "bench"
 name  = "request_ahead_of_recall_done"
 build = "patch -p1 < tests/cases/recall_done_order.patch"
 fails = "bench"
+
+[[fault]]
+name  = "completion_waits_for_gap"
+build = "patch -p1 < tests/cases/completion_wait.patch"
+fails = "bench"
