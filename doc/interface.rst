@@ -294,15 +294,17 @@ Each completion due ahead of it, in turn               11 more
 =====================================================  ==========================
 
 Completions that are due together are sent one at a time. RECALL_DONEs are
-taken in the order of their tracker index, starting after the entry taken
-last and wrapping round, and a waiting RELEASE_DONE goes after at most one
-RECALL_DONE. A RECALL_DONE that enters in the cycle after a request of its
-line leaves the request queue (the paragraph above) goes out of this order
-and does not count as the entry taken last. A RECALL_DONE therefore has at most 2 x (``TRACKER_ENTRIES`` -
-1) + 1 completions ahead of it, and a RELEASE_DONE at most one. A completion
-that a stream of lookups keeps waiting takes one cycle of the request port
-(section 4.3). Back-pressure on ``ha_rsp`` delays completions as it delays
-every response.
+taken in the order of their tracker index, starting after the entry taken last
+and wrapping round. A RELEASE_DONE that waits with RECALL_DONEs goes next once
+one RECALL_DONE has entered the response buffer after the RELEASE_DONE became
+due, and not before. Responses leave the buffer in the order in which they
+enter. A RECALL_DONE that enters in the cycle after a request of its line
+leaves the request queue (the paragraph above) goes out of this order and does
+not count as the entry taken last. A RECALL_DONE therefore has at most 2 x
+(``TRACKER_ENTRIES`` - 1) + 1 completions ahead of it, and a RELEASE_DONE at
+most one. A completion that a stream of lookups keeps waiting takes one cycle
+of the request port (section 4.3). Back-pressure on ``ha_rsp`` delays
+completions as it delays every response.
 
 3.3 Buffer release
 ------------------

@@ -224,7 +224,7 @@ issues as any other request.
 
 Completions due together are taken in turn. RECALL_DONEs go in order of
 tracker index, starting after the entry taken last and wrapping round, and a
-waiting RELEASE_DONE goes after at most one RECALL_DONE. The RECALL_DONE of an
+RELEASE_DONE that waits with them goes after exactly one. The RECALL_DONE of an
 issued request goes out of turn and does not move the turn. The bound follows
 from the counts below, with ``ha_rsp_ready`` high.
 
@@ -1000,7 +1000,7 @@ times the new paths and the skew.
 ``REVISION`` (ring address 0x07) reads eight bits from eight pairs of tie
 cells, one tie-high and one tie-low side by side, placed as abutting pairs
 next to the read multiplexer. The RTL connects each bit to one cell of its
-pair (``VALUE`` in ``bis_revision``, 0x02 for the present RTL of both
+pair (``VALUE`` in ``bis_revision``, 0x03 for the present RTL of both
 parts), and a metal revision moves a bit's wire from one cell of its pair to
 the other. Synthesis keeps the tie cells and their nets as written, so the
 constant is not folded into the multiplexer, and the layout keeps them fixed
@@ -1229,7 +1229,7 @@ strip's within 0.1%. It is a full-mask part with the strip's function. The
 RTL of the derivative is ``rtl/`` with one patch, ``parts/2to1/rtl.patch``,
 which make applies to a copy. The patch sets the part field of REVISION
 (bits 15:12) to 1, and the bench patch ``parts/2to1/tb.patch`` expects it.
-The revision in bits 7:0 is the strip's, 0x02, on the same eight tie pairs.
+The revision in bits 7:0 is the strip's, 0x03, on the same eight tie pairs.
 It must never be zero on the derivative, since firmware would then take the
 part for the strip's revision 0, which has no CONFIGURED flag, and miss a
 reset of the ring domain alone (interface specification, section 6.3). Its

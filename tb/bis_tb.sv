@@ -3680,6 +3680,141 @@ module bis_tb;
     drain();
   endtask
 
+  // Two CPU_WRITEs and a release of one line each recall a single sharer,
+  // and the acknowledgements are held until a stream of lookups to rising sets
+  // runs, one offered at every edge. Each write is then acknowledged at its
+  // offset in cycles from the release. While RECALL_DONEs wait with it, the
+  // RELEASE_DONE must follow the first RECALL_DONE sent after it became due.
+  //
+  // A completion counts as sent at its transfer on ha_rsp. It was chosen at
+  // least one edge and at most TURN_SLACK + 1 edges before, and it is due up to
+  // one edge after its last acknowledgement. A RECALL_DONE that leaves between
+  // one and TURN_SLACK + 2 edges after the release's last acknowledgement may
+  // therefore have been chosen before or after the release fell due, and it
+  // counts either way.
+  localparam int TURN_SLACK = 2;
+
+  task automatic release_turn_case(int offsets[2], ref int decisive);
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    int        first_set = urange(0, SETS - 1);
+    int        count = 160;
+    int        ack_at = 30;
+    line_t     released = make_line(tag, (first_set + count + 20) % SETS);
+    line_t     written[2];
+    request_c  writes[2];
+    request_c  stream[$];
+    release_c  rel;
+    longint    start;
+    longint    release_ack;
+    longint    release_sent = -1;
+    int        after = 0;
+    int        unsure = 0;
+    bit        together = 0;
+    string     times = "";
+
+    drain();
+    foreach (written[i])
+      written[i] = make_line(tag, (first_set + count + 22 + 2 * i) % SETS);
+    keep_only_sharer(released, 4'(urange(0, 15)));
+    foreach (written[i])
+      keep_only_sharer(written[i], 4'(urange(0, 15)));
+    drain();
+
+    // recalls held at the link
+    get_line(released).ack_hold = 1;
+    foreach (written[i]) begin
+      get_line(written[i]).ack_hold = 1;
+      writes[i] = make_request(written[i], OP_CPU_WRITE, 0);
+      send(writes[i]);
+    end
+    send_release(released, 1);
+    rel = rel_queue[rel_queue.size() - 1];
+    wait_snooped(released);
+    foreach (written[i])
+      wait_snooped(written[i]);
+    wait_edges(20);
+
+    // lookup stream
+    latency_all = 1;
+    stream_stalls = 0;
+    stream_due.delete();
+    stream_on = 1;
+    stream_check = 1;
+    for (int i = 0; i < count; i++) begin
+      request_c request = make_request(make_line(tag + 33'd1, (first_set + i) % SETS), OP_CPU_READ, 0);
+      stream.push_back(request);
+      send(request);
+    end
+    while (!stream[ack_at].accepted)
+      wait_edges(1);
+
+    // acknowledgements at their offsets, then the three completions
+    start = cycle + longint'(urange(15, 18));
+    while (!(rel.done && writes[0].entry.done && writes[1].entry.done)) begin
+      if (cycle >= start)
+        get_line(released).ack_hold = 0;
+      foreach (written[i])
+        if (cycle >= start + longint'(offsets[i]))
+          get_line(written[i]).ack_hold = 0;
+      wait_edges(1);
+      if (rel.done && release_sent < 0)
+        release_sent = cycle;
+      if (cycle > start + 400) begin
+        fail("release turn case: completions not sent");
+        return;
+      end
+    end
+    if (stream[count - 1].accepted)
+      fail("release turn case: completions sent after the lookup stream ended");
+
+    // RECALL_DONEs sent after the release fell due and ahead of it
+    release_ack = release_last_ack(rel);
+    foreach (writes[i]) begin
+      longint write_ack = writes[i].entry.recall.last_ack_cycle;
+      longint write_sent = writes[i].entry.answer_cycle;
+      longint both_due = ((write_ack > release_ack) ? write_ack : release_ack) + 1;
+      if (both_due + TURN_SLACK + 1 < ((write_sent < release_sent) ? write_sent : release_sent))
+        together = 1;
+      if (write_sent < release_sent) begin
+        if (write_sent > release_ack + TURN_SLACK + 2)
+          after++;
+        else if (write_sent > release_ack + 1)
+          unsure++;
+      end
+      times = {times, $sformatf(", txn %h acknowledged at %0d and sent at %0d", writes[i].txn, write_ack,
+                                write_sent)};
+    end
+    if (!together)
+      fail($sformatf("release turn case: no RECALL_DONE waited with the RELEASE_DONE%s", times));
+    else if (after > 1 || after + unsure == 0)
+      fail($sformatf(
+        "RELEASE_DONE sent after %0d RECALL_DONEs that fell due with it, expected 1 (acknowledged at %0d, sent at %0d%s)",
+        after + unsure, release_ack, release_sent, times));
+    if (unsure == 0)
+      decisive++;
+    $display("release turn, offsets %0d and %0d: RELEASE_DONE acknowledged at %0d and sent at %0d%s", offsets[0],
+             offsets[1], release_ack, release_sent, times);
+
+    wait_done(stream[count - 1]);
+    stream_on = 0;
+    stream_check = 0;
+    latency_all = 0;
+    foreach (stream[i])
+      wait_done(stream[i]);
+    drain();
+  endtask
+
+  // Writes acknowledged before, with and after the release, and one write
+  // whose RECALL_DONE leaves before the release falls due
+  task automatic directed_release_turn();
+    int offsets[6][2] = '{'{-3, -2}, '{-1, 1}, '{0, 0}, '{1, 2}, '{2, 3}, '{-14, 0}};
+    int decisive = 0;
+    foreach (offsets[k])
+      release_turn_case(offsets[k], decisive);
+    if (decisive == 0)
+      fail("release turn case: every RECALL_DONE ahead of the RELEASE_DONE left too close to its due point");
+  endtask
+
   task automatic directed_protocol_errors();
     line_t    line = make_line(33'({$urandom, $urandom}), 99);
     bit [5:0] index;
@@ -4007,6 +4142,7 @@ module bis_tb;
     directed_completion_in_stream(0);
     directed_completion_in_stream(1);
     directed_protocol_errors();
+    directed_release_turn();
     finish_run();
   endtask
 
