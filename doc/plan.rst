@@ -769,18 +769,19 @@ At the 1,000 MHz grade the cycle is 1,000 ps, and the same terms leave
 by 111 ps: P1 to 351 ps, P2 to 666 ps, P3 to 330 ps, P4 to 341 ps, P5 to
 519 and 677 ps. Release 1.5, whose layout is built at 1,000 ps (run
 records 19 and 20), reads the classes below at SS on its sign-off
-parasitics, against 1.4 at 900 MHz, and the last column gives revision 2
-of release 1.8 at 1,000 ps. The flop-to-flop class holds P3 to P5. Its
+parasitics, against 1.4 at 900 MHz, and the last column gives revision 3
+of release 1.9 at 1,000 ps. The flop-to-flop class holds P3 to P5. Its
 worst path on 1.4 ran from a way slice into the P4 write data, and on
-revision 2 from a tracker entry's pending mask into the response buffer.
+revision 3 from a tracker entry's pending mask into the response buffer's
+head.
 
 =====================  ================  ==================  ==================  ==================
-Class                  1.4 at 1,111 ps   1.5 at 1,000 ps     1.5 at 1,111 ps     rev. 2 at 1,000 ps
+Class                  1.4 at 1,111 ps   1.5 at 1,000 ps     1.5 at 1,111 ps     rev. 3 at 1,000 ps
 =====================  ================  ==================  ==================  ==================
-flop to flop           +86.5 ps          +59.2 ps            +170.2 ps           +56.3 ps
-into SRAM (P1)         +136.5 ps         +77.3 ps (est.)     +188.3 ps (est.)    +85.3 ps (est.)
-from SRAM (P2)         +163.6 ps         +106.2 ps (est.)    +217.2 ps (est.)    +96.8 ps (est.)
-port                   +154.9 ps         +60.4 ps            +171.4 ps           +58.5 ps
+flop to flop           +86.5 ps          +59.2 ps            +170.2 ps           +53.9 ps
+into SRAM (P1)         +136.5 ps         +77.3 ps (est.)     +188.3 ps (est.)    +95.6 ps (est.)
+from SRAM (P2)         +163.6 ps         +106.2 ps (est.)    +217.2 ps (est.)    +94.8 ps (est.)
+port                   +154.9 ps         +60.4 ps            +171.4 ps           +76.5 ps
 =====================  ================  ==================  ==================  ==================
 
 10.2 Ports
@@ -875,9 +876,10 @@ Run record 13 gives the cause, the attempts and the figures. On release
 +129.2 ps (+72.9 ps) (estimates, typical-only SRAM views). On release 1.5
 they are 3,011 cells and 2.84% of the logic cells' area, with the worst
 hold at FF +9.1 ps (into an SRAM, est.) and the worst setup at SS +59.2 ps
-at 1,000 MHz and +170.2 ps at 900 MHz. On revision 2 they are 2,590 cells
-and 2.59%, with the worst hold at FF +9.3 ps (a scan shift path) and the
-worst setup at SS +56.3 ps at 1,000 MHz and +167.3 ps at 900 MHz.
+at 1,000 MHz and +170.2 ps at 900 MHz. On revision 3 they are 3,043 cells
+and 2.74%, with the worst hold at FF +8.4 ps (from the decision's write
+data into a write command register of bank 1) and the worst setup at SS +53.9 ps at 1,000 MHz and +164.9 ps at
+900 MHz.
 
 11. Power and IR drop
 =====================
@@ -1381,8 +1383,8 @@ needed (run record 22).
   which left hold into an SRAM input at -2.8 ps at FF, so the ECO repairs
   hold once more when its reroute leaves a violation.
 
-The routed layout of revision 0x02 reads 58.5 ps of skew at SS and 42.8 ps
-at FF over flops and SRAM clock pins, and 272.9 and 166.9 ps of insertion
+The routed layout of revision 0x03 reads 77.4 ps of skew at SS and 48.4 ps
+at FF over flops and SRAM clock pins, and 287.2 and 170.0 ps of insertion
 delay (est.), inside the 80 ps and 350 ps of the specification and the
 plan's FF budget of 70 ps.
 
@@ -1399,8 +1401,8 @@ rows stand along the north band and one along the south band, 24 um apart,
 and each gap of the SRAM blocks (the eight channels and both block ends)
 holds one group at a quarter and one at three quarters of the blocks'
 height. The 68 um pipeline column gets three columns of groups, spread
-evenly, at both heights. This gives 50 groups and 1,150 cells, 1.91% of the
-standard-cell area on revision 0x02, and every logic cell lies within
+evenly, at both heights. This gives 50 groups and 1,150 cells, 1.89% of the
+standard-cell area on revision 0x03, and every logic cell lies within
 32.4 um of a group (40 um allowed). The REVISION tie pairs stand beside the read
 multiplexer of ``bis_config``, as on the strip.
 
@@ -1419,11 +1421,12 @@ only by the routed sign-off at both grades, which section 15.6 gives.
 15.6 Sign-off
 -------------
 
-Revision 0x02 of the derivative passes every sign-off check at both
+Revision 0x03 of the derivative passes every sign-off check at both
 grades but the throughput goal, which is open on both parts (run record
-24). Setup at SS reads +171.0 ps at 900 MHz and +60.0 ps at 1,000 MHz, from
-way 5's valid flag into the P4 write data, and hold at FF +9.9 ps, into an
-SRAM write data pin of way 7. The worst setup endpoint of each class at
-1,000 MHz is +60.0 ps from flop to flop, +115.6 ps from an SRAM, +105.4 ps
-into an SRAM (est.) and +64.1 ps at a port (``make part-checks``). The
-integration notes, section 12, set the figures against the strip's.
+25). Setup at SS reads +138.0 ps at 900 MHz and +27.0 ps at 1,000 MHz,
+from the decision's recall line into the tracker's allocation register
+(P5), and hold at FF +9.6 ps, into the snoop queue SRAM. The worst setup
+endpoint of each class at 1,000 MHz is +27.0 ps from flop to flop, +132.3 ps
+from an SRAM, +75.0 ps into an SRAM (est.) and +66.9 ps at a port (``make
+part-checks``).
+The integration notes, section 12, set the figures against the strip's.

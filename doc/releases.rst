@@ -8,10 +8,86 @@ Chenzhouli-BIS release history
 
 Each release of ``bis`` is one commit. Up to release 1.7 its clean
 checkout gave SIGNOFF PASS in the release run of sign-off and passed every
-script of the project under ``make signoff``. Release 1.8 is not signed off,
-because it lists one missed target. The releases are listed newest first.
+script of the project under ``make signoff``. Releases 1.8 and 1.9 are not
+signed off, because they list one missed target. The releases are listed newest first.
 Where the layout changed, the figures of a release are given against the
 release before it. The run records of each release are kept in ``runs/``.
+
+Release 1.9
+===========
+
+Release 1.9 is commit ``9024da6``. It lays out both parts again from the
+present RTL: the strip's revision 3 and the derivative's revision 0x03. A
+clean checkout ran ``make signoff SIGNOFF_FLAGS=--record``, which reached
+the end of its last sign-off run in 174 minutes (run record 25). Sign-off gave SIGNOFF OPEN for ``signoff/bis.toml``,
+``bis_1000.toml``, ``bis_2to1.toml`` and ``bis_2to1_1000.toml``: every check
+passed except the throughput goal, which ``signoff/pending`` lists. The
+commits after it change only the bench and the documents.
+
+1.9.1 Changes
+-------------
+
+What changed (run record 25):
+
+* **Completion responses within a fixed time.** A RECALL_DONE or
+  RELEASE_DONE that has waited 4 cycles claims a slot beside a pipeline
+  response, and the issue holds for that cycle. Waiting RECALL_DONEs are
+  taken round robin over tracker indexes, and a waiting RELEASE_DONE goes
+  after exactly one of them. A completion is sent at most 13 cycles after
+  its last acknowledgement when none is due ahead, and 11 cycles later for
+  each one ahead (interface specification, section 3.2). On earlier layouts
+  a stream of lookups in every cycle withheld it for as long as it lasted.
+* **Throughput.** Each completion that enters under lookups in every cycle
+  takes one cycle of the request port (interface specification, sections
+  4.3 and 5). The latency of 7 cycles keeps its conditions.
+* **Bench.** The directed run sends a CPU_WRITE recall, and a release, of
+  one GPU-shared line inside a stream of 480 reads offered in every cycle,
+  and fails if the completion is unsent 13 cycles after the last
+  acknowledgement. The workload window counts completions beside the
+  accepted lookups. The RECALL_DONE order case sets the turn before it
+  runs. The planted fault ``completion_waits_for_gap`` joins the strip's
+  faults.
+* **Revision 3 and 0x03.** REVISION reads 0x0003 (0x0103 once configured)
+  on the strip and 0x1003 (0x1103) on the derivative. Both parts keep their
+  outline and frozen pins.
+
+1.9.2 Figures against release 1.8
+---------------------------------
+
+The figures of the record run against release 1.8 are given in run record
+25, section 4, and for an integrator in integration notes section 12. Both
+parts keep at least +27.0 ps of setup slack at SS at 1,000 MHz and
++8.4 ps of hold at FF, every SRAM figure an estimate. The skew over flops
+and SRAM clock pins at SS rose to 78.7 ps on the strip and 77.4 ps on the
+derivative, and the derivative's static drop on VDD fell to 0.96% at
+900 MHz.
+
+1.9.3 What an integrator does
+-----------------------------
+
+Both parts keep their outline, pins, supply pins and port budgets, but
+every cell moved, so a chip takes the new views of its part and re-times
+its top (integration notes, section 12). Firmware reads revision 0x03 in
+REVISION bits 7:0 on both parts, and a home agent may rely on the bound on
+completion responses.
+
+1.9.4 Open items
+----------------
+
+* Throughput: one lookup a cycle on bank-alternating traffic holds only
+  while no lookup shares its set with any of the 6 before it (design review
+  X2, ``signoff/pending``).
+* The skew over flops and SRAM clock pins at SS reads 78.7 ps on the strip
+  and 77.4 ps on the derivative (est.), close to the 80 ps limit.
+* The bench's RECALL_DONE order case depends on the plan's 4-cycle claim
+  delay to reach its race.
+* The derivative's views keep the cell name ``bis``, and the views' SDC
+  sets ``-reference_pin`` without the port drivers.
+* The bench does not read REVISION while ``rst_n`` is low, does not direct
+  a SCRATCH write at a ring reset or its release window or a forwarded
+  SCRATCH write at a cleared flag, and finds the main-reset flag fault only
+  when a ``ring_clk`` edge falls inside a main reset.
+* The mutant run keeps survivors 5, 9 and 106.
 
 Release 1.8
 ===========

@@ -77,6 +77,11 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 23     release 1.7, 2:1 derivative             final       +53.3      0           +4.3      56         0      7,540
 24     revision 2 of the strip, record run     final       +56.3      0           +9.3      22         0      7,668
 24     2:1 revision 0x02, record run           final       +60.0      0           +9.9      94         0      7,586
+25     revision 3, turn by serial OR, strip    final       +143.5 at  0           +9.4      n/a        n/a    n/a
+                                               900 MHz
+25     revision 3, prefix turn, strip          final       +53.9      0           +8.4      11         0      7,708
+25     revision 3 of the strip, record run     final       +53.9      0           +8.4      11         0      7,708
+25     2:1 revision 0x03, record run           final       +27.0      0           +9.6      77         0      7,679
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -149,4 +154,6 @@ figures at 1,000 MHz, the strip's for both revisions.
 
 Run 24 is release 1.8, both parts laid out again from the present RTL in
 one clean-checkout record run. Its rows give sign-off's figures at
-1,000 MHz, and the overflow of the last global route pass.
+1,000 MHz, and the overflow of the last global route pass. Run 25 is
+release 1.9 in the same way. Its first two rows are layouts of the working
+tree that decided the form of the tracker's turn.
