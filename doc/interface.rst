@@ -581,21 +581,22 @@ REVISION tells firmware which part and which revision it runs on, and
 whether the flag CONFIGURED is implemented. Two parts carry the block. The
 strip (part 0) is the 4:1 outline. Its revision 0 is release 1.5, its
 revision 1 changes only the metal layers, its revision 2 is a new layout with
-the RECALL_DONE order of section 3.2, and its revision 3 is a new layout of
-the present RTL, which bounds the wait of completion responses. The 2:1
-derivative (part 1) is a full-mask part in a 264.00 x 132.00 um outline. Its
-revision 0x01 has the function of the strip's revision 1, its revision 0x02
-that of the strip's revision 2, and its revision 0x03 is a new layout of the
-present RTL. The fields are given below for each part and revision.
+the RECALL_DONE order of section 3.2, its revision 3 is a new layout that
+bounds the wait of completion responses, and its revision 4 is a new layout of
+the present RTL, which keeps a stalled response on the port until it is
+accepted. The 2:1 derivative (part 1) is a full-mask part in a 264.00 x
+132.00 um outline. Its revision 0x01 has the function of the strip's revision
+1, and each later revision that of the strip's revision with the same number.
+The fields are given below for each part and revision.
 
-=======  ==========  =======  =======  =======  =======  =========  =========  =========
-Bits     Name        Strip 0  Strip 1  Strip 2  Strip 3  2:1, 0x01  2:1, 0x02  2:1, 0x03
-=======  ==========  =======  =======  =======  =======  =========  =========  =========
-7:0      metal       0x00     0x01     0x02     0x03     0x01       0x02       0x03
-8        CONFIGURED  0        flag     flag     flag     flag       flag       flag
-11:9     zero        0        0        0        0        0          0          0
-15:12    part        0x0      0x0      0x0      0x0      0x1        0x1        0x1
-=======  ==========  =======  =======  =======  =======  =========  =========  =========
+=======  ==========  =======  =======  =======  =======  =======  =========  =========  =========  =========
+Bits     Name        Strip 0  Strip 1  Strip 2  Strip 3  Strip 4  2:1, 0x01  2:1, 0x02  2:1, 0x03  2:1, 0x04
+=======  ==========  =======  =======  =======  =======  =======  =========  =========  =========  =========
+7:0      metal       0x00     0x01     0x02     0x03     0x04     0x01       0x02       0x03       0x04
+8        CONFIGURED  0        flag     flag     flag     flag     flag       flag       flag       flag
+11:9     zero        0        0        0        0        0        0          0          0          0
+15:12    part        0x0      0x0      0x0      0x0      0x0      0x1        0x1        0x1        0x1
+=======  ==========  =======  =======  =======  =======  =======  =========  =========  =========  =========
 
 Here "flag" reads 1 after a write to SCRATCH and 0 after the ring reset. The
 part field is fixed in each part's RTL. Bit 8 is implemented exactly when
@@ -636,9 +637,9 @@ reset alone keeps CONFIGURED, SCRATCH and INJECT. Firmware must read the
 part and the metal revision first, because the strip's revision 0 reads 0 in
 bit 8 at all times, which would look like a ring reset.
 
-REVISION reads 0x0003 on the strip's revision 3 after the ring reset and
-0x0103 after a write to SCRATCH, and 0x1003 and 0x1103 on the derivative's
-revision 0x03. Firmware that compares bits 7:0 with a revision takes any
+REVISION reads 0x0004 on the strip's revision 4 after the ring reset and
+0x0104 after a write to SCRATCH, and 0x1004 and 0x1104 on the derivative's
+revision 0x04. Firmware that compares bits 7:0 with a revision takes any
 value of 0x01 or more as one with bit 8 implemented, and firmware that must
 tell the parts apart reads bits 15:12. Nothing else on the ring or in the
 other registers differs between the parts and revisions that implement bit

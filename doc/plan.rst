@@ -205,6 +205,12 @@ gap reaches the buffer 4 cycles later and takes the extra entry back. The
 flags that hold the issue are flops, so the tracker state stays off the path
 to the SRAM read command.
 
+A push and an issue in one cycle take their slots from the same count, and
+together they never take more slots than are free. A claim raised while an
+earlier extra push is still unpaid goes only in a cycle in which the pipeline
+pushes nothing and does not hold the replay head, so it needs two free slots,
+as any push in such a cycle does.
+
 Extra pushes beside a pipeline response are at least 6 cycles apart, and the
 gap that repays one is taken by no other completion. A lookup therefore finds
 at most one extra response ahead of it, or is held for one cycle, even from

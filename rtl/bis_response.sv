@@ -88,12 +88,20 @@ module bis_response
   // entry of the ingress. The request of an owed line issues only when its
   // RECALL_DONE can be the next extra push. Holds are taken from flops, to
   // keep the tracker state off the path to the SRAM read command.
+  //
+  // Pushes and an issue in one cycle take their slots from the same credit
+  // count. A push that does not hold the issue needs two slots: the idle
+  // push, and a claim made before the last extra push is repaid, which goes
+  // only in a cycle with no pipeline response and leaves the replay head
+  // free. One slot serves a claim that holds the issue, and the RECALL_DONE
+  // of an issued request, beside which only an owed request may issue, and
+  // that one needs three.
   localparam logic [2:0] WAIT_LIMIT = 3'd4;
 
   assign waiting    = completion_valid || release_valid;
   assign extra_free = pipe_valid ? extra_q == 5'd0 : !extra_q[3];
   assign urgent_go  = completion_valid && completion_urgent && credit_q != 5'd0;
-  assign claim_go   = claim_q && extra_free && credit_q != 5'd0;
+  assign claim_go   = claim_q && extra_free && (claim_hold ? credit_q != 5'd0 : credit_q >= 5'd2);
   assign idle_go    = !pipe_valid && !extra_q[3] && credit_q >= 5'd2;
   assign turn_go    = !completion_urgent && (claim_go || idle_go);
   assign claim_hold = claim_q && extra_q == 5'd0;
