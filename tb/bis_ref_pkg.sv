@@ -45,9 +45,9 @@ package bis_ref_pkg;
   localparam bit [7:0] REG_REVISION        = 8'h07;
   localparam bit [15:0] ID_VALUE           = 16'h0B15;
 
-  // REVISION of the strip at metal revision 3
+  // REVISION of the strip at metal revision 4
   localparam bit [3:0] PART_VALUE          = 4'h0;
-  localparam bit [7:0] METAL_VALUE         = 8'h03;
+  localparam bit [7:0] METAL_VALUE         = 8'h04;
 
   function automatic bit [15:0] revision_value(bit configured);
     return {PART_VALUE, 3'b000, configured, METAL_VALUE};
