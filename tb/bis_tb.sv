@@ -157,12 +157,14 @@ module bis_tb;
 
   // response port
   int        rsp_mode         = 0;
+  int        rsp_ready_pct    = 70;
   int        rsp_force        = -1;
   int        rsp_stretch      = 0;
   longint    rsp_low_edges    = 0;
   longint    rsp_low_last     = 0;
   bit        rsp_stall_prev   = 0;
   bit [39:0] rsp_data_prev    = '0;
+  longint    rsp_shown_cycle  = 0;
   int        responses        = 0;
   int        latency_checks   = 0;
 
@@ -584,6 +586,42 @@ module bis_tb;
   // ---------------------------------------------------------------------------
   // Response checks
   // ---------------------------------------------------------------------------
+
+  function automatic string status_name(bit [3:0] status);
+    case (status)
+      ST_OK:            return "OK";
+      ST_RECALL_DONE:   return "RECALL_DONE";
+      ST_RELEASE_DONE:  return "RELEASE_DONE";
+      ST_UNCORRECTABLE: return "UNCORRECTABLE";
+      ST_BAD_OPCODE:    return "BAD_OPCODE";
+      default:          return $sformatf("status %0d", status);
+    endcase
+  endfunction
+
+  function automatic string response_text(bit [39:0] data);
+    return $sformatf("%s of txn %h (%h)", status_name(data[17:14]), data[13:0], data);
+  endfunction
+
+  // Responses still owed, oldest first, for failure messages
+  function automatic string owed_text();
+    expect_c owed[$];
+    string   text = "";
+    foreach (by_txn[t])
+      owed.push_back(by_txn[t]);
+    owed.sort(entry) with (entry.seq);
+    foreach (owed[i]) begin
+      if (i == 4) begin
+        text = {text, $sformatf(" and %0d more", owed.size() - 4)};
+        break;
+      end
+      text = {text, $sformatf(", owed %s of txn %h (line %h, op %0d, accepted at edge %0d)",
+                              owed[i].evaluated ? status_name(owed[i].status) : "a response", owed[i].txn,
+                              owed[i].line, owed[i].op, owed[i].accept_cycle)};
+    end
+    if (rel_active != null || rel_finishing.size() != 0)
+      text = {text, ", owed RELEASE_DONE"};
+    return text;
+  endfunction
 
   function automatic void check_response(bit [39:0] data);
     bit [13:0] txn      = data[13:0];
@@ -1136,8 +1174,14 @@ module bis_tb;
     end
 
     // response port
-    if (rsp_stall_prev && (!ha_rsp_valid || ha_rsp_data != rsp_data_prev))
-      fail("ha_rsp_valid or data changed before the response was accepted");
+    if (rsp_stall_prev && !ha_rsp_valid)
+      fail($sformatf("ha_rsp_valid fell with the response %s, presented from edge %0d, not accepted",
+                     response_text(rsp_data_prev), rsp_shown_cycle));
+    else if (rsp_stall_prev && ha_rsp_data != rsp_data_prev)
+      fail($sformatf("ha_rsp_data changed to %s with the response %s, presented from edge %0d, not accepted",
+                     response_text(ha_rsp_data), response_text(rsp_data_prev), rsp_shown_cycle));
+    if (ha_rsp_valid && !rsp_stall_prev)
+      rsp_shown_cycle = cycle;
     if (ha_rsp_valid && ha_rsp_data[17:14] == ST_RELEASE_DONE && rel_finishing.size() == 0)
       rel_done_seen = 1;
     if (ha_rsp_valid && ha_rsp_ready)
@@ -1233,7 +1277,7 @@ module bis_tb;
     else begin
       case (rsp_mode)
         0: drive_rsp_ready = 1;
-        1: drive_rsp_ready = chance(70);
+        1: drive_rsp_ready = chance(rsp_ready_pct);
         default: begin
           if (rsp_stretch <= 0) begin
             drive_rsp_ready = !ha_rsp_ready;
@@ -1482,8 +1526,8 @@ module bis_tb;
     while (busy()) begin
       @(edge_done);
       if (++waited > limit) begin
-        fail($sformatf("traffic did not drain: %0d responses, %0d recalls, %0d acks outstanding",
-                       by_txn.size(), recalls_live, ack_queue.size()));
+        fail($sformatf("traffic did not drain: %0d responses, %0d recalls, %0d acks outstanding%s",
+                       by_txn.size(), recalls_live, ack_queue.size(), owed_text()));
         return;
       end
     end
@@ -3815,6 +3859,198 @@ module bis_tb;
       fail("release turn case: every RECALL_DONE ahead of the RELEASE_DONE left too close to its due point");
   endtask
 
+  // A RECALL_DONE that has waited 4 cycles claims a response slot. Behind a
+  // few responses held by a low ha_rsp_ready, a stream of lookups takes the
+  // free slots one a cycle. The first write's RECALL_DONE claims beside a
+  // stream response with about 3 slots free, which stops the issue for that
+  // cycle. The second, due with it, claims in the gap 4 cycles later with one
+  // slot left, as the read parked on the victim becomes the replay head. The
+  // ports place the claim and the head's issue only to a cycle or two, so the
+  // acknowledgement offsets are swept.
+  localparam int CLAIM_SET = 470;
+  line_t     claim_victim;
+
+  task automatic claim_in_gap_case(int fillers, int first_ack, int head_ack);
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    line_t     written[2];
+    line_t     victim = claim_victim;
+    line_t     incoming = make_line(tag, CLAIM_SET);
+    request_c  writes[2];
+    request_c  waiter;
+    request_c  others[$];
+    request_c  request;
+    longint    start;
+
+    // two write recalls and an eviction, all held at the link
+    foreach (written[i]) begin
+      written[i] = make_line(tag, 300 + i);
+      lookup(written[i], OP_GPU_READ, 4'(i + 1));
+      get_line(written[i]).ack_hold = 1;
+      writes[i] = make_request(written[i], OP_CPU_WRITE, 0);
+      send(writes[i]);
+    end
+    get_line(victim).ack_hold = 1;
+    send(make_request(incoming, OP_GPU_READ, 4'd3));
+    foreach (written[i])
+      wait_snooped(written[i]);
+    wait_snooped(victim);
+    claim_victim = incoming;
+
+    // replay head
+    waiter = make_request(victim, OP_CPU_READ, 0);
+    waiter.replay_rule = REPLAY_YES;
+    send_wait(waiter);
+    wait_edges(10);
+
+    // held responses, then the stream
+    rsp_force = 0;
+    for (int i = 0; i < fillers; i++) begin
+      request = make_request(make_line(tag + 33'd1, 200 + i), OP_CPU_READ, 0);
+      others.push_back(request);
+      send(request);
+    end
+    wait_edges(fillers + 12);
+    start = cycle + 4;
+    for (int i = 0; i < 20; i++) begin
+      request = make_request(make_line(tag + 33'd2, 220 + i), OP_CPU_READ, 0);
+      request.not_before = start + longint'(i);
+      others.push_back(request);
+      send(request);
+    end
+
+    // acknowledgements at their offsets from the stream's start
+    foreach (ack_queue[i])
+      if (ack_queue[i].recall != null) begin
+        if (ack_queue[i].recall.line == written[0])
+          ack_queue[i].due = start + longint'(first_ack);
+        else if (ack_queue[i].recall.line == written[1])
+          ack_queue[i].due = start + longint'(first_ack + 1);
+        else if (ack_queue[i].recall.line == victim)
+          ack_queue[i].due = start + longint'(head_ack);
+      end
+    foreach (written[i])
+      get_line(written[i]).ack_hold = 0;
+    get_line(victim).ack_hold = 0;
+    wait_edges(80);
+    rsp_force = -1;
+
+    foreach (writes[i])
+      wait_done(writes[i]);
+    wait_done(waiter);
+    foreach (others[i])
+      wait_done(others[i]);
+    drain();
+  endtask
+
+  task automatic empty_set(int set);
+    for (int w = 0; w < WAYS; w++)
+      if (model.dir[set][w].valid && !model.dir[set][w].bad)
+        send(make_request(make_line(model.dir[set][w].tag, set), OP_CPU_WRITE, 0));
+    drain();
+  endtask
+
+  // The victim set holds seven lines with two sharers and the victim with
+  // one, and each case's incoming line becomes the next victim
+  task automatic directed_claim_in_gap();
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    drain();
+    empty_set(CLAIM_SET);
+    empty_set(300);
+    empty_set(301);
+    claim_victim = make_line(tag, CLAIM_SET);
+    lookup(claim_victim, OP_GPU_READ, 4'd0);
+    for (int w = 1; w < WAYS; w++)
+      install(make_line(tag + 33'(w), CLAIM_SET), 16'h0006);
+    for (int fillers = 0; fillers <= 6; fillers += 2)
+      for (int first_ack = 8 - fillers; first_ack <= 10 - fillers; first_ack++)
+        for (int head_ack = first_ack + 7; head_ack <= first_ack + 11; head_ack++)
+          claim_in_gap_case(fillers, first_ack, head_ack);
+  endtask
+
+  // The acknowledgements of the listed lines, one a cycle from the next edge,
+  // in a random order of lines
+  task automatic return_acks(line_t held[$]);
+    ack_c acks[$];
+    for (int i = ack_queue.size() - 1; i >= 0; i--)
+      if (ack_queue[i].recall != null) begin
+        if (get_line(ack_queue[i].recall.line).ack_hold) begin
+          acks.push_back(ack_queue[i]);
+          ack_queue.delete(i);
+        end
+      end
+    acks.shuffle();
+    foreach (acks[i]) begin
+      acks[i].due = cycle;
+      ack_queue.push_back(acks[i]);
+    end
+    foreach (held[i])
+      get_line(held[i]).ack_hold = 0;
+  endtask
+
+  // Lines in consecutive sets, each with one GPU sharer, are recalled by
+  // CPU_WRITEs whose acknowledgements are held, and a second CPU_WRITE to each
+  // line parks behind its recall. With ha_rsp_ready high in a third of the
+  // cycles, the acknowledgements return one a cycle, so the RECALL_DONEs and
+  // the replayed writes' responses fill the response buffer together.
+  task automatic stalled_port_round(int count);
+    bit [32:0] tag = 33'({$urandom, $urandom});
+    int        first_set = urange(0, SETS - 1);
+    line_t     held[$];
+    request_c  first_writes[$];
+    request_c  second_writes[$];
+    request_c  request;
+    int        waited = 0;
+
+    // one sharer on each line, then idle
+    for (int i = 0; i < count; i++) begin
+      held.push_back(make_line(tag, (first_set + i) % SETS));
+      send(make_request(held[i], OP_GPU_READ, 4'(urange(0, 15))));
+    end
+    drain();
+    wait_edges(urange(10, 30));
+
+    // recalls held at the link
+    foreach (held[i]) begin
+      get_line(held[i]).ack_hold = 1;
+      request = make_request(held[i], OP_CPU_WRITE, 0);
+      first_writes.push_back(request);
+      send(request);
+    end
+    foreach (held[i])
+      wait_snooped(held[i]);
+
+    // second writes park behind the recalls
+    rsp_mode = 1;
+    rsp_ready_pct = 33;
+    foreach (held[i]) begin
+      request = make_request(held[i], OP_CPU_WRITE, 0);
+      request.replay_rule = REPLAY_YES;
+      second_writes.push_back(request);
+      send(request);
+    end
+    while (!second_writes[count - 1].accepted && waited < 2000) begin
+      wait_edges(1);
+      waited++;
+    end
+    if (!second_writes[count - 1].accepted)
+      fail("second writes not accepted behind the recalls");
+    wait_edges(urange(20, 40));
+
+    return_acks(held);
+    foreach (first_writes[i])
+      wait_done(first_writes[i]);
+    foreach (second_writes[i])
+      wait_done(second_writes[i]);
+    rsp_mode = 0;
+    rsp_ready_pct = 70;
+    drain();
+  endtask
+
+  task automatic directed_stalled_port();
+    for (int round = 0; round < 64; round++)
+      stalled_port_round(ENTRIES - 2);
+  endtask
+
   task automatic directed_protocol_errors();
     line_t    line = make_line(33'({$urandom, $urandom}), 99);
     bit [5:0] index;
@@ -4143,6 +4379,8 @@ module bis_tb;
     directed_completion_in_stream(1);
     directed_protocol_errors();
     directed_release_turn();
+    directed_claim_in_gap();
+    directed_stalled_port();
     finish_run();
   endtask
 
@@ -4277,7 +4515,7 @@ module bis_tb;
         forever begin
           wait_edges(1000);
           if (busy() && cycle - last_progress > 6000 && !failed)
-            fail("watchdog: no progress for 6000 cycles");
+            fail({"watchdog: no progress for 6000 cycles", owed_text()});
         end
       end
       run_test();
