@@ -18,8 +18,9 @@ S5 in the plan as first fixed, T1 in the testbench after release 1.0, and
 U1 to U4 in the plan of release 1.3 (spare cells and metal revision),
 V1 to V3 in the plan of release 1.4 (synthesis borders), W1 to W8 in
 the plan of the 2:1 derivative (floorplan, clock and budgets), X1 and X2
-in the response order and the throughput after release 1.7, and X3 in the
-completion responses after release 1.8.
+in the response order and the throughput after release 1.7, X3 in the
+completion responses after release 1.8, and X4 in the response slots after
+release 1.9.
 
 ====  ==========================================  ======  ========================================  ==========================
 ID    Failing case                                Sev.    Fix, or reason for none                   Covered by
@@ -193,6 +194,16 @@ X3    A completion entered the response buffer    high    A completion that has 
       to rising sets: its RECALL_DONE left 1,451          RELEASE_DONE. The bound is 13 cycles
       cycles after the last acknowledgement, a            from the last acknowledgement, plus 11
       RELEASE_DONE 1,454).                                for each completion ahead.
+X4    A claim raised while an earlier extra push  high    A claim that does not hold the issue      +test=directed (38
+      was unpaid went with one free slot, and             needs two free slots, as the idle push    recalls acknowledged one a
+      the replay head issued beside it on the             does. Every push was checked against      cycle behind a stalled
+      same slot. The buffer overran, and a                every issue in one cycle.                 port, 64 rounds, and a
+      RECALL_DONE shown on a stalled port was                                                       claim in the gap after an
+      overwritten and never sent (38 CPU_WRITE                                                      extra push), fault
+      recalls acknowledged one a cycle, a                                                           claim_takes_the_last_slot
+      second write parked behind each,
+      ha_rsp_ready high in a third of the
+      cycles).
 ====  ==========================================  ======  ========================================  ==========================
 
 2. Findings of the protocol models

@@ -118,3 +118,8 @@ fails = "bench"
 name  = "completion_waits_for_gap"
 build = "patch -p1 < tests/cases/completion_wait.patch"
 fails = "bench"
+
+[[fault]]
+name  = "claim_takes_the_last_slot"
+build = "patch -p1 < tests/cases/claim_credit.patch"
+fails = "bench"
