@@ -10,8 +10,8 @@ The block ``bis`` is handed to the home-agent integrator as a hard macro:
 its GDS, abstract, timing views, netlist, parasitics and constraints, and a
 clock report with the arrival at every SRAM clock pin. This note gives what
 the integrator needs beyond the interface specification. Sections 1 to 9
-give the strip at revision 3, a new layout of the present RTL, with figures
-from the record run of release 1.9 (the release history names the commit),
+give the strip at revision 4, a new layout of the present RTL, with figures
+from the record run of release 1.10 (the release history names the commit),
 which judges one layout at 900 MHz and at 1,000 MHz. Section 10 gives
 revision 1 of release 1.6, section 11 the 2:1 derivative, and section 12
 what changes for a chip built with an earlier revision. Figures that rest on
@@ -62,8 +62,8 @@ the inputs), which the top must put on its own ports too.
 ==============  ==============  ==============  ==============  ==============
 Clock           SS early        SS late         FF early        FF late
 ==============  ==============  ==============  ==============  ==============
-``clk``         223.6 ps        265.7 ps        132.6 ps        156.0 ps
-``ring_clk``    128.3 ps        150.6 ps        85.3 ps         99.3 ps
+``clk``         234.8 ps        274.4 ps        136.2 ps        158.2 ps
+``ring_clk``    110.3 ps        129.6 ps        73.7 ps         85.9 ps
 ==============  ==============  ==============  ==============  ==============
 
 The timing models hold the 5% on-chip variation of the block in their setup
@@ -71,10 +71,10 @@ and hold checks, but not in their delay arcs (clock to output and the clock
 tree paths). The top must therefore derate the models' delays by
 ``set_timing_derate -early 0.95`` and ``-late 1.05``, which leaves the checks
 alone, and not with ``-cell_check``. With that derate the views give the port
-slacks of the flat layout within 1.2 ps at both corners and both grades
-(``make views-readback`` in the record run of revision 3), except setup into
-the ``ha_*`` inputs, which the model reads 2.1 ps worse at FF, on the safe
-side. The models read output hold at most 0.5 ps better than the flat
+slacks of the flat layout within 1.6 ps at both corners and both grades
+(``make views-readback`` in the record run of revision 4), except setup into
+the ``ha_*`` inputs, which the model reads 2.5 ps worse at SS, on the safe
+side. The models read output hold at most 0.7 ps better than the flat
 layout at either corner,
 and a top keeps 1 ps of margin on output hold, because the top's clock
 driver sees the model's clock pin as one lumped load, while the wire behind
@@ -92,8 +92,8 @@ its models read output hold up to 3.7 ps better than the flat layout at SS;
 
 The kit has a single set of extraction rules, so the maximum and the minimum
 RC are one model. The two SPEF files give every net the same capacitance
-and differ in the resistance of 7 of 48,169 nets, by at most 0.123 ohm, on
-the layout of revision 3. Each corner repeats its own file
+and differ in the resistance of 9 of 47,807 nets, by at most 3.547 ohm, on
+the layout of revision 4. Each corner repeats its own file
 exactly, so the difference follows the libraries loaded with the extractor,
 not the rules. The clock report reads the SS file at both corners.
 
@@ -154,18 +154,18 @@ The port budgets keep the same absolute times at both grades, since the
 neighbours' budgets do not change with this block's grade. The worst port
 slacks of the flat layout are given below for each grade, from the
 read-back of the views (``make views-readback`` in the record run of
-revision 3). Hold does not depend on the period.
+revision 4). Hold does not depend on the period.
 
 ==============  ==============  ==============  ==============  ==============  ==============  ==============
 Ports           Setup SS,       Setup FF,       Setup SS,       Setup FF,       Hold, SS        Hold, FF
                 1,000 MHz       1,000 MHz       900 MHz         900 MHz
 ==============  ==============  ==============  ==============  ==============  ==============  ==============
-``ha_*`` in     +71.4 ps        +249.4 ps       +182.4 ps       +360.4 ps       +25.4 ps        +11.0 ps
-``ha_*`` out    +266.7 ps       +396.7 ps       +377.7 ps       +507.7 ps       +128.2 ps       +58.9 ps
-``link_*`` in   +70.8 ps        +222.6 ps       +181.8 ps       +333.6 ps       +48.3 ps        +24.3 ps
-``link_*`` out  +146.5 ps       +282.1 ps       +257.5 ps       +393.1 ps       +106.7 ps       +51.7 ps
-Ring in         +4,451.0 ps     +4,682.4 ps     +4,451.0 ps     +4,682.4 ps     +116.2 ps       +63.2 ps
-Ring out        +4,601.0 ps     +4,779.2 ps     +4,601.0 ps     +4,779.2 ps     +193.3 ps       +106.8 ps
+``ha_*`` in     +72.0 ps        +263.8 ps       +183.0 ps       +374.8 ps       +31.1 ps        +12.4 ps
+``ha_*`` out    +195.7 ps       +359.8 ps       +306.7 ps       +470.8 ps       +105.0 ps       +48.1 ps
+``link_*`` in   +63.4 ps        +221.1 ps       +174.4 ps       +332.1 ps       +33.0 ps        +17.4 ps
+``link_*`` out  +171.8 ps       +293.8 ps       +282.8 ps       +404.8 ps       +123.9 ps       +59.1 ps
+Ring in         +4,515.5 ps     +4,728.0 ps     +4,515.5 ps     +4,728.0 ps     +78.9 ps        +37.7 ps
+Ring out        +4,536.6 ps     +4,742.9 ps     +4,536.6 ps     +4,742.9 ps     +252.0 ps       +132.2 ps
 ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 4. Clock
@@ -180,18 +180,18 @@ clock pin into ``bis_clock.txt`` at SS and FF. The figures are given below.
 =====================================  ===============  ===============
 Figure                                 SS               FF
 =====================================  ===============  ===============
-Mean flop arrival                      244.6 ps         144.3 ps
-Insertion delay (latest arrival)       284.9 ps         165.5 ps
-Earliest SRAM clock arrival            206.2 ps (est.)  119.4 ps (est.)
-Skew over flops and SRAM clock pins    78.7 ps          46.1 ps
-SRAM clock lead on the mean            28 to 39 ps      13 to 25 ps
+Mean flop arrival                      254.6 ps         147.2 ps
+Insertion delay (latest arrival)       280.5 ps         170.9 ps
+Earliest SRAM clock arrival            216.4 ps (est.)  123.6 ps (est.)
+Skew over flops and SRAM clock pins    64.1 ps          47.3 ps
+SRAM clock lead on the mean            29 to 38 ps      15 to 24 ps
 =====================================  ===============  ===============
 
 The tree is the same at both grades. ``ring_clk`` has its own small tree
-from the west edge, with a mean flop arrival of 139.5 ps at SS and 92.3 ps
+from the west edge, with a mean flop arrival of 120.1 ps at SS and 79.8 ps
 at FF.
 
-Hold inside the block is met with at least 8.4 ps at FF in both modes, so a
+Hold inside the block is met with at least 9.9 ps at FF in both modes, so a
 flat timing of the chip, which reads a block's hold a few ps worse than the
 block alone (4 to 6 ps seen on this kit), keeps a margin. Release 1.1 had
 13.7 ps; releases 1.2 to 1.5 no longer pad endpoints past the repair's
@@ -200,9 +200,9 @@ margin.
 5. Power
 ========
 
-Sign-off read 63.5 mW (est.) at SS on the sustained workload at 900 MHz,
-50.9 mW of it in the 18 SRAMs, and 70.3 mW (est.) at 1,000 MHz, 56.3 mW of
-it in the SRAMs (recording runs of release 1.5). The static drop inside the
+Sign-off read 62.1 mW (est.) at SS on the sustained workload at 900 MHz,
+50.8 mW of it in the 18 SRAMs, and 68.8 mW (est.) at 1,000 MHz, 56.2 mW of
+it in the SRAMs (record run of release 1.10). The static drop inside the
 block is 0.99% on ``VDD`` and 0.96% on ``VSS`` at 900 MHz (6.2 mV and
 6.1 mV), and 1.09% and 1.07% at 1,000 MHz (6.9 mV and 6.7 mV), worst at the
 snoop queue SRAM, fed over the block's M9 pins. The chip's own grid adds its
@@ -295,7 +295,7 @@ its ports.
 =================================
 
 The register ``REVISION`` (ring address 0x07) gives the part in bits 15:12
-and the revision in bits 7:0, 0x0003 on revision 3 (interface
+and the revision in bits 7:0, 0x0004 on revision 4 (interface
 specification, section 6.3). Each bit of the revision comes from a tie-low
 and tie-high pair, so that a metal-only revision can set it.
 
@@ -307,8 +307,8 @@ Figure                          Value
 ==============================  =======================================================
 Groups                          56, each of 23 cells (plan, section 13.1)
 Spare cells                     1,288, of which 112 flip-flops (DFFHQNx1)
-Spare area                      159.2 um², 2.11% of the 7,549.1 um² of logic cells
-Furthest logic cell             22.6 um from the nearest group's centre (Manhattan)
+Spare area                      159.2 um², 2.12% of the 7,496.9 um² of logic cells
+Furthest logic cell             22.5 um from the nearest group's centre (Manhattan)
 Spare flip-flop clock           tied low, off the clock tree
 ==============================  =======================================================
 
@@ -406,7 +406,7 @@ section 6.3). ``make part`` writes its views into ``build/2to1/views`` under
 the strip's file names, and reads them back at both grades. The figures of
 this section come from the views and the recording runs of commit
 ``f97ad2c`` (run record 22), the layout of its revision 0x01. Section 12
-gives those of revision 0x03, which replaces it, and whose layout is drawn
+gives those of revision 0x04, which replaces it, and whose layout is drawn
 below.
 
 .. image:: images/bis_2to1_routed.png
@@ -546,55 +546,56 @@ Clock                        40,891 um     36,151 um     -4,741 um
 Total                        506,822 um    522,110 um    +15,288 um
 ===========================  ============  ============  ============
 
-12. Release 1.9
-===============
+12. Release 1.10
+================
 
-Release 1.9 lays out both parts again from the present RTL, as the strip's
-revision 3 and the derivative's revision 0x03. Each sends a RECALL_DONE or
-RELEASE_DONE within the time that the interface specification, section 3.2,
-gives, whatever lookups arrive, and reads REVISION 0x0003 or 0x1003. A home
-agent that waited for completions with a time-out of its own may rely on that
-bound. The outline, every signal pin (``flow/pins_frozen.txt``,
+Release 1.10 lays out both parts again from the present RTL, as the strip's
+revision 4 and the derivative's revision 0x04. A response shown on
+``ha_rsp`` now stays there unchanged until it is accepted, however long
+``ha_rsp_ready`` stays low, and every response is sent exactly once. On
+revisions 3 and 0x03 a completion and a replayed request could take the
+last free response slot together, and with the port stalled a response
+could be overwritten and lost. A home agent that drives ``ha_rsp_ready``
+low should take the new revision. REVISION reads 0x0004 or 0x1004. The
+outline, every signal pin (``flow/pins_frozen.txt``,
 ``flow/pins_2to1.txt``), the supply pins and the port budgets are those of
 the earlier layouts of each part. Every cell has moved, so a chip built with
 an earlier revision takes the new GDS, abstract, timing models, netlist, SPEF
 and SDC of its part, and re-times its top with the new reference arrivals.
 
 The figures that an integrator uses are given below, from the record run of
-release 1.9 and the views of that run, against release 1.8.
+release 1.10 and the views of that run, against release 1.9.
 
 ===================================  ===============  ===============  ===============  ===============
-Figure                               Strip, rev. 2    Strip, rev. 3    2:1, 0x02        2:1, 0x03
+Figure                               Strip, rev. 3    Strip, rev. 4    2:1, 0x03        2:1, 0x04
 ===================================  ===============  ===============  ===============  ===============
-``ha_*`` input setup, SS, 1,000 MHz  +67.2 ps         +71.4 ps         +60.5 ps         +73.7 ps
-``ha_*`` input hold, FF              +14.1 ps         +11.0 ps         +12.8 ps         +15.8 ps
-``clk`` reference, SS late / FF      280.4 / 141.8    265.7 / 132.6    271.3 / 133.3    268.7 / 131.3
+``ha_*`` input setup, SS, 1,000 MHz  +71.4 ps         +72.0 ps         +73.7 ps         +65.7 ps
+``ha_*`` input hold, FF              +11.0 ps         +12.4 ps         +15.8 ps         +13.3 ps
+``clk`` reference, SS late / FF      265.7 / 132.6    274.4 / 136.2    268.7 / 131.3    285.1 / 140.8
 early                                ps               ps               ps               ps
-Insertion delay, SS / FF             282.5 / 175.0    284.9 / 165.5    272.9 / 166.9    287.2 / 170.0
+Insertion delay, SS / FF             284.9 / 165.5    280.5 / 170.9    287.2 / 170.0    295.7 / 176.5
                                      ps               ps               ps               ps
-Skew, SS / FF (est.)                 68.7 / 47.4 ps   78.7 / 46.1 ps   58.5 / 42.8 ps   77.4 / 48.4 ps
-SRAM clock lead at SS (est.)         32 to 46 ps      28 to 39 ps      13.5 to 35.8 ps  28.5 to 37.4 ps
-Setup at SS, 900 / 1,000 MHz (est.)  +167.3 / +56.3   +164.9 / +53.9   +171.0 / +60.0   +138.0 / +27.0
+Skew, SS / FF (est.)                 78.7 / 46.1 ps   64.1 / 47.3 ps   77.4 / 48.4 ps   71.3 / 48.9 ps
+SRAM clock lead at SS (est.)         28 to 39 ps      28.9 to 38.2 ps  28.5 to 37.4 ps  32.9 to 39.8 ps
+Setup at SS, 900 / 1,000 MHz (est.)  +164.9 / +53.9   +169.3 / +58.3   +138.0 / +27.0   +133.5 / +22.5
                                      ps               ps               ps               ps
-Hold at FF (est.)                    +9.3 ps          +8.4 ps          +9.9 ps          +9.6 ps
-Power, 900 / 1,000 MHz (est.)        62.2 / 68.9 mW   62.0 / 68.7 mW   62.2 / 68.8 mW   62.1 / 68.8 mW
-IR drop VDD, 900 / 1,000 MHz (est.)  0.99 / 1.09%     0.99 / 1.09%     1.70 / 1.89%     0.96 / 1.06%
+Hold at FF (est.)                    +8.4 ps          +9.9 ps          +9.6 ps          +8.8 ps
+Power, 900 / 1,000 MHz (est.)        62.0 / 68.7 mW   62.1 / 68.8 mW   62.1 / 68.8 mW   62.1 / 68.9 mW
+IR drop VDD, 900 / 1,000 MHz (est.)  0.99 / 1.09%     0.99 / 1.09%     0.96 / 1.06%     1.00 / 1.11%
 ===================================  ===============  ===============  ===============  ===============
 
 The port slacks are those of the flat layout, from the read-back of the
-views. The derivative's views read each port group within 0.8 ps above its
-flat slack, and up to 9.5 ps below it, which errs on the safe side. The
-model reads worse by more than 5 ps in ``link_*`` input setup at SS
-(9.5 ps) and ``ha_*`` input hold at SS (6.2 ps). A top keeps 0.8 ps of
-margin on the derivative's output hold.
+views. The derivative's views read each port group within 1.3 ps above its
+flat slack, and up to 8.4 ps below it, which errs on the safe side. The
+model reads worse by more than 5 ps in ``ha_*`` input setup at FF
+(8.4 ps), ``ha_*`` input hold at SS (5.8 ps) and ``link_*`` input setup at
+SS (5.3 ps). A top keeps 1.3 ps of margin on the derivative's output hold.
 
-The derivative's static drop on ``VDD`` is 0.96% at 900 MHz and 1.06% at
-1,000 MHz (est.), against 1.70% and 1.89% on revision 0x02, whose worst
-point was a cluster of clock buffers in way 5's channel that the new layout
-does not have. Its ``VSS`` drop is 0.96% and 1.06%.
+The derivative's static drop is 1.00% on ``VDD`` and 1.11% on ``VSS`` at
+900 MHz (est.), worst at clock leaf buffers in the channel between way 1's
+two SRAMs in the west block, within the 2% of the specification.
 
-The skew over flops and SRAM clock pins at SS rose on both parts, to
-78.7 ps on the strip and 77.4 ps on the derivative, within the 80 ps of
-the specification. On the strip the tracker entries' payload registers
-are clocked earliest (221.0 ps, against a mean of 244.6 ps) and the
-allocation register latest (284.9 ps).
+The skew over flops and SRAM clock pins at SS fell on both parts, to
+64.1 ps on the strip and 71.3 ps on the derivative (est.). On the strip the
+directory write data registers of bank 1 are clocked earliest (228.2 ps,
+against a mean of 254.6 ps) and way 2's tag registers latest (280.5 ps).

@@ -775,19 +775,19 @@ At the 1,000 MHz grade the cycle is 1,000 ps, and the same terms leave
 by 111 ps: P1 to 351 ps, P2 to 666 ps, P3 to 330 ps, P4 to 341 ps, P5 to
 519 and 677 ps. Release 1.5, whose layout is built at 1,000 ps (run
 records 19 and 20), reads the classes below at SS on its sign-off
-parasitics, against 1.4 at 900 MHz, and the last column gives revision 3
-of release 1.9 at 1,000 ps. The flop-to-flop class holds P3 to P5. Its
+parasitics, against 1.4 at 900 MHz, and the last column gives revision 4
+of release 1.10 at 1,000 ps. The flop-to-flop class holds P3 to P5. Its
 worst path on 1.4 ran from a way slice into the P4 write data, and on
-revision 3 from a tracker entry's pending mask into the response buffer's
+revision 4 from a tracker entry's pending mask into the response buffer's
 head.
 
 =====================  ================  ==================  ==================  ==================
-Class                  1.4 at 1,111 ps   1.5 at 1,000 ps     1.5 at 1,111 ps     rev. 3 at 1,000 ps
+Class                  1.4 at 1,111 ps   1.5 at 1,000 ps     1.5 at 1,111 ps     rev. 4 at 1,000 ps
 =====================  ================  ==================  ==================  ==================
-flop to flop           +86.5 ps          +59.2 ps            +170.2 ps           +53.9 ps
-into SRAM (P1)         +136.5 ps         +77.3 ps (est.)     +188.3 ps (est.)    +95.6 ps (est.)
-from SRAM (P2)         +163.6 ps         +106.2 ps (est.)    +217.2 ps (est.)    +94.8 ps (est.)
-port                   +154.9 ps         +60.4 ps            +171.4 ps           +76.5 ps
+flop to flop           +86.5 ps          +59.2 ps            +170.2 ps           +60.4 ps
+into SRAM (P1)         +136.5 ps         +77.3 ps (est.)     +188.3 ps (est.)    +106.2 ps (est.)
+from SRAM (P2)         +163.6 ps         +106.2 ps (est.)    +217.2 ps (est.)    +134.1 ps (est.)
+port                   +154.9 ps         +60.4 ps            +171.4 ps           +58.3 ps
 =====================  ================  ==================  ==================  ==================
 
 10.2 Ports
@@ -882,10 +882,11 @@ Run record 13 gives the cause, the attempts and the figures. On release
 +129.2 ps (+72.9 ps) (estimates, typical-only SRAM views). On release 1.5
 they are 3,011 cells and 2.84% of the logic cells' area, with the worst
 hold at FF +9.1 ps (into an SRAM, est.) and the worst setup at SS +59.2 ps
-at 1,000 MHz and +170.2 ps at 900 MHz. On revision 3 they are 3,043 cells
-and 2.74%, with the worst hold at FF +8.4 ps (from the decision's write
-data into a write command register of bank 1) and the worst setup at SS +53.9 ps at 1,000 MHz and +164.9 ps at
-900 MHz.
+at 1,000 MHz and +170.2 ps at 900 MHz. On revision 4 they are 2,472 cells
+and 2.25%, with the worst hold at FF +9.9 ps (from the ingress head into
+the replay queue SRAM's write data, est.) and the worst setup at SS
++58.3 ps at 1,000 MHz (from ``link_snp_credit`` into the snoop credit
+count) and +169.3 ps at 900 MHz.
 
 11. Power and IR drop
 =====================
@@ -1008,7 +1009,7 @@ times the new paths and the skew.
 ``REVISION`` (ring address 0x07) reads eight bits from eight pairs of tie
 cells, one tie-high and one tie-low side by side, placed as abutting pairs
 next to the read multiplexer. The RTL connects each bit to one cell of its
-pair (``VALUE`` in ``bis_revision``, 0x03 for the present RTL of both
+pair (``VALUE`` in ``bis_revision``, 0x04 for the present RTL of both
 parts), and a metal revision moves a bit's wire from one cell of its pair to
 the other. Synthesis keeps the tie cells and their nets as written, so the
 constant is not folded into the multiplexer, and the layout keeps them fixed
@@ -1237,7 +1238,7 @@ strip's within 0.1%. It is a full-mask part with the strip's function. The
 RTL of the derivative is ``rtl/`` with one patch, ``parts/2to1/rtl.patch``,
 which make applies to a copy. The patch sets the part field of REVISION
 (bits 15:12) to 1, and the bench patch ``parts/2to1/tb.patch`` expects it.
-The revision in bits 7:0 is the strip's, 0x03, on the same eight tie pairs.
+The revision in bits 7:0 is the strip's, 0x04, on the same eight tie pairs.
 It must never be zero on the derivative, since firmware would then take the
 part for the strip's revision 0, which has no CONFIGURED flag, and miss a
 reset of the ring domain alone (interface specification, section 6.3). Its
@@ -1389,8 +1390,8 @@ needed (run record 22).
   which left hold into an SRAM input at -2.8 ps at FF, so the ECO repairs
   hold once more when its reroute leaves a violation.
 
-The routed layout of revision 0x03 reads 77.4 ps of skew at SS and 48.4 ps
-at FF over flops and SRAM clock pins, and 287.2 and 170.0 ps of insertion
+The routed layout of revision 0x04 reads 71.3 ps of skew at SS and 48.9 ps
+at FF over flops and SRAM clock pins, and 295.7 and 176.5 ps of insertion
 delay (est.), inside the 80 ps and 350 ps of the specification and the
 plan's FF budget of 70 ps.
 
@@ -1407,8 +1408,8 @@ rows stand along the north band and one along the south band, 24 um apart,
 and each gap of the SRAM blocks (the eight channels and both block ends)
 holds one group at a quarter and one at three quarters of the blocks'
 height. The 68 um pipeline column gets three columns of groups, spread
-evenly, at both heights. This gives 50 groups and 1,150 cells, 1.89% of the
-standard-cell area on revision 0x03, and every logic cell lies within
+evenly, at both heights. This gives 50 groups and 1,150 cells, 1.87% of the
+standard-cell area on revision 0x04, and every logic cell lies within
 32.4 um of a group (40 um allowed). The REVISION tie pairs stand beside the read
 multiplexer of ``bis_config``, as on the strip.
 
@@ -1427,12 +1428,12 @@ only by the routed sign-off at both grades, which section 15.6 gives.
 15.6 Sign-off
 -------------
 
-Revision 0x03 of the derivative passes every sign-off check at both
+Revision 0x04 of the derivative passes every sign-off check at both
 grades but the throughput goal, which is open on both parts (run record
-25). Setup at SS reads +138.0 ps at 900 MHz and +27.0 ps at 1,000 MHz,
-from the decision's recall line into the tracker's allocation register
-(P5), and hold at FF +9.6 ps, into the snoop queue SRAM. The worst setup
-endpoint of each class at 1,000 MHz is +27.0 ps from flop to flop, +132.3 ps
-from an SRAM, +75.0 ps into an SRAM (est.) and +66.9 ps at a port (``make
+26). Setup at SS reads +133.5 ps at 900 MHz and +22.5 ps at 1,000 MHz,
+from a tracker entry's pending mask into the response buffer, and hold at
+FF +8.8 ps, into way 5's SRAM of bank 0 (est.). The worst setup endpoint of
+each class at 1,000 MHz is +22.5 ps from flop to flop, +120.3 ps from an
+SRAM, +63.7 ps into an SRAM (est.) and +37.5 ps at a port (``make
 part-checks``).
 The integration notes, section 12, set the figures against the strip's.

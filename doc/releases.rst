@@ -8,10 +8,79 @@ Chenzhouli-BIS release history
 
 Each release of ``bis`` is one commit. Up to release 1.7 its clean
 checkout gave SIGNOFF PASS in the release run of sign-off and passed every
-script of the project under ``make signoff``. Releases 1.8 and 1.9 are not
+script of the project under ``make signoff``. Releases 1.8 to 1.10 are not
 signed off, because they list one missed target. The releases are listed newest first.
 Where the layout changed, the figures of a release are given against the
 release before it. The run records of each release are kept in ``runs/``.
+
+Release 1.10
+============
+
+Release 1.10 is commit ``ecbac32``. It lays out both parts again from the
+present RTL: the strip's revision 4 and the derivative's revision 0x04. A
+clean checkout ran ``make signoff SIGNOFF_FLAGS=--record``, which reached
+the end of its last sign-off run in 201 minutes (run record 26).
+Sign-off gave SIGNOFF OPEN for ``signoff/bis.toml``, ``bis_1000.toml``,
+``bis_2to1.toml`` and ``bis_2to1_1000.toml``: every check passed except the
+throughput goal, which ``signoff/pending`` lists. The commits after it
+change only the bench, the planted faults and the documents.
+
+1.10.1 Changes
+--------------
+
+What changed (run record 26):
+
+* **No response is lost on a stalled port.** A completion's claim made
+  before an earlier extra push is repaid does not hold the replay head, and
+  it now needs two free response slots. On release 1.9 it took the last
+  slot together with a replayed request, the buffer overran, and a response
+  shown with ``ha_rsp_ready`` low could be overwritten and never sent.
+  The completion bound, the latency and the throughput keep their figures.
+* **Bench.** The directed run adds 64 rounds of 38 recalls acknowledged one
+  a cycle, each with a second write parked behind it, under a response port
+  ready in a third of the cycles, and a case that places a claim in the gap
+  after an extra push. The port monitor names both responses when a shown
+  response changes. The planted fault ``claim_takes_the_last_slot`` joins
+  the strip's faults.
+* **Revision 4 and 0x04.** REVISION reads 0x0004 (0x0104 once configured)
+  on the strip and 0x1004 (0x1104) on the derivative. Both parts keep their
+  outline and frozen pins.
+
+1.10.2 Figures against release 1.9
+----------------------------------
+
+The figures of the record run against release 1.9 are given in run record
+26, section 3, and for an integrator in integration notes section 12. Both
+parts keep at least +22.5 ps of setup slack at SS at 1,000 MHz and
++8.8 ps of hold at FF, every SRAM figure an estimate. The skew over flops
+and SRAM clock pins at SS fell to 64.1 ps on the strip and 71.3 ps on the
+derivative.
+
+1.10.3 What an integrator does
+------------------------------
+
+Both parts keep their outline, pins, supply pins and port budgets, but
+every cell moved, so a chip takes the new views of its part and re-times
+its top (integration notes, section 12). Firmware reads revision 0x04 in
+REVISION bits 7:0 on both parts. A home agent that stalls ``ha_rsp_ready``
+should not use revision 3 or 0x03.
+
+1.10.4 Open items
+-----------------
+
+* Throughput: one lookup a cycle on bank-alternating traffic holds only
+  while no lookup shares its set with any of the 6 before it (design review
+  X2, ``signoff/pending``).
+* The bench's claim case reaches its cycle from the ports only, and cannot
+  show that it still does on a later RTL. Its RECALL_DONE order case
+  depends on the plan's 4-cycle claim delay in the same way.
+* The derivative's views keep the cell name ``bis``, and the views' SDC
+  sets ``-reference_pin`` without the port drivers.
+* The bench does not read REVISION while ``rst_n`` is low, does not direct
+  a SCRATCH write at a ring reset or its release window or a forwarded
+  SCRATCH write at a cleared flag, and finds the main-reset flag fault only
+  when a ``ring_clk`` edge falls inside a main reset.
+* The mutant run keeps survivors 5, 9 and 106.
 
 Release 1.9
 ===========

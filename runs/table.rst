@@ -82,6 +82,8 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 25     revision 3, prefix turn, strip          final       +53.9      0           +8.4      11         0      7,708
 25     revision 3 of the strip, record run     final       +53.9      0           +8.4      11         0      7,708
 25     2:1 revision 0x03, record run           final       +27.0      0           +9.6      77         0      7,679
+26     revision 4 of the strip, record run     final       +58.3      0           +9.9      8          0      7,656
+26     2:1 revision 0x04, record run           final       +22.5      0           +8.8      63         0      7,743
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -156,4 +158,5 @@ Run 24 is release 1.8, both parts laid out again from the present RTL in
 one clean-checkout record run. Its rows give sign-off's figures at
 1,000 MHz, and the overflow of the last global route pass. Run 25 is
 release 1.9 in the same way. Its first two rows are layouts of the working
-tree that decided the form of the tracker's turn.
+tree that decided the form of the tracker's turn. Run 26 is release 1.10, recorded in the same
+way.
