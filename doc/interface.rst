@@ -454,6 +454,13 @@ been acknowledged. A release of length 0 completes with no lookup. Lookups
 from the walker and from ``ha_req`` share the pipeline; the order between them
 is free except as section 4.1 gives.
 
+After initialization, ``ha_req_ready`` is low only in a cycle in which a
+release lookup enters the request queue, or while both entries of that queue
+hold a lookup. A walk whose lookups meet the conditions of section 4.3, with
+no request offered, no recall outstanding and no response waiting, therefore
+holds ``ha_req_ready`` low, between the release's transfer and its
+RELEASE_DONE response, in exactly as many cycles as the walk has lines.
+
 4.7 Credits
 -----------
 

@@ -88,16 +88,17 @@ bis_config            north   Configuration and status registers, crossings
 -------------
 
 A request enters ``bis_ingress`` from the north edge. ``bis_issue`` picks one
-candidate a cycle from the replay head, the ingress and the walker, checks it,
-and drives the read command to the eight SRAMs of its bank. Each way slice
-captures its word, corrects it and compares the tag, and the eight results
-travel to ``bis_decide`` at the center of the north band. The decision goes
-three ways: a new word back to the bank through ``bis_dir_write``, a response
-into ``bis_response``, and, for a recall, the line to ``bis_tracker``, which
-writes a snoop into ``bis_snoop_queue``. Snoops cross the SRAM band to the
-link register in the south band. Acknowledgements come in from the south edge
-through ``bis_ack_ingress`` and update the tracker, which releases waiting
-requests through ``bis_replay_queue`` and sends the completion responses.
+candidate a cycle from the replay head and the ingress, which also takes the
+walker's lookups, checks it, and drives the read command to the eight SRAMs of
+its bank. Each way slice captures its word, corrects it and compares the tag,
+and the eight results travel to ``bis_decide`` at the center of the north
+band. The decision goes three ways: a new word back to the bank through
+``bis_dir_write``, a response into ``bis_response``, and, for a recall, the
+line to ``bis_tracker``, which writes a snoop into ``bis_snoop_queue``. Snoops
+cross the SRAM band to the link register in the south band. Acknowledgements
+come in from the south edge through ``bis_ack_ingress`` and update the
+tracker, which releases waiting requests through ``bis_replay_queue`` and
+sends the completion responses.
 
 3. Pipeline
 ===========
@@ -183,10 +184,13 @@ to P4.
 3.5 Arbitration and responses
 -----------------------------
 
-The replay head has priority. The ingress and the walker alternate when both
-can issue, and the walker waits while the ingress holds a request to the
-walker's next line, so a release lookup never passes an earlier request to its
-line.
+The replay head has priority over the ingress. The walker puts its lookups
+into the ingress's request queue, so a release lookup never passes an
+earlier request. It takes the queue in turns with ``ha_req``. After a
+release lookup enters, the next cycle goes to the port if a request was
+offered, and the walker's turn ends with its last line. ``ha_req_ready`` is
+therefore low only in a cycle in which a release lookup enters or while both
+queue entries are full.
 
 The response buffer holds 16 responses in the order in which they enter, so
 responses to one line leave in the order in which they were decided. A lookup
