@@ -125,6 +125,7 @@ module bis_tb;
   int        unresolved_total = 0;
   int        floating_total   = 0;
   int        accepted_count   = 0;
+  longint    ready_low_edges  = 0;
   int        owed_meetings    = 0;
   bit        latency_all      = 0;
 
@@ -1194,6 +1195,8 @@ module bis_tb;
     rsp_data_prev = ha_rsp_data;
 
     // request port
+    if (!ha_req_ready)
+      ready_low_edges++;
     if (measuring && ha_req_valid) begin
       offered_edges++;
       taken_edges += int'(ha_req_ready);
@@ -2096,6 +2099,9 @@ module bis_tb;
     start_run();
     releases_back_to_back(make_line(tag + 33'd5, 200), make_line(tag + 33'd6, 300));
 
+    // request stalls of a walk
+    walk_request_stalls(tag + 33'd8);
+
     // region of 600 lines, about half present, some shared
     for (int i = 0; i < 600; i++)
       if (chance(50)) begin
@@ -2236,6 +2242,41 @@ module bis_tb;
     drain();
 
     rel_early = 0;
+  endtask
+
+  // Walks of absent lines start on each bank, with no request offered and the
+  // response port ready. The count runs over the edges after the release's
+  // transfer up to the one that takes its RELEASE_DONE.
+  task automatic walk_request_stalls(bit [32:0] tag);
+    int       lengths[$] = '{1, 2, 3, 4, 7, 8, 40};
+    int       set = 0;
+    line_t    base;
+    release_c rel;
+    longint   low_from;
+    int       low;
+
+    drain();
+    rsp_force = 1;
+    foreach (lengths[i])
+      for (int bank = 0; bank < 2; bank++) begin
+        if (set % 2 != bank)
+          set++;
+        base = make_line(tag, set);
+        set += lengths[i];
+
+        send_release(base, 22'(lengths[i]));
+        rel = rel_queue[$];
+        while (!rel.accepted)
+          wait_edges(1);
+        low_from = ready_low_edges;
+        wait_release_done();
+
+        low = int'(ready_low_edges - low_from);
+        if (low != lengths[i])
+          fail($sformatf("release walk of length %0d from line %h held ha_req_ready low in %0d cycles, expected %0d",
+                         lengths[i], base, low, lengths[i]));
+      end
+    rsp_force = -1;
   endtask
 
   // ---------------------------------------------------------------------------
