@@ -123,3 +123,8 @@ fails = "bench"
 name  = "claim_takes_the_last_slot"
 build = "patch -p1 < tests/cases/claim_credit.patch"
 fails = "bench"
+
+[[fault]]
+name  = "walker_keeps_turn_after_last_line"
+build = "patch -p1 < tests/cases/walker_turn.patch"
+fails = "bench"
