@@ -23,12 +23,13 @@ the end of its last sign-off run in 201 minutes (run record 26).
 Sign-off gave SIGNOFF OPEN for ``signoff/bis.toml``, ``bis_1000.toml``,
 ``bis_2to1.toml`` and ``bis_2to1_1000.toml``: every check passed except the
 throughput goal, which ``signoff/pending`` lists. The commits after it
-change only the bench, the planted faults and the documents.
+change only the bench, the planted faults and the documents (run records
+26 and 27).
 
 1.10.1 Changes
 --------------
 
-What changed (run record 26):
+What changed (run records 26 and 27):
 
 * **No response is lost on a stalled port.** A completion's claim made
   before an earlier extra push is repaid does not hold the replay head, and
@@ -42,6 +43,10 @@ What changed (run record 26):
   after an extra push. The port monitor names both responses when a shown
   response changes. The planted fault ``claim_takes_the_last_slot`` joins
   the strip's faults.
+* **Bench, after the release.** The release run counts the cycles with
+  ``ha_req_ready`` low over walks on an idle port, against the rule now in
+  the interface specification, section 4.6. The planted fault
+  ``walker_keeps_turn_after_last_line`` joins the strip's faults.
 * **Revision 4 and 0x04.** REVISION reads 0x0004 (0x0104 once configured)
   on the strip and 0x1004 (0x1104) on the derivative. Both parts keep their
   outline and frozen pins.
@@ -81,6 +86,8 @@ should not use revision 3 or 0x03.
   SCRATCH write at a cleared flag, and finds the main-reset flag fault only
   when a ``ring_clk`` edge falls inside a main reset.
 * The mutant run keeps survivors 5, 9 and 106.
+* The stalls of ``ha_req_ready`` during a walk are checked only while no
+  request is offered.
 
 Release 1.9
 ===========

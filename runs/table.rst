@@ -84,6 +84,7 @@ Run    Change                                  Stage       WNS (ps)   TNS (ps)  
 25     2:1 revision 0x03, record run           final       +27.0      0           +9.6      77         0      7,679
 26     revision 4 of the strip, record run     final       +58.3      0           +9.9      8          0      7,656
 26     2:1 revision 0x04, record run           final       +22.5      0           +8.8      63         0      7,743
+27     bench only: stalls of a walk            bench       n/a        n/a         n/a       n/a        n/a    n/a
 =====  ======================================  ==========  =========  ==========  ========  =========  =====  ===========
 
 Synthesis slack is the synthesis tool's estimate of the layout. The placement
@@ -159,4 +160,4 @@ one clean-checkout record run. Its rows give sign-off's figures at
 1,000 MHz, and the overflow of the last global route pass. Run 25 is
 release 1.9 in the same way. Its first two rows are layouts of the working
 tree that decided the form of the tracker's turn. Run 26 is release 1.10, recorded in the same
-way.
+way. Run 27 changes only the bench.
