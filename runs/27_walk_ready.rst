@@ -56,8 +56,9 @@ configuration with the case and the planted fault in place:
    PASS  bench        16 of 16 items passed, 137 s
    PASS  faults       6 of 6 items passed, 175 s
 
-The RTL and the layouts of release 1.10 are unchanged, so the record run
-of run 26 stands and no layout was rebuilt.
+CI passed on commit ``e50f091`` in 15.6 minutes, with mutant survivors 5,
+9 and 106. The RTL and the layouts of release 1.10 are unchanged, so the
+record run of run 26 stands and no layout was rebuilt.
 
 4. Not checked
 ==============
